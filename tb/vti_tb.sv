@@ -141,6 +141,7 @@ module vti_tb;
     #(0.05);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    u_common.core_model_reset();
   end
 
   // clocks

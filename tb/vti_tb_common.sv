@@ -19,6 +19,11 @@ module vti_tb_common;
     vti_tb.core_reset_pin = 1'b1;
     vti_tb.core_reset_recent = 1'b1;
     vti_tb.core_reset_assert_cycle = vti_tb.cycle;
+    core_model_reset();
+  endtask
+
+  // The power-on reset runs this too, so that the model starts at the reset values and not at the simulator's fill.
+  function automatic void core_model_reset();
     vti_tb.u_quad.core_reset();
     vti_tb.u_l2.core_reset();
     vti_tb.u_feedback.core_reset();
@@ -30,7 +35,7 @@ module vti_tb_common;
     end
     vti_tb.frame = 0;
     vti_tb.clear_pending = 1'b0;
-  endtask
+  endfunction
 
   task automatic core_reset_release();
         @(negedge vti_tb.core_clk);

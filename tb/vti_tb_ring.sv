@@ -19,6 +19,10 @@ module vti_tb_ring
   logic [47:0] last_data;
   int node_latency = 2;
 
+  // The block's slots carry its start fill until the power-on ring reset has acted, so the
+  // node behind it takes none of them before then. The checker below still sees every slot.
+  bit dut_out_known = 1'b0;
+
   vti_tb_ring_node u_first (
     .clk(ring_clk),
     .in_valid(master_valid),
@@ -39,7 +43,7 @@ module vti_tb_ring
 
   vti_tb_ring_node u_last (
     .clk(ring_clk),
-    .in_valid(dut_out_valid),
+    .in_valid(dut_out_valid && dut_out_known),
     .in_data(dut_out_data),
     .out_valid(last_valid),
     .out_data(last_data),
@@ -191,6 +195,7 @@ module vti_tb_ring
     // output slot for the previous input slot
     reset_low_samples = ring_rst_n ? 0 : reset_low_samples + 1;
     if (reset_low_samples >= RESET_ASSERT_EDGES) begin
+      dut_out_known = 1'b1;
       check(!dut_out_valid, "ring_reset_quiet", $sformatf("ring_out_valid high %0d ring cycles into the ring reset with %s",
                                                           reset_low_samples - 1, packet_text(dut_out_data)));
     end
