@@ -1,5 +1,7 @@
 ROOT := $(abspath .)
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 PYTHON ?= /usr/bin/python3
 
 .PHONY: all test bench mutants early ci model signoff clean
@@ -27,6 +29,21 @@ early: $(BUILD)/global_place.odb
 	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/global_place.odb --out build/signoff/early
 
 ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails
+
+# full sign-off on the routed block
+# Every own check runs even when one before it fails, then the whole sign-off
+# run in both modes; the target fails if any of them did.
+OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
+	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
+	check-floorplan check-floorplan-fails
+
+signoff: $(BUILD)/final.gds layout-final
+	@failed=""; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory FLOORPLAN_ODB=$(BUILD)/final.odb $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --out build/signoff/vti $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/vti build/orfs build/signoff

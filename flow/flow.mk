@@ -106,7 +106,9 @@ flow-ci: check-floorplan
 flow-place: timing check-floorplan layout-image
 
 # floorplan and scan targets
-check-floorplan: $(BUILD)/detail_place.odb
+# make signoff runs the same check on the final database.
+FLOORPLAN_ODB ?= $(BUILD)/detail_place.odb
+check-floorplan: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) ODB=$< $(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl
 
 check-floorplan-fails: $(BUILD)/detail_place.odb
@@ -120,6 +122,11 @@ check-floorplan-fails: $(BUILD)/detail_place.odb
 		status=$$?; grep -m 4 "^FAIL" $(BUILD)/check_floorplan_supply.log; \
 		if [ $$status -ne 0 ] && grep -q "^FAIL supply: .* is not connected" $(BUILD)/check_floorplan_supply.log; then \
 		echo "check_floorplan refused the unconnected supply"; else echo "check_floorplan did not refuse the unconnected supply"; exit 1; fi
+	$(FLOW_ENV) ODB=$< CASE=$(VTI_ROOT)/tests/cases/floorplan_over_utilized.tcl \
+		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_utilization.log 2>&1; \
+		status=$$?; grep -m 4 "^FAIL" $(BUILD)/check_floorplan_utilization.log; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL utilization: .* over the L is above 60%" $(BUILD)/check_floorplan_utilization.log; then \
+		echo "check_floorplan refused the over-utilized L"; else echo "check_floorplan did not refuse the over-utilized L"; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD) $(ORFS_WORK) $(PLATFORM_DIR)

@@ -49,6 +49,9 @@ set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if { [$master isBlock] } {
     set macro_area [expr {$macro_area + $area}]

@@ -82,3 +82,57 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# outputs and inputs that the specification leaves constant or unread
+# The interface specification, ports: L2 reads are line-aligned, so the five
+# low address bits are zero; the mip is the integer part of the LOD, so its
+# four fraction bits are not read.
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]"]
+reason = "L2 line reads are aligned to the 32-byte line, so address bits 4 to 0 are zero (interface specification, ports)"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_id[4]"]
+reason = "the read ID is the miss queue entry, and the port is wide enough for 28 entries; with MQ_ENTRIES = 16 its top bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["qi_lod[0]", "qi_lod[1]", "qi_lod[2]", "qi_lod[3]"]
+reason = "the mip is the integer part qi_lod[7:4]; the fraction bits are not used (interface specification, quad front end)"
+
+# clock-domain crossings (interface specification, register ring and resets)
+# Each reset input is synchronized into its own domain, and each domain's
+# synchronized reset is synchronized again into the other domain as a level.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "core reset input, asserted for at least 32 core_clk cycles, into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+reason = "ring reset input, asserted for at least 4 ring_clk cycles, into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst", "u_ring_reset_sync.rst"]
+reason = "each domain's synchronized reset reaches the other domain as a level through a two-stage synchronizer (core_in_reset, ring_in_reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_crossing.cross_req_toggle", "u_regs.u_crossing.cross_ack_toggle"]
+reason = "request and acknowledge toggles of the two-phase toggle handshake between the ring node and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_crossing.cross_req_write", "u_ring.u_crossing.cross_req_reg", "u_ring.u_crossing.cross_req_data"]
+reason = "request words held by the ring side from the toggle until the acknowledge; the core captures them through a clock gate enabled by the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_crossing.cross_ack_data"]
+reason = "response word held by the core side until the next request; the ring captures it through a clock gate enabled by the synchronized acknowledge toggle"

@@ -37,8 +37,6 @@ the allowed range (127,069 cells at synthesis with 24 entries), so
 `MQ_ENTRIES` is 16 and the planned size is corrected rather than the function
 cut. This and every other miss stands in `signoff/pending`.
 
-The block is one flat level, so timing across a hierarchy does not apply.
-
 ## Layout of the repository
 
 | Folder | Contents |
@@ -67,7 +65,28 @@ for `make model`.
 | `make ci` | model tests, bench, mutants, flow through placement, early sign-off and floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | synthesis through placed timing |
+| `make signoff` | back end to the GDS, the own checks below, then `signoff run signoff/vti.toml` in both modes |
 | `make model` | Murphi models of the fill protocol (outside CI) |
 
 `build/` is not committed. Stages are redone when the content of their inputs
-changes.
+changes. `make signoff` runs every own check even when one before it fails,
+then the whole sign-off run, and fails at the end if any of them failed. The
+sign-off run writes its reports to `build/signoff/vti/`.
+
+## Own checks
+
+The sign-off command judges function, logic, layout, decks and timing. The
+project's own scripts cover what it does not measure. Each is run by
+`make signoff`, and each has a bad case in `tests/cases/` that it must refuse.
+
+| Target | Judges | Bad case |
+|---|---|---|
+| `check-xprop` | Icarus four-state run of the RTL, no control output unknown after reset | the ring reset never asserted |
+| `scan-shift` | a pattern shifted through every chain of the final netlist, chains inverting at each SDFH | one chain with a broken link |
+| `check-slvt` | SLVT at most 32% of the cells | 4 SLVT cells in 10 |
+| `check-floorplan` | utilization over the L, keep-outs, macro orientation and facing, pin sides, supplies | a rotated macro, an unconnected tap, 4,000 um2 of extra cells |
+| `check-layers` | no shape on V7, M8, V8, M9 or V9 in the GDS, and shapes on every layer M1 to M7 | one M8 wire and one V7 cut |
+| `check-straps` | supply straps take at most a quarter of the M6 and M7 tracks | M7 stripes widened to 3 um |
+
+The design is one flat level, so there is no timing across a hierarchy to
+check.
