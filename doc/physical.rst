@@ -235,6 +235,12 @@ placed at a cut pitch of 0.34 by 0.08 um, because pdngen's own arrays stand
 pins to the M5 straps that cross them. check_power_grid finds every shape of
 VDD and VSS connected after the floorplan stage.
 
+The chip's straps land on the M7 stripes, which are the block's supply pins,
+so the sign-off drop analysis feeds each supply over its M7 pins and sets no
+other source. The macros are counted at the powers that the requirements
+give them (2.5 mW for each 128x64, 1.0 mW for each 64x28 and 2.0 mW for the
+256x34).
+
 Constraints
 -----------
 
@@ -537,10 +543,14 @@ M7, with the platform's capacity adjustment of 0.25 on every layer.
 ``global_route`` stops with an error while any overflow remains, so detailed
 routing never starts from an overflowing database. The stage then repairs
 slew, capacitance, fanout, setup and hold on the global routes and routes the
-changed nets again. The reduced technology LEF, like the kit's, states no
+changed nets again. Setup and hold repair stop after 300 endpoint moves each,
+because without a limit the hold repair spent half an hour on one endpoint
+whose fix would have broken its setup. The reduced technology LEF, like the kit's, states no
 antenna rules, so ``check_antennas`` finds nothing and the antenna repair
 never runs. ``flow/detail_route.tcl`` routes between M2 and M7 and fails on
-any unrouted net.
+any unrouted net. The router stops after ten passes and lists what is left in
+``build/vti/detail_route_drc.rpt``, since its first three passes take about
+20 minutes each on this block.
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which

@@ -8,7 +8,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach ram,fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(ram).lef)
 
 .PHONY: scan_stitch cts cts_repair global_route detail_route final gds check-layers check-straps \
-	check-layers-fails check-straps-fails flow-route
+	check-layers-fails check-straps-fails flow-route layout-final
 
 $(STAMPS)/scan_stitch: $(BUILD)/detail_place.odb stamp-always
 	$(call content_stamp,$< $(STAGE_SCRIPTS) $(VTI_ROOT)/flow/scan_stitch.tcl)
@@ -55,7 +55,18 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || (tail -40 $(BUILD)/gds.log; exit 1)
 	mv $@.part $@
 
-flow-route: check-layers check-straps
+flow-route: check-layers check-straps layout-final
+
+# layout pictures of the routed block, cells by unit and wires on M3 to M7
+layout-final: $(BUILD)/layout_final.png $(BUILD)/layout_routed.png
+
+$(BUILD)/layout_final.png: $(BUILD)/final.odb $(VTI_ROOT)/flow/layout_image.py
+	DEF=$(BUILD)/final.def PNG=$@ \
+		LEFS="$(foreach lef,$(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(lef).lef)" \
+		klayout -zz -r $(VTI_ROOT)/flow/layout_image.py
+
+$(BUILD)/layout_routed.png: $(BUILD)/final.gds $(VTI_ROOT)/flow/layout_routed.py
+	GDS=$< LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PNG=$@ klayout -zz -r $(VTI_ROOT)/flow/layout_routed.py
 
 # stack targets on the routed block
 check-layers: $(BUILD)/final.gds

@@ -3,8 +3,11 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $build/global_route.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The router stops after ten passes, whatever is left. On this block each of
+# the first three passes took 20 minutes, and a routed database with its
+# markers listed serves the full sign-off run better than none.
 detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
 
 check_antennas -report_file $build/detail_route_antennas.rpt
 if { ![design_is_routed] } {

@@ -21,9 +21,11 @@ estimate_parasitics -global_routing
 report_corner_slack
 
 # repair on routed estimates
+# Both repairs are capped. Without a cap the hold repair spent half an hour on
+# one endpoint whose fix would have broken its setup.
 repair_design
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 5 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_repair.rpt

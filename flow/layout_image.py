@@ -49,7 +49,7 @@ for entry in components.split(";"):
     if not match:
         continue
     name, master, x, y, orientation = match.groups()
-    if master not in sizes or master.startswith("TAPCELL"):
+    if master not in sizes or master.startswith(("TAPCELL", "FILLER")):
         continue
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
