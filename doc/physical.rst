@@ -516,8 +516,8 @@ branch and their drive is not repaired later.
 
 Clock wires are estimated at the resistance of M5, where the trunks run,
 rather than the platform's average. The tree uses BUFx12f with a BUFx16f
-root, leaf clusters of at most ten sinks within 20 um and a buffer at least
-every 40 um, and clock nets longer than 50 um are buffered again, so that the
+root, leaf clusters of at most ten sinks within 20 um, clusters of at most four
+clock gates within 15 um, and a buffer at least every 40 um, and clock nets longer than 50 um are buffered again, so that the
 clock pins stay within the sign-off limit of 60 ps at the slow corner. The
 constraints are then read again with ``clock_tree_built`` set, so that the
 port budgets count from the registers' mean clock arrival.
@@ -539,7 +539,10 @@ Routing
 -------
 
 ``flow/global_route.tcl`` routes signals on M2 to M7 and clock nets on M4 to
-M7, with the platform's capacity adjustment of 0.25 on every layer.
+M7, with the platform's capacity adjustment of 0.25 on every layer but M4
+(0.15) and M6 (0.10). The west column of the east cache group blocks M1 to M4,
+so nets from the hub to that group's bank channel cross it on M6 alone, and
+with 0.25 there the router did not clear its overflow.
 ``global_route`` stops with an error while any overflow remains, so detailed
 routing never starts from an overflowing database. The stage then repairs
 slew, capacitance, fanout, setup and hold on the global routes and routes the

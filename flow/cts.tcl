@@ -117,8 +117,13 @@ puts "clock gates: $copies copies, at most $gate_limit registers each"
 detailed_placement
 
 # register trees for core_clk and ring_clk
+# The gate copies count as macros to the tree builder, and its default
+# clusters of them left long leaf wires that the placement estimate missed
+# (a leaf of 45 fF gave one gate 104 ps at the fast corner once routed), so
+# they are held to 15 um.
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 15 \
   -distance_between_buffers 40 -repair_clock_nets
 
 # macros on the register tree

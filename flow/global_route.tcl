@@ -11,7 +11,16 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Signals use M2 to M7 and the clock M4 to M7. Nothing may route above M7,
 # which the reduced platform no longer holds.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The west column of the east cache group blocks M1 to M4, so nets from the
+# hub to that group's bank channel cross it on M6 alone. M6 and M4 are
+# otherwise lightly used, and with the platform's 0.25 on them the router
+# ran past 60 extra iterations without clearing the overflow there.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.25
 set_macro_extension 2
 
 # global_route stops with an error while any overflow remains
