@@ -542,3 +542,16 @@ synchronizer in the core domain. From the fourth edge after the pin falls
 until the reset is released, ``qi_ready``, ``l2_req_valid``, ``fb_valid`` and
 ``fo_valid`` (core) or ``ring_out_valid`` (ring) are low, and ``l2_rsp_ready``
 is low during the core reset.
+
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit aa7934c. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+The block is an L, the bounding box W x H less its north-east quarter, which
+the texture filter fills. At the freeze the outline is fixed at 244.188 x
+225.180 um (a bounding box of 54,986 um2 and an L of 41,240 um2). This puts
+the placed area of the frozen RTL at 52.0% of the L. That area is 21,444 um2,
+made up of 14,939 um2 of standard cells and taps and 6,505 um2 of macros, in
+the placement of ``make flow-place``.

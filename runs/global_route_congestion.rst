@@ -61,11 +61,17 @@ needs the placement again and is left for the next pass.
      - stopped after 61, overflow left
      - not reached
      - not reached
-   * - this tree, run to detailed routing
+   * - this tree
      - 0.10 on M6, 0.15 on M4, 0.25 elsewhere
      - 24
      - -260.5 before repair, -8.7 after
      - -25.8 before repair, -1.8 after
+   * - tree with gate clusters of 15 um, run to detailed routing
+     - 0.10 on M6, 0.15 on M4, 0.25 elsewhere
+     - 11
+     - -105.3 before repair, -10.9 after
+     - -37.4 before repair, +3.9 after
 
 Figures are global-route estimates at the slow (SS) and fast (FF) corners.
-The routed result of the last row is in the run table.
+The tree of the last row is described with the clock-gate leaves, and its
+routed result is in the run table.
