@@ -31,18 +31,22 @@ early: $(BUILD)/global_place.odb
 ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails
 
 # full sign-off on the routed block
-# Every own check runs even when one before it fails, then the whole sign-off
-# run in both modes; the target fails if any of them did.
+# The sign-off run in both modes goes on in the background while every own
+# check runs, each even when one before it fails. The target fails if any of
+# them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
 	check-floorplan check-floorplan-fails
 
 signoff: $(BUILD)/final.gds layout-final
 	@failed=""; \
+	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --out build/signoff/vti $(SIGNOFF_ARGS) \
+		> build/signoff_vti.log 2>&1 & run=$$!; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory FLOORPLAN_ODB=$(BUILD)/final.odb $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --out build/signoff/vti $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; \
+	cat build/signoff_vti.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:

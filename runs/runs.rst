@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run below is at SS (0.63 V, 100 C) with ideal clocks, placement
+Placement runs are at SS (0.63 V, 100 C) with ideal clocks, placement
 parasitics, 5% OCV (10% on the macros, which have a typical view only) and 3%
-setup uncertainty. Hold is read at the same corner with ideal clocks. No run
-has reached routing yet, so overflow is the placer's estimated congestion and
-no DRC count exists. Area is the standard cells and taps after placement,
-without the 6,505 um2 of macros.
+setup uncertainty, with hold read at the same corner, overflow as the
+placer's estimated congestion and area as the standard cells and taps without
+the 6,505 um2 of macros. Back-end runs read SS and FF with the built clock
+tree, on placement or global-route estimates until the final row, which is
+extracted, and give OpenROAD's design area with the macros.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +101,39 @@ without the 6,505 um2 of macros.
      - 0 after 30 extra iterations
      - not run
      - not read
+   * - Same tree, global route with 0.25 on every layer
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - left after 61 extra iterations
+     - not run
+     - not read
+   * - Same tree, global route with 0.15 on M4 and 0.10 on M6
+     - global route and its repair
+     - -8.7 (SS)
+     - -11.3
+     - +14.9 (SS), -1.8 (FF)
+     - 0 after 24 extra iterations
+     - not run
+     - 23,296
+   * - Gate clusters of 15 um, same global route
+     - global route and its repair
+     - -10.9 (SS)
+     - -10.9
+     - +15.5 (SS), +3.9 (FF)
+     - 0 after 11 extra iterations
+     - not run
+     - 23,264
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
 buffer supplies, and for the back end Macro clock pins on the register tree,
 Clock gate enables after the tree, Hold repair after the tree, Global route on
 M2 to M7, First detailed route, Clock gate copies and scan order by clock
-leaf, Repair after the tree with gate copies and delay cells, and Global route
-after the tree with gate copies.
+leaf, Repair after the tree with gate copies and delay cells, Global route
+after the tree with gate copies, Global-route overflow beside the east cache
+group, and Clock-gate leaves at global route.
 The worst paths of the last run are in ``placed_timing.txt`` and its layout in
 ``layout_placed.png``, where registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,

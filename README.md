@@ -37,6 +37,22 @@ the allowed range (127,069 cells at synthesis with 24 entries), so
 `MQ_ENTRIES` is 16 and the planned size is corrected rather than the function
 cut. This and every other miss stands in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit aa7934c, and the interface specification says so
+in its last section. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. The runs of the first full pass called for
+no RTL change. They found two faults in the testbench's start state, which
+were fixed in the bench (commit ebf52f2).
+
+The outline is fixed at 244.188 x 225.180 um, a bounding box of 54,986 um2
+and an L of 41,240 um2. This puts the placed area of the frozen RTL, 21,444
+um2 (14,939 um2 of standard cells and taps and 6,505 um2 of macros, from
+`make flow-place`), at 52.0% of the L. The floorplan of the first full pass
+was sized from the synthesized netlist and is 243.324 x 224.100 um, where the
+same placement fills 52.4% of the L. The floorplan stage takes the fixed
+outline from the next pass on.
+
 ## Layout of the repository
 
 | Folder | Contents |
