@@ -133,7 +133,8 @@ Clock gate enables after the tree, Hold repair after the tree, Global route on
 M2 to M7, First detailed route, Clock gate copies and scan order by clock
 leaf, Repair after the tree with gate copies and delay cells, Global route
 after the tree with gate copies, Global-route overflow beside the east cache
-group, and Clock-gate leaves at global route.
+group, and Clock-gate leaves at global route. Netlist simulation from random
+starts records the two bench faults that the netlist simulation found.
 The worst paths of the last run are in ``placed_timing.txt`` and its layout in
 ``layout_placed.png``, where registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
