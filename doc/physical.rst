@@ -551,9 +551,9 @@ because without a limit the hold repair spent half an hour on one endpoint
 whose fix would have broken its setup. The reduced technology LEF, like the kit's, states no
 antenna rules, so ``check_antennas`` finds nothing and the antenna repair
 never runs. ``flow/detail_route.tcl`` routes between M2 and M7 and fails on
-any unrouted net. The router stops after ten passes and lists what is left in
-``build/vti/detail_route_drc.rpt``, since its first three passes take about
-20 minutes each on this block.
+any unrouted net. The router stops after three passes and lists what is left
+in ``build/vti/detail_route_drc.rpt``, since each pass takes 20 to 27 minutes
+on this block.
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $build/global_route.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router stops after ten passes, whatever is left. On this block each of
-# the first three passes took 20 minutes, and a routed database with its
-# markers listed serves the full sign-off run better than none.
+# The router stops after three passes, whatever is left. On this block each
+# pass takes 20 to 27 minutes (57,932, 12,329 and 9,839 violations after the
+# first three), so the markers are listed for the sign-off run and left for
+# repair on the routed database.
 detailed_route -output_drc $build/detail_route_drc.rpt -output_maze $build/detail_route_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter 3 -verbose 1
 
 check_antennas -report_file $build/detail_route_antennas.rpt
 if { ![design_is_routed] } {
