@@ -551,9 +551,9 @@ because without a limit the hold repair spent half an hour on one endpoint
 whose fix would have broken its setup. The reduced technology LEF, like the kit's, states no
 antenna rules, so ``check_antennas`` finds nothing and the antenna repair
 never runs. ``flow/detail_route.tcl`` routes between M2 and M7 and fails on
-any unrouted net. The router stops after three passes and lists what is left
-in ``build/vti/detail_route_drc.rpt``, since each pass takes 20 to 27 minutes
-on this block.
+any unrouted net. The router stops after its fourth pass and lists what is
+left in ``build/vti/detail_route_drc.rpt``, since each of the first three
+takes 20 to 27 minutes on this block.
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which
@@ -622,13 +622,11 @@ is measured inside the L. The check fails above 25%. Its case
 Back-end results
 ----------------
 
-The figures below are from the first pass through the back-end stages, on an
-earlier placed database (the RTL at ``MQ_ENTRIES`` 24, before the timing fixes),
-with 8 threads, and with the stock clock-gate handling. Timing is at the slow
-(SS) and fast (FF) corners with placement or global-route estimates, not with
-extracted wires. The second pass, with gate copies and leaf-ordered chains, is
-in the run table, and the run records give the tool's lines and the diagnosis
-of each miss.
+The first full pass ran on the placed database of the frozen RTL, with 8
+threads. Timing up to the detailed route is at the slow (SS) and fast (FF)
+corners on placement or global-route estimates, and the final row is
+extracted. The run records give the tool's lines and the diagnosis of each
+step.
 
 .. list-table::
    :header-rows: 1
@@ -641,41 +639,69 @@ of each miss.
      - Result
    * - placed (ideal clocks)
      -
-     - -17.6
-     - 22.2
+     - +2.3
+     - +22.0
      -
-     - 26,045 um2 of cells, 40% of the core
-   * - ``scan_stitch``
-     - 1 min 15 s
-     - -21.8
-     - 22.2
-     - -11.8
-     - 24 chains, 105 buffers on the new nets
+     - 52.4% of the L
    * - ``cts``
-     - 6 min 16 s
-     - -456.4
-     - -135.7
-     - -98.0
-     - 6 register clock pins over 60 ps, worst tree pin 104 ps
+     - 2 min 26 s
+     - -815.4 before repair
+     - -54.6
+     - -71.3
+     - 1,008 gate copies, 54 clock pins over 60 ps at SS
    * - ``cts_repair``
-     - stopped
-     - -264.1
+     - 6 min 28 s
+     - -13.4
+     - +11.8
+     - +5.0
      -
-     -
-     - clock gate enables stay at -264 ps, 19,559 hold endpoints
    * - ``global_route``
-     - 14 min 9 s
-     - -467.5
-     - -232.3
-     - -202.2
-     - no overflow after 18 extra iterations, no antenna violation
+     - 11 min 33 s
+     - -10.9 after repair
+     - +15.5
+     - +3.9
+     - no overflow after 11 extra iterations, 49 hold buffers
+   * - ``detail_route``
+     - 1 h 24 min
+     -
+     -
+     -
+     - 720 markers after four passes
+   * - ``final`` (extracted)
+     - 2 min 38 s
+     - -32.2
+     - +16.7
+     - -1.9
+     - 94,948 cells, 56.9% of the L
 
-Two misses stop timing closure before routing, and neither can be repaired by
-the routing stages. The enables of the clock gates lose the depth of their
-branch, about 260 ps at the slow corner, and the worst of them, the line
-buffers' gates in the fill unit, take the L2 response port through ten levels
-of logic in the same cycle. Hold is missed at 19,559 endpoints, mostly scan
-inputs whose predecessor lies on another gated branch, because the branches'
-latencies spread over 150 ps. The repair and global-route rows come from the
-tree before clock nets over 50 um were buffered again, and the global route
-ran without the stage's setup and hold repair.
+The sign-off run on the GDS of this pass failed eight checks, each listed
+with its figure in the open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as far as it is known
+   * - slack
+     - setup -32.2 ps (SS, 31 endpoints), hold -1.9 ps (FF, 8 endpoints)
+     - clock-gate enables and scan inputs that the global-route repair left within a few ps of zero
+   * - routing, drc, lvs
+     - 564 router markers, 22 DRC markers in 6 rules, 40 shorts
+     - detailed routing stopped after four passes; its markers are densest under the notch corner, and many shorts involve the ``fo_data`` pins on the notch's south edge
+   * - ir
+     - 3.48% on VDD, 3.43% on VSS
+     - the 64x28 hash macros by the east edge, fed from the nearest M7 pin stripes
+   * - clocks
+     - pin slew 150.6 ps at TT, port register skew 55.1 ps
+     - leaves of the gate copies after routing, and three port registers on late leaves
+   * - electrical
+     - signal slew up to 404 ps at 102 pins (SS)
+     - long nets left after the global-route repair
+   * - sdc
+     - scan ports without a functional budget
+     - the configuration gave the scan ports none; mended after the run
+
+The other checks passed, among them the bench on both netlists from random
+starts, equivalence, the RTL proof, crossings, structure, placement, macros,
+grid, power (141.0 mW on the workload) and the corners.

@@ -51,9 +51,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vti -rd in_def=$(BUILD)/final.def \
-		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$@.part -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.part.gds -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || (tail -40 $(BUILD)/gds.log; exit 1)
-	mv $@.part $@
+	mv $(BUILD)/final.part.gds $@
 
 flow-route: check-layers check-straps layout-final
 

@@ -125,6 +125,22 @@ extracted, and give OpenROAD's design area with the macros.
      - 0 after 11 extra iterations
      - not run
      - 23,264
+   * - Same, detailed route allowed ten passes
+     - detailed route, stopped in its fourth pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 9,839 router violations after three passes
+     - not read
+   * - Same, detailed route of four passes, final stage, sign-off run, e06e8bb
+     - sign-off (SIGNOFF FAIL, eight checks)
+     - -32.2 (SS)
+     - -271
+     - +16.7 (SS), -1.9 (FF)
+     - 0
+     - 564 router markers, 22 DRC markers, 40 LVS shorts
+     - 23,264
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -134,9 +150,14 @@ M2 to M7, First detailed route, Clock gate copies and scan order by clock
 leaf, Repair after the tree with gate copies and delay cells, Global route
 after the tree with gate copies, Global-route overflow beside the east cache
 group, and Clock-gate leaves at global route. Netlist simulation from random
-starts records the two bench faults that the netlist simulation found.
-The worst paths of the last run are in ``placed_timing.txt`` and its layout in
-``layout_placed.png``, where registers are coloured by unit: front end blue,
+starts records the two bench faults that the netlist simulation found,
+Detailed route of the first full pass the last two rows, and First full
+sign-off run the sign-off run.
+The worst placed paths are in ``placed_timing.txt`` and the placed layout in
+``layout_placed.png``. The sign-off run's summary is in
+``signoff_first_pass.txt``, its figures in ``signoff.csv``, and the routed
+layout in ``layout_final.png`` (cells) and ``layout_routed.png`` (wires on M3
+to M7). In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.
