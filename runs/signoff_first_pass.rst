@@ -2,7 +2,8 @@ First full sign-off run
 =======================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on the routed database of the
-first full pass (commit e06e8bb) with 8 cores. It built the final stage and
+first full pass (commit e06e8bb, with the GDS written under the output name
+that commit 155fb3b gives it) with 8 cores. It built the final stage and
 the GDS, ran every own check beside the sign-off run, and took 38 minutes for
 the sign-off run. Every own check passed and refused its bad case. The
 sign-off run ended as follows:

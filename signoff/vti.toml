@@ -53,6 +53,27 @@ name = "fb_*"
 modes = ["func"]
 load_ff = 9
 
+# scan ports in the functional mode, 30% of each chain's clock period outside
+[[timing.port]]
+name = "scan_in[23]"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out[23]"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2829]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2829]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
