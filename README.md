@@ -8,34 +8,50 @@ where the requested one is not resident. Pages that are missing are reported to
 the page streaming engine, once per frame. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_final.png)
 
 ## Targets and results
 
-The design is not signed off. It is placed, with timing met at placement, and
-the clock tree, routing and full sign-off are still open. The table gives the
-measured figure and the run that gave it; the runs are described in
-`runs/runs.rst`. Timing figures rest on the macros' typical-only view and on
-ideal clocks, so they are estimates.
+The design is not signed off. The first full pass took it from RTL to a
+routed GDS on M2 to M7, and the whole sign-off run in both modes (func and
+shift) at SS, TT and FF ended in SIGNOFF FAIL, with eight checks failing.
+Each failure stands in `signoff/pending` with its figure. The table gives the
+measured figure and the run that gave it, at commit e06e8bb unless it says
+otherwise; the runs are described in `runs/runs.rst`. Timing of paths that
+touch the macros rests on their typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 | `make bench`, test=workload, commit ea79bc9 |
-| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | `make bench`, test=latency, ea79bc9 |
-| Placed worst setup slack at SS | no worse than -47 ps | +2.27 ps, TNS 0 | `make flow-place`, ea79bc9 |
-| Cells | about 50,000 (estimate) | 87,935 at synthesis, 92,714 instances placed | `make flow-place`, ea79bc9 |
+| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | `make signoff`, test=workload |
+| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | `make signoff`, test=latency |
+| Setup slack, every mode and corner | at least 0 | -32.2 ps (func, SS; 31 endpoints), +112.9 ps at TT, +458.8 ps in shift | `make signoff` |
+| Hold slack, every mode and corner | at least 0 | -1.9 ps (FF, both modes; 8 endpoints), +16.7 ps at SS | `make signoff` |
+| Clock pin slew at TT | at most 60 ps | 150.6 ps, 50 of 23,218 pins over | `make signoff` |
+| Port register skew | within the budget | 55.1 ps against 47.2 ps, 3 of 964 registers | `make signoff` |
+| Static IR drop | at most 3% per rail | 3.48% VDD, 3.43% VSS | `make signoff` |
+| Router markers, DRC, LVS | none beyond a stock block's | 564 router markers, 22 DRC markers in 6 rules, 40 LVS shorts | `make signoff` |
+| Shapes on M8, M9 and their vias | none | none | `make signoff`, `check-layers` |
+| Strap share of M6 and M7 tracks | at most 25% | 13.0% and 11.3% | `make signoff`, `check-floorplan` and `check-straps` |
+| SLVT share of cells | at most 32% | 5.42% | `make signoff`, `check-slvt` |
+| Utilization over the L | 52% at the start | 52.4% placed, 56.9% with the tree, repair and routing | `make flow-place`, `make signoff` |
+| Cells | about 50,000 (estimate) | 87,914 at synthesis, 94,948 in the final layout | `make signoff` |
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | ORFS synthesis at 24 and 16 |
-| Utilization over the L | 52% at the start | 52.4% | `make flow-place`, ea79bc9 |
-| SLVT share of cells | at most 32% | 4.6% | `make flow-place`, ea79bc9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, ea79bc9 |
-| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | `signoff run --only coverage`, ea79bc9 |
-| Strap share of M6 and M7 tracks | at most 25% | 13.0% and 11.3% | floorplan check, ea79bc9 |
-| Setup and hold at SS and FF, IR drop, DRC, LVS, GDS without M8 and M9 | the requirements' targets | not measured yet | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make signoff` |
+| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | `make signoff` |
+| Power on the workload | none set | 141.0 mW (109.0 mW in the macros' Liberty) | `make signoff` |
 
 The design is about twice the planned 50,000 cells at every `MQ_ENTRIES` in
 the allowed range (127,069 cells at synthesis with 24 entries), so
 `MQ_ENTRIES` is 16 and the planned size is corrected rather than the function
-cut. This and every other miss stands in `signoff/pending`.
+cut.
+
+The sign-off run took 38 minutes on 8 cores. Its summary is in
+`runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Every
+own check passed in the same `make signoff`, and each refused its bad case.
+The sign-off run failed sdc on the scan ports, which had no budget in the
+functional mode; the configuration now gives them one, and
+`signoff run --only sdc` passes on the same layout. The routed wires are in
+`runs/layout_routed.png`.
 
 ## RTL freeze
 
