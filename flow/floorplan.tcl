@@ -17,38 +17,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The L is the bounding box W x H less its north-east quarter. It is sized for
-# 52% utilization over the L, counting every flop at its scan size, and is
-# never smaller than the plan's 230 x 212 um, whose arms hold a column of four
-# 128x64 macros with room to spare.
-set site_width 0.054
-set row_height 0.27
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth [expr {[[odb::dbDatabase_findMaster [ord::get_db] SDFHx1_ASAP7_75t_L] getArea] \
-  - [[odb::dbDatabase_findMaster [ord::get_db] DFFHQNx1_ASAP7_75t_L] getArea]}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if { [$master isBlock] } {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    if { [string match DFFHQN* [$master getName]] } {
-      set cell_area [expr {$cell_area + $scan_growth / double($dbu * $dbu)}]
-    }
-  }
-}
-set l_area [expr {($cell_area + $macro_area) / 0.52}]
-set width [expr {max(230.0, sqrt($l_area / 0.75 * 230.0 / 212.0))}]
-set height [expr {$width * 212.0 / 230.0}]
-set half_width [expr {round($width / 2 / $site_width) * $site_width}]
-set half_height [expr {round($height / 2 / $row_height) * $row_height}]
-set width [expr {2 * $half_width}]
-set height [expr {2 * $half_height}]
-puts [format "outline: %.3f x %.3f um, L %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $width $height [expr {0.75 * $width * $height}] $cell_area $macro_area \
-  [expr {100 * ($cell_area + $macro_area) / (0.75 * $width * $height)}]]
+# The L is the bounding box W x H less its north-east quarter. The outline was
+# fixed at RTL freeze from the placed area (21,444 um2 of cells, taps and
+# macros) at 52% over the L, and is drawn from these numbers since.
+set width 244.188
+set height 225.180
+set half_width [expr {$width / 2}]
+set half_height [expr {$height / 2}]
+puts [format "outline: %.3f x %.3f um, L %.0f um2" $width $height [expr {0.75 * $width * $height}]]
 
 # The core stands two rows inside the die, so that no rail lies on the die's edge.
 set outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
@@ -75,6 +51,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 proc place_column {macros x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
   foreach macro $macros {
     set y [expr {floor(($y - [[$macro getMaster] getHeight] / double($dbu)) / 0.27) * 0.27}]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
@@ -108,19 +85,27 @@ set cache [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]
 
 set macro_width 16.72
 set channel 20.0
-set edge_gap 10.0
 
-# group W, banks 0 to 3, in the west arm north of the elbow, clear of the notch's west edge
-set west_x [expr {$half_width - $edge_gap - 2 * $macro_width - $channel}]
-set top_y [expr {$height - 6.0}]
+# group W, banks 0 to 3, in the west arm against the north edge
+# The filter-output pins of pixels 2 and 3 take the lowest 24 um of the
+# notch's west edge, so the columns start above them, and the channel opens
+# south onto the hub.
+set west_x [expr {$half_width - 10.0 - 2 * $macro_width - $channel}]
+set top_y [expr {$height - 2.0}]
 place_column [lrange $cache 0 3] $west_x $top_y MY
 place_column [lrange $cache 4 7] [expr {$west_x + $macro_width + $channel}] $top_y R0
 
-# group S, banks 4 to 7, in the south arm east of the elbow, clear of the notch's south edge
-set south_x [expr {$half_width + $edge_gap}]
-set top_y [expr {$half_height - $edge_gap}]
-place_column [lrange $cache 8 11] $south_x $top_y MY
-place_column [lrange $cache 12 15] [expr {$south_x + $macro_width + $channel}] $top_y R0
+# group S, banks 4 to 7, in the south arm east of the pins of pixels 0 and 1
+# The hub lies west of this group, so a net into its channel would have to
+# cross the west column. Each column is split between its second and third
+# macro by a 10 um passage that leads from the hub into the channel.
+set south_x [expr {$half_width + 26.0}]
+set top_y [expr {$half_height - 8.0}]
+set passage 10.0
+foreach first {8 12} x [list $south_x [expr {$south_x + $macro_width + $channel}]] orientation {MY R0} {
+  place_column [lrange $cache $first [expr {$first + 1}]] $x $top_y $orientation
+  place_column [lrange $cache [expr {$first + 2}] [expr {$first + 3}]] $x [expr {$top_y - 2 * 21.6 - $passage}] $orientation
+}
 
 # feedback deduplicator against the east edge of the south arm, pins facing west
 set hash_x [expr {$width - $margin - [[[lindex $hash 0] getMaster] getWidth] / double($dbu)}]
@@ -140,8 +125,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # pins
 # Pins stand two tracks apart: M4 on the vertical edges, M5 on the horizontal
 # ones. Each interface starts at a given point and runs along its edge.
-proc place_pin_run {names edge start} {
-  set pitch 0.096
+# The filter output stands four tracks apart, since its 241 pins at two
+# tracks gave via spacing errors and shorts where their wires met.
+proc place_pin_run {names edge start {pitch 0.096}} {
   set offset 0.012
   set depth 0.084
   upvar #0 width width height height half_width half_width half_height half_height
@@ -177,8 +163,8 @@ set quad [concat [bits qi_valid] [bits qi_ready] [bits qi_pt_sel*] [bits qi_lod*
 place_pin_run $quad west [expr {$half_height - 0.096 * [llength $quad] / 2}]
 
 # filter output: pixels 0 and 1 on the notch's south edge, 2 and 3 on its west edge, from the corner
-place_pin_run [concat [bits fo_valid] [pixels 0 1]] notch_south [expr {$half_width + 2.0}]
-place_pin_run [pixels 2 3] notch_west [expr {$half_height + 2.0}]
+place_pin_run [concat [bits fo_valid] [pixels 0 1]] notch_south [expr {$half_width + 0.5}] 0.192
+place_pin_run [pixels 2 3] notch_west [expr {$half_height + 0.5}] 0.192
 
 # south edge, west to east: scan, L2 request and response, clock and reset at the hub, feedback at the east end
 place_pin_run [concat [bits scan_en] [bits scan_in*] [bits scan_out*]] south 10.0
@@ -212,9 +198,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart and the deck wants 45
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x28 fakeram7_256x34} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram7_128x64 \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The deduplicator's macros get M5 and M6 straps of their own at 2.16 and
+# 2.7 um. On the core's straps each 64x28 macro, 6 um tall, met the M6 straps
+# at two or three vias, and the static drop there reached 3.5%. These macros
+# stand 0.2 um apart, and a halo would take each one's straps off the next.
+define_pdn_grid -name deduplicator_macros -voltage_domains CORE -macro -cells {fakeram7_64x28 fakeram7_256x34} \
+  -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_stripe -grid deduplicator_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid deduplicator_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid deduplicator_macros -layers {M4 M5}
+add_pdn_connect -grid deduplicator_macros -layers {M5 M6}
+add_pdn_connect -grid deduplicator_macros -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

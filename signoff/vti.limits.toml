@@ -111,3 +111,9 @@ min = 4.24
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 244.188 x 225.180 um bounding box, the L at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 54980
+max = 54990
