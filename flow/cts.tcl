@@ -48,30 +48,36 @@ puts "clock gates: $gates made ICGx4"
 # balances the branch below it, which clocked the gates of wide registers up
 # to 218 ps ahead of the registers' mean and took that time from their enable
 # paths. Each gate is therefore copied until no copy drives more than 24
-# registers, found by halving the gate's registers along the longer side of
-# their box, and every copy stands at the middle of its own registers.
+# registers or spans more than 20 um, found by halving the gate's registers
+# along the longer side of their box, and every copy stands at the middle of
+# its own registers. A copy of 24 registers 60 um apart got a leaf buffer
+# that drove both ends, with 150 ps of slew at the typical corner.
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc split_sinks {sinks limit} {
+proc split_sinks {sinks limit span} {
   set count [llength $sinks]
-  if { $count <= $limit } {
+  if { $count <= 1 } {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis 2
-  if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] } {
-    set axis 1
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { $count <= $limit && max($width, $height) <= $span } {
+    return [list $sinks]
   }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
-  set parts [expr {($count + $limit - 1) / $limit}]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
   set half [expr {($parts / 2) * $count / $parts}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]
 }
 
 set gate_limit 24
+set gate_span [expr {20 * [$block getDbUnitsPerMicron]}]
 set copies 0
 foreach gate [$block getInsts] {
   if { [$gate getMaster] != $gate_master } {
@@ -85,7 +91,7 @@ foreach gate [$block getInsts] {
     }
   }
   set index 0
-  foreach group [split_sinks $sinks $gate_limit] {
+  foreach group [split_sinks $sinks $gate_limit $gate_span] {
     if { $index == 0 } {
       set copy $gate
     } else {
@@ -113,7 +119,7 @@ foreach gate [$block getInsts] {
     incr index
   }
 }
-puts "clock gates: $copies copies, at most $gate_limit registers each"
+puts "clock gates: $copies copies, at most $gate_limit registers and 20 um each"
 detailed_placement
 
 # register trees for core_clk and ring_clk
