@@ -7,7 +7,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach ram,fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(ram).lef)
 
-.PHONY: scan_stitch cts cts_repair global_route detail_route final gds check-layers check-straps \
+.PHONY: scan_stitch cts cts_repair global_route detail_route eco final gds check-layers check-straps \
 	check-layers-fails check-straps-fails flow-route layout-final
 
 $(STAMPS)/scan_stitch: $(BUILD)/detail_place.odb stamp-always
@@ -25,7 +25,10 @@ $(STAMPS)/global_route: $(BUILD)/cts_repair.odb stamp-always
 $(STAMPS)/detail_route: $(BUILD)/global_route.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/detail_route.tcl)
 
-$(STAMPS)/final: $(BUILD)/detail_route.odb stamp-always
+$(STAMPS)/eco: $(BUILD)/detail_route.odb stamp-always
+	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl)
+
+$(STAMPS)/final: $(BUILD)/eco.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/final.tcl)
 
 # stages
@@ -37,6 +40,7 @@ cts: $(BUILD)/cts.odb
 cts_repair: $(BUILD)/cts_repair.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -11,16 +11,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Signals use M2 to M7 and the clock M4 to M7. Nothing may route above M7,
 # which the reduced platform no longer holds.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The west column of the east cache group blocks M1 to M4, so nets from the
-# hub to that group's bank channel cross it on M6 alone. M6 and M4 are
-# otherwise lightly used, and with the platform's 0.25 on them the router
-# ran past 60 extra iterations without clearing the overflow there.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.25
+# The platform's adjustment of 0.25 on every layer. Lower values on M4 and
+# M6 once cleared the overflow beside a cache column, but promised tracks
+# that the detailed router could not give (57,932 markers in its first pass).
+set_global_routing_layer_adjustment M2-M7 0.25
 set_macro_extension 2
 
 # global_route stops with an error while any overflow remains
@@ -32,7 +26,9 @@ report_corner_slack
 # repair on routed estimates
 # Both repairs are capped. Without a cap the hold repair spent half an hour on
 # one endpoint whose fix would have broken its setup.
-repair_design
+# Routed wires came out slower than these estimates, and 102 pins broke the
+# slew limit at the slow corner, so design repair keeps a margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 5 -max_iterations 300 -verbose
 global_route -start_incremental

@@ -1,0 +1,92 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/detail_route.odb
+set ::clock_tree_built 1
+read_sdc $flow/vti.sdc
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set block [ord::get_db_block]
+
+# extracted timing of the routed block
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_routed.spef
+}
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# connections before the repair
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair on extracted parasitics
+# Every cell stays where the router left it, and only new and resized cells
+# are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -max_iterations 200 -verbose
+repair_timing -hold -hold_margin 3 -max_iterations 200 -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $placed $name] || [dict get $placed $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { ![dict exists $before $name] || [dict get $before $name] != [net_pins $net] } {
+    dict set changed $name $net
+  }
+}
+foreach net [dict values $changed] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+global_connect
+
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
+report_design_area
+
+write_db $build/eco.odb
