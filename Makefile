@@ -11,6 +11,7 @@ all: flow-place
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 include models/model.mk
 
 # own quick tests
@@ -36,7 +37,7 @@ ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorpl
 # them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
-	check-floorplan check-floorplan-fails
+	check-floorplan check-floorplan-fails views check-views-fails
 
 signoff: $(BUILD)/final.gds layout-final
 	@failed=""; \
