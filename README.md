@@ -97,7 +97,8 @@ for `make model`.
 | `make ci` | model tests, bench, mutants, flow through placement, early sign-off and floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | synthesis through placed timing |
-| `make signoff` | back end to the GDS, the own checks below, then `signoff run signoff/vti.toml` in both modes |
+| `make signoff` | back end to the GDS, the own checks below, the hand-off views, then `signoff run signoff/vti.toml` in both modes |
+| `make views` | hand-off views from the final database into `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode), then `check-views`; see `doc/integration.rst` |
 | `make model` | Murphi models of the fill protocol (outside CI) |
 
 `build/` is not committed. Stages are redone when the content of their inputs
@@ -109,7 +110,8 @@ sign-off run writes its reports to `build/signoff/vti/`.
 
 The sign-off command judges function, logic, layout, decks and timing. The
 project's own scripts cover what it does not measure. Each is run by
-`make signoff`, and each has a bad case in `tests/cases/` that it must refuse.
+`make signoff`, and each has a bad case that it must refuse, in `tests/cases/`
+unless the table says otherwise.
 
 | Target | Judges | Bad case |
 |---|---|---|
@@ -119,6 +121,7 @@ project's own scripts cover what it does not measure. Each is run by
 | `check-floorplan` | utilization over the L, keep-outs, macro orientation and facing, pin sides, supplies | a rotated macro, an unconnected tap, 4,000 um2 of extra cells |
 | `check-layers` | no shape on V7, M8, V8, M9 or V9 in the GDS, and shapes on every layer M1 to M7 | one M8 wire and one V7 cut |
 | `check-straps` | supply straps take at most a quarter of the M6 and M7 tracks | M7 stripes widened to 3 um |
+| `check-views` | every hand-off view present and not empty, each model at its own corner, SDCs that source no file, an abstract holding the L with no layer above M7 | the views without the TT model, linked by the target |
 
 The design is one flat level, so there is no timing across a hierarchy to
 check.
