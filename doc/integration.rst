@@ -253,7 +253,9 @@ Views
 
 ``make views`` builds every view from the final database
 ``build/vti/final.odb`` into ``build/vti/views/``, and ``make signoff`` runs it
-too. Nothing under ``build/`` is committed. Each OpenROAD session runs on
+too. Nothing under ``build/`` is committed. A step is redone when the
+content of its script, of the constraints it reads or of the final database
+changes, as the flow's stages are. Each OpenROAD session runs on
 ``VIEWS_THREADS`` threads (3 unless set), one session at a time, and writes
 its log beside the database (``build/vti/views_*.log``). A view is written
 under a temporary name and renamed only when its session has passed its own

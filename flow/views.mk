@@ -17,6 +17,17 @@ views: check-views
 # one OpenROAD session at a time, each on VIEWS_THREADS threads
 .NOTPARALLEL: check-views check-views-fails
 
+# Each step follows the content stamp of its script and of the final
+# database, as the flow's stages do.
+$(STAMPS)/views_abstract: $(BUILD)/final.odb stamp-always
+	$(call content_stamp,$< $(VTI_ROOT)/flow/views_abstract.tcl)
+
+$(STAMPS)/views_model: $(BUILD)/final.odb stamp-always
+	$(call content_stamp,$< $(VTI_ROOT)/flow/views_model.tcl $(VTI_ROOT)/flow/vti.sdc)
+
+$(STAMPS)/views_sdc: $(BUILD)/final.odb stamp-always
+	$(call content_stamp,$< $(VTI_ROOT)/flow/views_sdc.tcl $(VTI_ROOT)/flow/vti.sdc)
+
 $(VIEWS):
 	mkdir -p $@
 
@@ -28,19 +39,18 @@ $(VIEWS)/vti.odb: $(BUILD)/final.odb | $(VIEWS)
 	ln -f $< $@
 
 # abstract and netlist
-$(VIEWS)/vti.lef $(VIEWS)/vti.v &: $(BUILD)/final.odb $(VTI_ROOT)/flow/views_abstract.tcl | $(VIEWS)
+$(VIEWS)/vti.lef $(VIEWS)/vti.v &: $(STAMPS)/views_abstract | $(VIEWS)
 	$(VIEWS_ENV) $(OPENROAD) $(VTI_ROOT)/flow/views_abstract.tcl > $(BUILD)/views_abstract.log 2>&1 \
 		|| (tail -40 $(BUILD)/views_abstract.log; exit 1)
 	grep "^abstract:" $(BUILD)/views_abstract.log
 
 # timing model and parasitics, one corner a session
-$(VIEWS)/vti_%.lib $(VIEWS)/vti_%.spef: $(BUILD)/final.odb $(VTI_ROOT)/flow/views_model.tcl $(VTI_ROOT)/flow/vti.sdc | $(VIEWS)
+$(VIEWS)/vti_%.lib $(VIEWS)/vti_%.spef: $(STAMPS)/views_model | $(VIEWS)
 	$(VIEWS_ENV) CORNER=$* $(OPENROAD) $(VTI_ROOT)/flow/views_model.tcl > $(BUILD)/views_model_$*.log 2>&1 \
 		|| (tail -40 $(BUILD)/views_model_$*.log; exit 1)
 
 # constraints of each mode, resolved after the tree
-$(VIEWS)/vti_%.sdc: $(BUILD)/final.odb $(VTI_ROOT)/flow/views_sdc.tcl $(VTI_ROOT)/flow/vti.sdc \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vti_$(corner).spef)
+$(VIEWS)/vti_%.sdc: $(STAMPS)/views_sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vti_$(corner).spef)
 	$(VIEWS_ENV) MODE=$* $(OPENROAD) $(VTI_ROOT)/flow/views_sdc.tcl > $(BUILD)/views_sdc_$*.log 2>&1 \
 		|| (tail -40 $(BUILD)/views_sdc_$*.log; exit 1)
 
