@@ -120,14 +120,34 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates: $copies copies, at most $gate_limit registers and 20 um each"
+
+# Each copy drives its registers without a tree of its own, since the tree
+# builder put a root and a leaf buffer under each of 3,154 copies, about
+# 2,000 um2 of buffers. A copy of more than 12 registers is made ICGx8DC,
+# whose Liberty gives 44 ps of slew at the slow corner into 23 fF, about 24
+# registers and 20 um of wire.
+set strong_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+set strong 0
+foreach gate [$block getInsts] {
+  if { [$gate getMaster] == $gate_master } {
+    set registers [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+    if { $registers > 12 } {
+      $gate swapMaster $strong_master
+      incr strong
+    }
+  }
+}
+puts "clock gates: $strong copies of more than 12 registers made ICGx8DC"
 detailed_placement
 
 # register trees for core_clk and ring_clk
-# The gate copies count as macros to the tree builder, and its default
+# Only the two clock nets are named, so the nets below the gate copies get no
+# tree. The gate copies count as macros to the tree builder, and its default
 # clusters of them left long leaf wires that the placement estimate missed
 # (a leaf of 45 fF gave one gate 104 ps at the fast corner once routed), so
 # they are held to 15 um.
-clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm core_clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]] \
+  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 15 \
   -distance_between_buffers 40 -repair_clock_nets
