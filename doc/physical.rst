@@ -95,11 +95,14 @@ and an obstruction on each of M1 to M7, so that the abstract and the router
 keep out of it. The core stands 0.54 um (two rows) inside the die, so that no
 rail lies on the die's edge.
 
-The outline is sized from the synthesized netlist for 52% utilization over
+The outline was sized from the synthesized netlist for 52% utilization over
 the L, with every flop counted at its scan size (SDFHx1 is 0.36 um2 against
-0.29 um2 for DFFHQNx1). It is never smaller than the plan's 230 x 212 um.
-Half of W is rounded to the site width (0.054 um) and half of H to the row
-height (0.27 um). The outline is fixed at RTL freeze.
+0.29 um2 for DFFHQNx1), and never smaller than the plan's 230 x 212 um. At RTL
+freeze it was recomputed from the placed area (21,444 um2 of cells, taps and
+macros, ``make flow-place`` on the frozen RTL) and fixed at W x H = 244.188 x
+225.180 um, a bounding box of 54,986 um2 and an L of 41,240 um2. The
+floorplan script draws these numbers. Half of W is a whole number of sites
+(0.054 um) and half of H a whole number of rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +131,12 @@ height (0.27 um). The outline is fixed at RTL freeze.
      - 243.32 x 224.10
      - 40,897
      - 52.0%
+   * - frozen RTL, fixed outline, make flow-place
+     - 14,945
+     - 6,505
+     - 244.19 x 225.18
+     - 41,240
+     - 52.0%
 
 The cache macros stand as two columns of four per group, tag over entry. The
 west column is mirrored (MY) and the east one is in R0, so the pins of both,
@@ -142,14 +151,24 @@ are ordered by the number in the instance name.
    * - Macros
      - Place
    * - banks 0 to 3
-     - West arm north of the elbow, 10 um clear of the notch's west edge and
-       6 um below the north edge
+     - West arm, 10 um clear of the notch's west edge and 2 um below the north
+       edge, so that the lowest 24 um of the notch's west edge, where the pins
+       of pixels 2 and 3 stand, has no macro beside it. The channel opens
+       south onto the hub.
    * - banks 4 to 7
-     - South arm east of the elbow, 10 um clear of the notch's south edge and
-       of the notch's corner
+     - South arm, 26 um east of the notch corner, clear of the pins of pixels
+       0 and 1, and 8 um below the notch's south edge. Each column is split
+       between banks by a 10 um passage, which leads from the hub into the
+       channel, since the hub lies west of this group.
    * - four 64x28, one 256x34
      - Against the east edge of the south arm in R0, pins facing west, the
        FIFO above the hash banks
+
+The first full pass had group S 10 um from the notch corner in unbroken
+columns. Every net from the hub into its channel then crossed the west column
+on M6, global routing overflowed there, and the filter-output pins stood
+straight above that column (see the run record of the global-route overflow
+beside the east cache group).
 
 Taps (TAPCELL_ASAP7_75t_R) stand every 25 um, and rows are cut 2 um around
 each macro.
@@ -158,8 +177,10 @@ Pins
 ----
 
 Pins stand two tracks (0.096 um) apart, on M4 on the vertical edges and on M5
-on the horizontal ones, 0.084 um deep. Positions are given from the lower or
-left end of the edge.
+on the horizontal ones, 0.084 um deep. The filter output stands four tracks
+(0.192 um) apart, because at two tracks its wires gave via spacing errors and
+shorts in the first full pass. Positions are given from the lower or left end
+of the edge.
 
 .. list-table::
    :header-rows: 1
@@ -173,10 +194,10 @@ left end of the edge.
      - centred on H/2
    * - ``fo_valid``, pixels 0 and 1
      - notch, south edge
-     - from 2 um east of the notch corner
+     - from 0.5 um east of the notch corner, 23.2 um long
    * - pixels 2 and 3
      - notch, west edge
-     - from 2 um north of the notch corner
+     - from 0.5 um north of the notch corner, 23.0 um long
    * - scan (``scan_*``)
      - south
      - from 10 um
@@ -218,12 +239,17 @@ Power grid
      - horizontal straps
      - 0.288
      - 5.4
-     - 12.9%
+     - 13.1%
    * - M7
      - vertical stripes, the block's supply pins
      - 0.544
      - 10.8
      - 11.4%
+   * - M5, M6 over the deduplicator's macros
+     - straps of a grid of their own
+     - 0.12, 0.288
+     - 2.16, 2.7
+     - within the M6 share
 
 Each pitch holds one VDD and one VSS strap. A track counts as taken where a
 minimum-width wire on it would stand closer to a strap than the minimum
@@ -231,8 +257,11 @@ spacing, so a strap of width w takes w plus one spacing and one wire width of
 routing. The shares in the table are measured by the floorplan check on the
 placed layout, against the limit of 25% of the tracks. The M6 to M7 vias are
 placed at a cut pitch of 0.34 by 0.08 um, because pdngen's own arrays stand
-34 nm apart and the deck wants 45. The macro grid connects the macros' M4
-pins to the M5 straps that cross them. check_power_grid finds every shape of
+34 nm apart and the deck wants 45. The macro grid connects the cache macros'
+M4 pins to the M5 straps that cross them. The deduplicator's five macros have
+a grid of their own with denser M5 and M6 straps and no halo. On the core's
+straps, each 6 um tall 64x28 macro met the M6 straps at two or three vias,
+and the first full pass read 3.5% of static drop there. check_power_grid finds every shape of
 VDD and VSS connected after the floorplan stage.
 
 The chip's straps land on the M7 stripes, which are the block's supply pins,
