@@ -100,18 +100,25 @@ $(BUILD)/layout_placed.png: $(STAMPS)/layout_image
 		LEFS="$(foreach lef,$(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a) fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(lef).lef)" \
 		klayout -zz -r $(VTI_ROOT)/flow/layout_image.py
 
-# CI runs through legal placement, since the floorplan check judges keep-outs
-# on a legal placement; flow-place adds the placed timing report
+# CI runs through legal placement and the chain stitching, since the
+# floorplan check judges keep-outs on a legal placement and follows the
+# chains; flow-place adds the placed timing report
 flow-ci: check-floorplan
 flow-place: timing check-floorplan layout-image
 
 # floorplan and scan targets
-# make signoff runs the same check on the final database.
-FLOORPLAN_ODB ?= $(BUILD)/detail_place.odb
+# make signoff runs the same check and its cases on the final database.
+FLOORPLAN_ODB ?= $(BUILD)/scan_stitch.odb
 check-floorplan: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) ODB=$< $(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl
 
-check-floorplan-fails: $(BUILD)/detail_place.odb
+# The routing-layer and chain cases share one run, because each run spends
+# most of its two minutes in the supply grid check. Each case leaves its own
+# FAIL line, and every one must appear.
+SETTING_CASES := floorplan_routing_signal_m8 floorplan_routing_setting_missing \
+	floorplan_chain_broken_link floorplan_chain_synchronizer_end floorplan_chain_two_clocks
+
+check-floorplan-fails: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) ODB=$< CASE=$(VTI_ROOT)/tests/cases/floorplan_rotated_macro.tcl \
 		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_fails.log 2>&1; \
 		status=$$?; grep "^FAIL" $(BUILD)/check_floorplan_fails.log; \
@@ -127,6 +134,18 @@ check-floorplan-fails: $(BUILD)/detail_place.odb
 		status=$$?; grep -m 4 "^FAIL" $(BUILD)/check_floorplan_utilization.log; \
 		if [ $$status -ne 0 ] && grep -q "^FAIL utilization: .* over the L is above 60%" $(BUILD)/check_floorplan_utilization.log; then \
 		echo "check_floorplan refused the over-utilized L"; else echo "check_floorplan did not refuse the over-utilized L"; exit 1; fi
+	$(FLOW_ENV) ODB=$< CASE="$(patsubst %,$(VTI_ROOT)/tests/cases/%.tcl,$(SETTING_CASES))" \
+		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_settings.log 2>&1; \
+		status=$$?; grep "^FAIL" $(BUILD)/check_floorplan_settings.log; missed=0; \
+		for line in "^FAIL layers: .*/case_detail_route.tcl routes signals on M2-M8, not M2-M7" \
+			"^FAIL layers: .*/case_config.mk sets no MAX_ROUTING_LAYER" \
+			"^FAIL scan: chain 5 breaks after " \
+			"^FAIL scan: chain 23 ends on the synchronizer first stage u_ring_reset_sync.stage1" \
+			"^FAIL scan: chain 22 mixes core_clk and ring_clk"; do \
+		grep -q "$$line" $(BUILD)/check_floorplan_settings.log || { echo "check_floorplan gave no line $$line"; missed=1; }; done; \
+		if [ $$status -ne 0 ] && [ $$missed -eq 0 ]; then \
+		echo "check_floorplan refused the moved routing layers and the broken, mixed and badly ended chains"; \
+		else echo "check_floorplan did not refuse every routing-layer and chain case"; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD) $(ORFS_WORK) $(PLATFORM_DIR)

@@ -1,6 +1,17 @@
 read_db $::env(ODB)
+
+# settings read from the flow
+# They are named ahead of the cases, so that a case can point them at a
+# changed copy.
+set flow [file normalize [file join [file dirname [info script]] .. flow]]
+set routing_scripts [list $flow/global_route.tcl $flow/detail_route.tcl]
+set platform_config [file join $::env(PLATFORM_DIR) config.mk]
+
+# CASE holds one or more bad cases, each applied in turn
 if { [info exists ::env(CASE)] } {
-  source $::env(CASE)
+  foreach case $::env(CASE) {
+    source $case
+  }
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -247,12 +258,65 @@ foreach via [$tech getVias] {
     fail "layers: the technology still holds via [$via getName]"
   }
 }
-set platform_config [file join $::env(PLATFORM_DIR) config.mk]
-set config [open $platform_config]
-set text [read $config]
-close $config
-if { ![regexp -line {^export MAX_ROUTING_LAYER\s+\?=\s+M7\s*$} $text] } {
-  fail "layers: $platform_config does not end routing at M7"
+
+# platform settings
+# A setting counts only where it is written as plain layer names, so one that
+# is missing or cannot be read that way fails.
+set stack {M1 M2 M3 M4 M5 M6 M7}
+if { [catch {open $platform_config} config] } {
+  fail "layers: $platform_config cannot be read"
+  set text {}
+} else {
+  set text [read $config]
+  close $config
+}
+foreach {setting wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER {M2 M3 M4 M5 M6 M7}} {
+  if { ![regexp -line "^export $setting\\s+\\??=\\s*(\\S+)\\s*$" $text -> value] } {
+    fail "layers: $platform_config sets no $setting"
+  } elseif { $value ni $wanted } {
+    fail "layers: $platform_config sets $setting to $value, not [expr {[llength $wanted] == 1 ? $wanted : "M2 to M7"}]"
+  }
+}
+
+# routing stages: signals on M2 to M7, the clock within them
+foreach script $routing_scripts {
+  if { [catch {open $script} stream] } {
+    fail "layers: $script cannot be read"
+    continue
+  }
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set settings [lsearch -all -regexp $lines {^\s*set_routing_layers\M}]
+  if { [llength $settings] != 1 } {
+    fail "layers: $script sets the routing layers [llength $settings] times, not once"
+    continue
+  }
+  set setting [lindex $settings 0]
+  set router [lsearch -regexp $lines {^\s*(global_route|detailed_route)\M}]
+  if { $router < $setting } {
+    fail "layers: $script sets the routing layers after its router runs, or runs no router"
+  }
+  set words [string trim [lindex $lines $setting]]
+  if { [regexp {[$\[;#]} $words] || [catch {dict create {*}[lrange $words 1 end]} options] } {
+    fail "layers: line [expr {$setting + 1}] of $script cannot be read: $words"
+    continue
+  }
+  set signal [expr {[dict exists $options -signal] ? [dict get $options -signal] : "no range"}]
+  if { $signal ne "M2-M7" } {
+    fail "layers: $script routes signals on $signal, not M2-M7"
+  }
+  if { [dict exists $options -clock] } {
+    set clock [dict get $options -clock]
+    if { ![regexp {^(M[0-9])-(M[0-9])$} $clock -> bottom top] \
+      || [lsearch $stack $bottom] < 1 || [lsearch $stack $top] < [lsearch $stack $bottom] } {
+      fail "layers: $script routes the clock on $clock, outside M2 to M7"
+    }
+  }
+  foreach line $lines {
+    if { [regexp {\-(bottom|top)_routing_layer\s+(\S+)} $line -> side layer] && [lsearch $stack $layer] < 1 } {
+      fail "layers: $script sets the $side routing layer to $layer on its router"
+    }
+  }
 }
 
 # supply straps: at most a quarter of the M6 and M7 tracks
@@ -312,6 +376,161 @@ foreach inst [$block getInsts] {
 puts "scan flops: $scan_flops"
 if { $scan_flops == 0 } {
   fail "scan: the design has no scan flop"
+}
+
+# scan chains: 24, each from scan_in[n] to scan_out[n] on one clock
+# A link is followed from QN to the next SI through the buffers and delay
+# cells that repair puts on it. SDFH has only QN, so every chain inverts once
+# per flop.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach term [$net getBTerms] {
+      if { [string match scan_out* [$term getName]] } {
+        lappend loads [list port [$term getName]]
+      }
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match SDFH* $master] && [[$pin getMTerm] getName] == "SI" } {
+        lappend loads [list flop $inst]
+      } elseif { [regexp {^(BUF|HB)} $master] && [$pin isInputSignal] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+# the clock port behind a clock pin, through the tree's buffers and gates
+set clock_ports {}
+proc clock_port {net} {
+  global clock_ports
+  set path {}
+  set port {}
+  while { ![dict exists $clock_ports $net] && $net != "NULL" && [llength $path] < 100 } {
+    lappend path $net
+    set terms [$net getBTerms]
+    if { [llength $terms] > 0 } {
+      set port [[lindex $terms 0] getName]
+      break
+    }
+    set driver {}
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver == {} } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|HB)} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if { [dict exists $clock_ports $net] } {
+    set port [dict get $clock_ports $net]
+  }
+  foreach step $path {
+    dict set clock_ports $step $port
+  }
+  return $port
+}
+
+set chain_count 24
+foreach direction {scan_in scan_out} {
+  set ports [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] "$direction\\\[*"]
+  if { [llength $ports] != $chain_count } {
+    fail "scan: [llength $ports] $direction ports, not $chain_count"
+  }
+}
+set chained {}
+set chain_clocks {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  if { $term == "NULL" } {
+    fail "scan: chain $chain has no port scan_in\[$chain\]"
+    continue
+  }
+  set net [$term getNet]
+  set last [$term getName]
+  set clocks {}
+  set end {}
+  while { 1 } {
+    set loads [scan_loads $net]
+    if { [llength $loads] != 1 } {
+      fail "scan: chain $chain [expr {[llength $loads] ? "forks into [llength $loads] loads" : "breaks"}] after $last"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if { $kind == "port" } {
+      set end $load
+      break
+    }
+    if { [dict exists $chained $load] } {
+      fail "scan: chain $chain runs into [$load getName] again, which chain [dict get $chained $load] holds"
+      break
+    }
+    dict set chained $load $chain
+    dict set clocks [clock_port [[$load findITerm CLK] getNet]] 1
+    set last [$load getName]
+    set net [[$load findITerm QN] getNet]
+  }
+  if { $end == {} } {
+    continue
+  }
+  set clocks [dict keys $clocks]
+  if { $end ne "scan_out\[$chain\]" } {
+    fail "scan: chain $chain ends at $end, not scan_out\[$chain\]"
+  }
+  if { [llength $clocks] == 0 } {
+    fail "scan: chain $chain holds no flop"
+  } elseif { {} in $clocks } {
+    fail "scan: chain $chain holds a flop whose clock reaches no port"
+  } elseif { [llength $clocks] > 1 } {
+    fail "scan: chain $chain mixes [join [lsort $clocks] { and }]"
+  } else {
+    dict incr chain_clocks $clocks
+  }
+  if { [string match *sync*stage1* $last] } {
+    fail "scan: chain $chain ends on the synchronizer first stage $last"
+  }
+}
+set whole [lmap {clock count} $chain_clocks {list $count on $clock}]
+puts "scan chains: [expr {$whole == {} ? "none whole" : [join $whole {, }]}], [dict size $chained] flops chained"
+
+# every scan flop in a chain
+# The end rule finds synchronizer first stages by name, so the name must
+# still match some flops.
+set unchained {}
+set stages 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { ![dict exists $chained $inst] } {
+      lappend unchained [$inst getName]
+    }
+    if { [string match *sync*stage1* [$inst getName]] } {
+      incr stages
+    }
+  }
+}
+if { [llength $unchained] > 0 } {
+  fail "scan: [llength $unchained] scan flops lie in no chain, the first [lindex $unchained 0]"
+}
+if { $stages == 0 } {
+  fail "scan: no flop is named *sync*stage1*, so no chain end can be judged against the synchronizers"
 }
 
 # supplies: every supply pin on its net, and each net one connected grid
