@@ -406,11 +406,11 @@ twin. The clock gates are instantiated cells and are kept.
      - picture of the placed design in KLayout, registers coloured by unit
    * - ``flow-ci``
      -
-     - through detailed placement, then the floorplan check
+     - through detailed placement and chain stitching, then the floorplan
+       check on ``scan_stitch.odb``
    * - ``check-floorplan-fails``
      -
-     - the floorplan check on a case with a macro turned to R90, which must
-       fail
+     - the floorplan check on its bad cases, each of which must fail
 
 Every stage depends on a stamp under ``build/vti/stamps``, written by
 ``scripts/content_stamp`` from the contents of the stage's own scripts, the
@@ -457,9 +457,36 @@ The scan input of each swapped flop takes the flop's own output until the
 chains are stitched by placement. ``scripts/check_floorplan.tcl`` holds the
 placed design to the outline, utilization over the L (at most 60% with taps
 and repair), the notch and macro keep-outs, pin sides and layers, macro
-orientation, regions and facing columns, the routing layers, the strap share
-and the scan flop swap. It judges keep-outs on a legal placement, since
-global placement still puts cells in the notch and in macro halos.
+orientation, regions and facing columns, the routing layers, the strap share,
+the scan flop swap and the chains. It judges keep-outs on a legal placement,
+since global placement still puts cells in the notch and in macro halos.
+
+The routing layers are judged in the technology and in the flow's own
+settings. The technology must route on M1 to M7 alone. The platform's
+``config.mk`` must set MIN_ROUTING_LAYER to M2, MAX_ROUTING_LAYER to M7 and
+MIN_CLK_ROUTING_LAYER within them. ``flow/global_route.tcl`` and
+``flow/detail_route.tcl`` must each hold one ``set_routing_layers`` line,
+ahead of their router, with signals on M2-M7 and the clock within M2 to M7.
+No ``-bottom_routing_layer`` or ``-top_routing_layer`` option there may name
+a layer outside them. A setting that is missing, or written with a variable
+or command instead of layer names, fails.
+
+The chains are followed in the database from each ``scan_in`` port, from QN
+to the next SI through buffers and delay cells, and each must end at the
+``scan_out`` port of the same number. There must be exactly 24 chains. All
+flops of a chain must be clocked from the same clock port, traced back
+through the tree's buffers and clock gates. Every SDFH must lie in exactly
+one chain, and no chain may end on a flop named as a synchronizer's first
+stage (``*sync*stage1*``). The stitched chains first exist in
+``scan_stitch.odb``, so CI runs the stitch stage and checks that database.
+The stage took 56 s on three cores when run alone on the placed database.
+``make signoff`` checks ``final.odb``, where the chains are ordered by clock
+leaf.
+
+On the databases of the first full pass, one run of the check took 125 s on
+``scan_stitch.odb`` and 293 s on ``final.odb``, most of it in the supply grid
+check. ``check-floorplan-fails`` makes four runs, since the routing-layer and
+chain cases share one, and took 568 s on ``scan_stitch.odb``.
 
 Scan chains
 -----------

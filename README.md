@@ -32,6 +32,8 @@ touch the macros rests on their typical-only view, so it is an estimate.
 | Router markers, DRC, LVS | none beyond a stock block's | 564 router markers, 22 DRC markers in 6 rules, 40 LVS shorts | `make signoff` |
 | Shapes on M8, M9 and their vias | none | none | `make signoff`, `check-layers` |
 | Strap share of M6 and M7 tracks | at most 25% | 13.0% and 11.3% | `make signoff`, `check-floorplan` and `check-straps` |
+| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops, stitched and final | `check-floorplan` |
+| Signal routing layers | M2 to M7 | M2-M7 in global and detailed route, platform M2 to M7 | `check-floorplan` |
 | SLVT share of cells | at most 32% | 5.42% | `make signoff`, `check-slvt` |
 | Utilization over the L | 52% at the start | 52.4% placed, 56.9% with the tree, repair and routing | `make flow-place`, `make signoff` |
 | Cells | about 50,000 (estimate) | 87,914 at synthesis, 94,948 in the final layout | `make signoff` |
@@ -94,7 +96,7 @@ for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model tests, bench, mutants, flow through placement, early sign-off and floorplan check |
+| `make ci` | model tests, bench, mutants, flow through placement and chain stitching, early sign-off and floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | synthesis through placed timing |
 | `make signoff` | back end to the GDS, the own checks below, then `signoff run signoff/vti.toml` in both modes |
@@ -116,7 +118,7 @@ project's own scripts cover what it does not measure. Each is run by
 | `check-xprop` | Icarus four-state run of the RTL, no control output unknown after reset | the ring reset never asserted |
 | `scan-shift` | a pattern shifted through every chain of the final netlist, chains inverting at each SDFH | one chain with a broken link |
 | `check-slvt` | SLVT at most 32% of the cells | 4 SLVT cells in 10 |
-| `check-floorplan` | utilization over the L, keep-outs, macro orientation and facing, pin sides, supplies | a rotated macro, an unconnected tap, 4,000 um2 of extra cells |
+| `check-floorplan` | utilization over the L, keep-outs, macro orientation and facing, pin sides, supplies, routing layers of the technology and the flow's settings, 24 scan chains each on one clock and ending off a synchronizer's first stage | a rotated macro, an unconnected tap, 4,000 um2 of extra cells, detailed routing set to M8, the platform's top routing layer removed, a broken chain link, a ring register at the end of a core chain, a synchronizer's first stage at the end of the ring chain |
 | `check-layers` | no shape on V7, M8, V8, M9 or V9 in the GDS, and shapes on every layer M1 to M7 | one M8 wire and one V7 cut |
 | `check-straps` | supply straps take at most a quarter of the M6 and M7 tracks | M7 stripes widened to 3 um |
 
