@@ -389,9 +389,9 @@ Registers
 
 Every register is in the core domain and 32 bits wide. Reads of numbers that
 are not listed return 0, and writes to them are ignored. Bits that a register
-does not define read 0. ``PT_BASE_LO`` holds all 32 bits as written, and the
-working base ignores bits ``[4:0]``. A write to a counter clears that counter
-alone.
+does not define read 0. ``PT_BASE_LO`` and its working copy hold all 32 bits
+as written, and the read address ignores bits ``[4:0]``. A write to a counter
+clears that counter alone.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,7 @@ module vti_tb_ring
 
   // master queues
   logic [47:0] transmit [$];
+  bit transmit_valid [$];
   logic [47:0] received [4][$];
   logic [47:0] loop_expected [$];
   longint ring_cycle = 0;
@@ -87,7 +88,7 @@ module vti_tb_ring
 
     // outgoing slot
     if (transmit.size() > 0) begin
-      master_valid <= 1'b1;
+      master_valid <= transmit_valid.pop_front();
       master_data <= transmit.pop_front();
     end
     else begin
@@ -98,12 +99,18 @@ module vti_tb_ring
 
   function automatic void send(logic [47:0] value);
     transmit.push_back(value);
+    transmit_valid.push_back(1'b1);
+  endfunction
+
+  function automatic void send_empty();
+    transmit.push_back({$urandom, 16'($urandom)});
+    transmit_valid.push_back(1'b0);
   endfunction
 
   // a packet that travels the whole ring and comes back to the master
   function automatic void send_around(logic [1:0] kind, logic [3:0] hop, logic [9:0] register, logic [31:0] data);
     logic [3:0] back;
-    transmit.push_back(packet(kind, hop, register, data));
+    send(packet(kind, hop, register, data));
     if (kind[1]) begin
       back = (hop > 4'd11) ? 4'd15 : hop + 4'd4;
     end
@@ -166,6 +173,11 @@ module vti_tb_ring
   int retry_total = 0;
   int core_error_total = 0;
 
+  // where the last answer went: ring cycles from the take, and empty slots it let pass
+  int empty_since_take = 0;
+  int answer_slots = 0;
+  int answer_empty_before = 0;
+
   function automatic bit core_error_allowed();
     return !core_rst_n || checker_cycle - core_reset_seen_cycle <= 4 || taken_cycle - core_reset_seen_cycle <= 4;
   endfunction
@@ -217,6 +229,8 @@ module vti_tb_ring
           if (dut_out_data[47:46] == KIND_ERROR) begin
             core_error_total++;
           end
+          answer_slots = int'(checker_cycle - 1 - taken_cycle);
+          answer_empty_before = empty_since_take - 1;
           busy = 1'b0;
           busy_unknown = 1'b0;
           check_ok("ring_answer");
@@ -246,6 +260,9 @@ module vti_tb_ring
     if (dut_in_valid && !kind[1] && hop == 4'd0) begin
       last_request_cycle = checker_cycle;
     end
+    if (!dut_in_valid) begin
+      empty_since_take++;
+    end
     if (ring_rst_n && dut_in_valid) begin
       if (kind[1]) begin
         expect_free = 1'b0;
@@ -274,6 +291,7 @@ module vti_tb_ring
         taken = dut_in_data;
         taken_cycle = checker_cycle;
         taken_total++;
+        empty_since_take = 0;
       end
     end
   end

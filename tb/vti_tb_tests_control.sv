@@ -462,13 +462,15 @@ module vti_tb_tests_control;
   endtask
 
   // Every field of every descriptor gets a distinct value, written in two orders. The staged
-  // copies read back before the frame clear and the working copies after it.
+  // copies read back before the frame clear and the working copies after it. Base bits [4:0]
+  // are set, so both copies must read them back and l2_req_addr must leave them out.
   task automatic descriptors();
     logic [39:0] base [8];
     logic [3:0] last_mip [8];
     logic [31:0] value;
+    int reads_start;
     for (int index = 0; index < 8; index++) begin
-      base[index] = {8'(8'h17 + 8'(29 * index)), 24'($urandom), 3'(index), 5'b0};
+      base[index] = {8'(8'h17 + 8'(29 * index)), 24'($urandom), 3'(index), 5'(31 - 3 * index)};
       last_mip[index] = 4'((5 * index + 3) % 16);
       if (index % 2 == 0) begin
         vti_tb.u_common.write(10'h010 + 10'(4 * index), base[index][31:0]);
@@ -494,12 +496,64 @@ module vti_tb_tests_control;
       end
     end
 
-    // one quad on each table with its new descriptor
-    for (int index = 0; index < 8; index++) begin
-      vti_tb.u_quad.push(random_quad(index, 40));
+    // quads on each table with its new descriptor
+    reads_start = vti_tb.u_l2.reads_total;
+    for (int index = 0; index < 32; index++) begin
+      vti_tb.u_quad.push(random_quad(index % 8, 40));
     end
     vti_tb.u_common.wait_idle();
     wait_feedback_drained();
+    check(vti_tb.u_l2.reads_total - reads_start >= 16, "descriptor_base_reads",
+          $sformatf("%0d reads with base bits [4:0] set", vti_tb.u_l2.reads_total - reads_start));
+  endtask
+
+  // The access time is measured on an empty ring. The slots after a request are then kept
+  // full for longer than that, with passing packets and retried requests for the block, and
+  // one empty slot follows. The answer must take exactly that slot, the first empty one.
+  task automatic ring_first_empty_slot();
+    bit got;
+    logic [47:0] response;
+    int access_slots;
+    int full_slots [$];
+    vti_tb.u_ring.flush();
+    vti_tb.u_ring.send(packet(KIND_READ, 4'd2, REG_ID, 32'h0));
+    expect_node(NODE_DUT, REG_ID, "ring_first_empty_slot_setup");
+    access_slots = vti_tb.u_ring.answer_slots;
+    $display("ring: access answered %0d ring cycles after the request with the ring empty", access_slots);
+    full_slots = '{access_slots + 1, access_slots + 2, access_slots + 3, access_slots + 5, 3 * access_slots};
+    foreach (full_slots[index]) begin
+      int retried;
+      vti_tb.u_common.ring_cycles(8);
+      vti_tb.u_ring.send(packet(KIND_READ, 4'd2, 10'h010 + 10'(index), 32'h0));
+      retried = 0;
+      for (int slot = 0; slot < full_slots[index]; slot++) begin
+        if (slot % 5 == 2) begin
+          vti_tb.u_ring.send(packet(KIND_WRITE, 4'd2, 10'h02a, 32'(slot)));
+          retried++;
+        end
+        else if (slot % 2 == 0) begin
+          vti_tb.u_ring.send_around(KIND_RESPONSE, 4'(4 + slot % 11), 10'(slot), $urandom);
+        end
+        else begin
+          vti_tb.u_ring.send_around(KIND_READ, 4'(5 + slot % 10), 10'(slot), $urandom);
+        end
+      end
+      vti_tb.u_ring.send_empty();
+      for (int slot = 0; slot < 6; slot++) begin
+        vti_tb.u_ring.send_around(KIND_ERROR, 4'd9, 10'(slot), $urandom);
+      end
+      for (int count = 0; count < retried; count++) begin
+        vti_tb.u_ring.receive(NODE_DUT, 200, got, response);
+        check(got && response == packet(KIND_ERROR, DUT_RESPONSE_HOP, 10'h02a, 32'd1), "ring_busy_retry",
+              $sformatf("expected a retry while an answer waits for a slot, got %0b %s", got, packet_text(response)));
+      end
+      expect_node(NODE_DUT, 10'h010 + 10'(index), "ring_first_empty_slot_answer");
+      check(vti_tb.u_ring.answer_empty_before == 0 && vti_tb.u_ring.answer_slots == full_slots[index] + 1,
+            "ring_first_empty_slot", $sformatf("after %0d full slots the answer came %0d slots after the request, with %0d empty slots passed before it",
+                                               full_slots[index], vti_tb.u_ring.answer_slots, vti_tb.u_ring.answer_empty_before));
+    end
+    vti_tb.u_common.ring_cycles(20);
+    check(vti_tb.u_ring.loop_expected.size() == 0, "ring_pass_through", "packets lost on the way around");
   endtask
 
   task automatic ring();
@@ -569,6 +623,7 @@ module vti_tb_tests_control;
     expect_node(NODE_DUT, REG_CONFIG, "ring_answer_after_full_ring");
     vti_tb.u_common.ring_cycles(20);
     check(vti_tb.u_ring.loop_expected.size() == 0, "ring_pass_through", "packets lost on the way around");
+    ring_first_empty_slot();
 
     // descriptor halves written in mid-traffic stay staged
     vti_tb.u_l2.latency_min = 100;
