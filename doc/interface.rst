@@ -280,7 +280,12 @@ entry with the lowest ID above the ID of the last read, else the lowest
 waiting ID. The next read is chosen when the read before it is first
 presented, from the entries waiting then. An entry can be allocated again
 once its fill is written, eight cycles have passed since its fill was
-granted, and every lookup that waited on it has read its line.
+granted, and every lookup that waited on it has read its line. When the last
+of these conditions to be met is the line-buffer read of a quad that leaves
+with ``fo_valid`` in cycle *t*, and a lookup waits for an entry, the read of
+the oldest waiting lookup is presented no later than cycle *t* + 8. This holds
+when that lookup needs a read, no other read is waiting to be sent and
+``l2_req_ready`` is high.
 Responses may come in any order. ``l2_rsp_ready`` is high whenever the block
 is out of reset, so a line is taken in the cycle that it is presented. A
 response whose ID has no outstanding read is taken and dropped.

@@ -37,6 +37,7 @@ module vti_tb_l2
   bit presenting = 1'b0;
   int outstanding_max = 0;
   int reads_of [logic [39:0]];
+  longint read_cycle_of [logic [39:0]];
   int reads_total = 0;
   int reads_since_reset = 0;
   int responses_total = 0;
@@ -155,6 +156,16 @@ module vti_tb_l2
     end
   endfunction
 
+  // the held read of one line, delay cycles from now
+  function automatic void release_line(logic [39:0] address, int delay);
+    foreach (outstanding[index]) begin
+      if (outstanding[index].address == address && !outstanding[index].stale && !outstanding[index].spurious) begin
+        outstanding[index].due = vti_tb.cycle + longint'(delay);
+        outstanding[index].released = 1'b1;
+      end
+    end
+  endfunction
+
   function automatic int pick();
     int chosen [$];
     foreach (outstanding[index]) begin
@@ -218,6 +229,7 @@ module vti_tb_l2
       read.released = 1'b0;
       read.data = table_line(l2_req_addr);
       outstanding.push_back(read);
+      read_cycle_of[l2_req_addr] = vti_tb.cycle;
       if (reads_of.exists(l2_req_addr)) begin
         reads_of[l2_req_addr]++;
       end

@@ -25,6 +25,7 @@ package vti_tb_pkg;
   localparam int L2_MAX_RESPONSE = 512;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
+  localparam int WAITING_READ_CYCLES = 8;
 
   // Each reset pin passes a two-flop synchronizer before it acts, so the outputs are low
   // from the fourth edge after the pin falls. Transfers on the edges before that are

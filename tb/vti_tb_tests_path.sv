@@ -336,6 +336,8 @@ module vti_tb_tests_path;
       warm_set[set_of_line(1, 0, target_x, target_y)] = 1'b0;
     end
     void'(reads_once("fill_window_one_read_per_line"));
+    release_merge_same_cycle();
+    waiting_lookup_service();
     read_order();
     vti_tb.u_common.check_counters();
   endtask
@@ -451,6 +453,146 @@ module vti_tb_tests_path;
     vti_tb.u_l2.hold = 1'b0;
     vti_tb.u_l2.release_held(3);
     vti_tb.u_common.wait_idle();
+  endtask
+
+  // one lookup, every pixel on the page of one bank of a line
+  function automatic quad_t page_quad(int line_x, int line_y, int bank);
+    int lines_x [4] = '{line_x, line_x, line_x, line_x};
+    int lines_y [4] = '{line_y, line_y, line_y, line_y};
+    int banks [4] = '{bank, bank, bank, bank};
+    return quad_of_lines(1, 4'd0, lines_x, lines_y, banks);
+  endfunction
+
+  function automatic logic [39:0] quad_line(quad_t quad, int lane);
+    expect_t item;
+    item = translate(quad, vti_tb.working_base[1], vti_tb.working_mip[1]);
+    return item.address[lane];
+  endfunction
+
+  task automatic wait_reads(int count);
+    while (vti_tb.u_l2.reads_total < count) begin
+      @(negedge vti_tb.core_clk);
+    end
+  endtask
+
+  task automatic wait_outputs(int count);
+    while (vti_tb.u_quad.outputs < count) begin
+      @(negedge vti_tb.core_clk);
+    end
+  endtask
+
+  // Entry E holds line L for quad Q0 and entry F line K for Q1, with every read held. QA
+  // misses a new line and waits, and QD, a miss on L, waits behind it. K returns, then L.
+  // Q0 reads L, Q1 reads K and frees F, QA takes F, and QD reaches the compare a few cycles
+  // later as E, its count at zero, ends its open window. L's return is stepped one cycle at
+  // a time, so that QD's merge falls in the cycle that would otherwise release E (R8).
+  task automatic release_merge_same_cycle();
+    int line_x;
+    int line_y;
+    quad_t q0;
+    quad_t q1;
+    quad_t qa;
+    quad_t qd;
+    vti_tb.u_l2.latency_min = 12;
+    vti_tb.u_l2.latency_max = 12;
+    for (int offset = 0; offset < 12; offset++) begin
+      vti_tb.u_l2.clear_counts();
+      vti_tb.u_l2.hold = 1'b1;
+      fresh_line(1, 0, line_x, line_y);
+      q0 = page_quad(line_x, line_y, 0);
+      qd = page_quad(line_x, line_y, 0);
+      fresh_line(1, 0, line_x, line_y);
+      q1 = page_quad(line_x, line_y, 1);
+      fresh_line(1, 0, line_x, line_y);
+      qa = page_quad(line_x, line_y, 2);
+      vti_tb.u_quad.push(q0);
+      vti_tb.u_quad.push(q1);
+      push_fresh(vti_tb.mq_entries - 2);
+      vti_tb.u_quad.push(qa);
+      vti_tb.u_quad.push(qd);
+      wait_reads(vti_tb.mq_entries);
+      wait_out_pending();
+      vti_tb.u_common.core_cycles(30);
+      vti_tb.u_l2.release_line(quad_line(q1, 0), 0);
+      vti_tb.u_common.core_cycles(20 + offset);
+      vti_tb.u_l2.release_line(quad_line(q0, 0), 0);
+      vti_tb.u_common.core_cycles(80);
+      vti_tb.u_l2.hold = 1'b0;
+      vti_tb.u_l2.release_held(3);
+      vti_tb.u_common.wait_idle();
+    end
+  endtask
+
+  // Every entry holds a held read. Q0 waits on entry E0, and Q1 on line H and then on line
+  // L1, which returns early, so that E1 frees when Q1 reads it after H. QA misses a new line
+  // and waits. L0 returns, E0 frees and QA takes it. QB, a miss on a new line, is stepped
+  // across the cycle after QA's allocation, where it finds no entry and waits with nothing
+  // older waiting. H returns when QA's read appears, and QB must take E1 as soon as it frees.
+  task automatic waiting_lookup_service();
+    int line_x;
+    int line_y;
+    int hx;
+    int hy;
+    quad_t q0;
+    quad_t q1;
+    quad_t qa;
+    quad_t qb;
+    int outputs_start;
+    longint q1_out;
+    int lines_x [4];
+    int lines_y [4];
+    int banks [4] = '{1, 2, 2, 2};
+    vti_tb.u_l2.latency_min = 12;
+    vti_tb.u_l2.latency_max = 12;
+    for (int offset = 4; offset < 16; offset++) begin
+      vti_tb.u_l2.clear_counts();
+      vti_tb.u_l2.hold = 1'b1;
+      fresh_line(1, 0, line_x, line_y);
+      q0 = page_quad(line_x, line_y, 0);
+      fresh_line(1, 0, hx, hy);
+      fresh_line(1, 0, line_x, line_y);
+      lines_x = '{hx, line_x, line_x, line_x};
+      lines_y = '{hy, line_y, line_y, line_y};
+      q1 = quad_of_lines(1, 4'd0, lines_x, lines_y, banks);
+      fresh_line(1, 0, line_x, line_y);
+      qa = page_quad(line_x, line_y, 3);
+      fresh_line(1, 0, line_x, line_y);
+      qb = page_quad(line_x, line_y, 0);
+      outputs_start = vti_tb.u_quad.outputs;
+      vti_tb.u_quad.push(q0);
+      vti_tb.u_quad.push(q1);
+      push_fresh(vti_tb.mq_entries - 3);
+      vti_tb.u_quad.push(qa);
+      wait_reads(vti_tb.mq_entries);
+      wait_out_pending();
+      vti_tb.u_common.core_cycles(30);
+      vti_tb.u_l2.release_line(quad_line(q1, 1), 0);
+      vti_tb.u_common.core_cycles(40);
+      vti_tb.u_l2.release_line(quad_line(q0, 0), 0);
+      vti_tb.u_common.core_cycles(offset);
+      vti_tb.u_quad.push(qb);
+      while (!vti_tb.u_l2.read_cycle_of.exists(quad_line(qa, 0))) begin
+        @(negedge vti_tb.core_clk);
+      end
+      vti_tb.u_l2.release_line(quad_line(q1, 0), 0);
+      wait_outputs(outputs_start + 2);
+      q1_out = vti_tb.u_quad.last_output_cycle;
+      while (!vti_tb.u_l2.read_cycle_of.exists(quad_line(qb, 0))) begin
+        @(negedge vti_tb.core_clk);
+      end
+      check(vti_tb.u_l2.read_cycle_of[quad_line(qb, 0)] - q1_out <= WAITING_READ_CYCLES, "waiting_lookup_takes_entry",
+            $sformatf("offset %0d: read of the waiting lookup %0d cycles after the quad that freed an entry left",
+                      offset, vti_tb.u_l2.read_cycle_of[quad_line(qb, 0)] - q1_out));
+      vti_tb.u_l2.hold = 1'b0;
+      vti_tb.u_l2.release_held(3);
+      vti_tb.u_common.wait_idle();
+    end
+  endtask
+
+  task automatic wait_out_pending();
+    while (vti_tb.u_quad.pending.size() > 0 || vti_tb.u_quad.presenting) begin
+      @(negedge vti_tb.core_clk);
+    end
   endtask
 
   // every mip, clamps to last_mip, fallback, unmapped and a base that wraps
