@@ -4,7 +4,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 PYTHON ?= /usr/bin/python3
 
-.PHONY: all test bench mutants early ci model signoff clean
+.PHONY: all test bench mutants early ci model formal signoff clean
 
 all: flow-place
 
@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include models/model.mk
+include formal/formal.mk
 
 # own quick tests
 test:
@@ -36,7 +37,7 @@ ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorpl
 # them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
-	check-floorplan check-floorplan-fails
+	check-floorplan check-floorplan-fails formal
 
 signoff: $(BUILD)/final.gds layout-final
 	@failed=""; \
