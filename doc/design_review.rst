@@ -83,7 +83,8 @@ pipeline model.
        and the merging quad read the next line's data.
      - An entry frees only when its count is zero, no merge that matched it
        is still resolving and no count update is pending.
-     - fill pipeline model, test=misses
+     - fill pipeline model, test=misses (a waiting lookup's merge stepped into
+       the cycle that would release its entry)
    * - R9
      - serious
      - A lookup that read the tags before a fill reached the miss queue after
@@ -100,7 +101,7 @@ pipeline model.
      - A node takes only requests whose hop count is zero. It holds one
        access, answers a request that arrives while it is busy with retry,
        and sends a finished access in the first empty slot.
-     - test=ring with back-to-back requests and passing responses (``ring_back_to_back_retry``, ``ring_pass_through``)
+     - test=ring with back-to-back requests and passing responses (``ring_back_to_back_retry``, ``ring_pass_through``, ``ring_first_empty_slot``)
    * - R11
      - minor
      - The largest hit latency of a run counted hits queued behind misses,

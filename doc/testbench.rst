@@ -1,0 +1,190 @@
+Testbench
+=========
+
+The top-level testbench ``vti_tb`` is written from the interface
+specification and drives only the ports of ``vti``. Each port has its own
+model and checker: a quad driver with a scoreboard that translates every
+accepted quad, an L2 fabric that answers reads late and out of order and can
+hold them, a page streaming engine that takes feedback requests with
+``fb_ready`` toggling, and a register ring with a master and three other nodes
+around the block, with a checker at the block's ring ports. The scoreboard
+computes page keys, lines, addresses, entries and output pixels with the
+formulas of the specification, and the page table is a function of the line
+address, so every line read returns known data.
+
+Runs
+----
+
+``signoff run signoff/vti.toml --only bench`` runs the bench once for each
+``+test`` argument of design.json. Every run ends with a table of its checks
+and ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - sustained hits in distinct banks (figure ``lookups_per_kcycle``), the
+       quad counter cleared in the stream, the same hits with misses
+       outstanding
+   * - ``latency``
+     - collisions of every count, also back to back, and hits accepted around
+       fills (figure ``hit_latency_cycles``)
+   * - ``misses``
+     - merges, responses with no read outstanding, the miss queue full with
+       deferred lookups, the completion queue depth, single misses with a
+       fixed round trip, one read per line around fills, a merge in the cycle
+       that would release its entry (R8), a waiting lookup taking a freed
+       entry, and the order of read IDs
+   * - ``mips``
+     - every mip, clamps to the last mip, fallback, unmapped entries and a
+       base that wraps at 2^40
+   * - ``feedback``
+     - one request per key, funnel drops, ``fb_ready`` low until the FIFO is
+       full, the recent-miss and hash set rules, counters cleared by writes
+   * - ``ring``
+     - every register, hop counts, retries, packets passing through, the
+       first empty slot, descriptor halves written in mid-traffic, a frame
+       clear in mid-traffic, all eight frame numbers, descriptors with base
+       bits ``[4:0]`` set
+   * - ``core_reset``, ``ring_reset``, ``both_resets``
+     - each reset alone and both together, in mid-traffic and in mid-access,
+       at the minimum lengths, with an access in the first cycle after each
+   * - ``random``, seeds 1 and 2
+     - random quads, L2 latencies, ``fb_ready`` and ring traffic, with frame
+       clears
+
+Directed cases
+--------------
+
+The cases below aim at one rule each, where random traffic reaches the rule
+only by chance. The check names are those printed in the run's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Rule
+     - Stimulus
+     - Check
+   * - A finished ring access takes the first empty slot.
+     - The access time is measured on an empty ring. After a request, the
+       slots are then kept full past that time by 1, 2, 3, 5 and twice the
+       access time, with passing packets and requests for the block that are
+       retried, and a single empty slot follows.
+     - ``ring_first_empty_slot``, ``ring_busy_retry`` (test=ring)
+   * - Base bits ``[4:0]`` are held but not used in the read address.
+     - Every table gets a base with bits ``[4:0]`` set, read back from the
+       staged and working copies, then 32 quads miss on the eight tables.
+     - ``ring_read_value``, ``l2_address``, ``descriptor_base_reads``
+       (test=ring)
+   * - R8: an entry is not released while a merge into it resolves.
+     - A lookup waits behind an older waiting lookup while its line's entry
+       holds a read. The lines return so that the walker brings it to the
+       compare as the entry, with a count of zero, ends its open window. The
+       return is stepped one cycle at a time over 12 cycles.
+     - ``output_data``, ``quads_complete`` (test=misses)
+   * - A waiting lookup takes a freed entry at once.
+     - A new miss is stepped across the cycle after the walker's last
+       allocation, so that it waits with nothing older waiting, and an entry
+       is then freed by a quad's last line-buffer read.
+     - ``waiting_lookup_takes_entry`` (test=misses)
+
+The R8 sweep reaches the release cycle with the merge still resolving in 4 of
+its 12 steps, and with the count update pending in 4 more. In the
+waiting-lookup sweep, one of 12 steps leaves the walker at a slot that is
+still resolving while a lookup waits, and there the read comes 3 cycles after
+the quad, and 20 with the mutant at ``rtl/cq_server.sv:61``. Both were seen
+once with an internal probe in a separate simulation, which is not part of the
+bench. A copy of ``fill.sv`` without the release block passes the misses run
+of commit 8c9ee10, which fails it only in random seed 2, and fails the
+current misses run. In the same way, a ring node that skips the first empty
+slot and a fill unit that puts base bits ``[4:0]`` into ``l2_req_addr`` pass
+every run of commit 8c9ee10 and fail the current ring run.
+
+Formal proofs
+-------------
+
+Two rules are out of the bench's reach. No port sequence reaches the first,
+and the second needs 2^32 events, so ``make formal`` proves both with SBY on
+the RTL. Both proofs use abc pdr, with z3
+for traces. The kit clock gate is modelled by its latch, the macros' read data
+is free, and every other input is free. ``make formal`` also runs each proof
+on a copy of the RTL with the fault that it guards against, which must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Proof
+     - Property
+     - Copy that must fail
+   * - ``fdd_walk``
+     - From a reset, a funnel head never matches the recent-miss set while
+       the hash walk runs, so ``head_pop`` in ``fdd`` is the same without its
+       walk term.
+     - the recent-miss set takes keys during the walk
+   * - ``counters``
+     - Each counter becomes its old value plus the events of the cycle
+       before, modulo 2^32, or zero after a clearing write or a reset. No
+       reset is assumed, so every start value is covered.
+     - a counter that stops at 2^32 - 4
+
+Results
+-------
+
+All runs pass on the frozen RTL. The figures below are from
+``signoff run signoff/vti.toml -j 3`` with ``--only lock,design,bench``,
+``--only mutants`` (seed 1) and ``--only coverage`` on the bench of commit
+f87923f, and from ``make formal`` on the proofs of commit acd4df4. In the
+first of these runs design and bench pass and lock fails, because the
+repository's ``signoff/vti.limits.toml`` lacks the outline goal of the locked
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Bench runs
+     - 11 of 11 pass, 44 s for the bench check, against 36 s for the bench of
+       commit 8c9ee10
+   * - Mutants caught
+     - 29 of 30, and 20 of 20 in control logic
+   * - Line and branch coverage
+     - 99.7% (1,198 of 1,202) and 99.5% (403 of 405)
+   * - Proofs
+     - ``fdd_walk`` PASS in 2 s, ``counters`` PASS in 110 s, and
+       both copies with faults FAIL
+
+The surviving mutant is ``rtl/fdd.sv:61``, ``!walk_busy`` stuck at 1 in
+``head_pop``. Proof ``fdd_walk`` shows that ``head_pop``, and so every
+output, is the same with it. The mutant
+at ``rtl/cq_server.sv:61`` survived before the directed cases and is now
+caught by ``waiting_lookup_takes_entry``.
+
+Weaknesses
+----------
+
+* Counters are never taken past 2^32 in a simulation, which would take about
+  10^9 cycles. Their wrap is covered by proof ``counters`` on ``regs`` alone,
+  and the path from the units' events into ``regs`` only by counts that stay
+  small.
+* The walk term of ``head_pop`` in ``fdd`` cannot be reached from the ports.
+  No run can fail for it, and proof ``fdd_walk`` stands in for a test.
+* The deferred-lookup walker's wait at a slot whose lookups are still
+  resolving changes only when a waiting lookup is served. One step of the
+  ``waiting_lookup_service`` sweep reaches that state. The random runs reach
+  it by chance but check no timing of waiting lookups, and the throughput of
+  sustained misses is printed but not checked against a figure.
+* The R8 and waiting-lookup sweeps hit their cycle through the RTL's present
+  timing. The bench cannot see from the ports whether a step hit it, so a
+  change of pipeline timing can move the cycle out of the swept range without
+  a failure.
+* The first-empty-slot case assumes that an access takes the time measured on
+  the empty ring, to within one ring cycle. Only a register read is tested
+  this way, not an answer with error 2 during a core reset.
+* The random runs use bases with bits ``[4:0]`` zero. Only the 32 quads of the
+  ring run's descriptor case read lines with those bits set.

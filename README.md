@@ -80,7 +80,8 @@ outline from the next pass on.
 | `flow/` | ORFS synthesis configuration, constraints and the OpenROAD stages |
 | `scripts/` | reduced-stack platform and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | plan, interface specification, physical design notes, models, design review |
+| `doc/` | plan, interface specification, physical design notes, models, testbench, design review |
+| `formal/` | SBY proofs of two rules that the bench cannot reach |
 | `runs/` | run table, run records, report excerpts and layout pictures |
 | `tests/` | pytest of the reference model, and test inputs in `tests/cases/` |
 
@@ -99,6 +100,7 @@ for `make model`.
 | `make flow-place` | synthesis through placed timing |
 | `make signoff` | back end to the GDS, the own checks below, then `signoff run signoff/vti.toml` in both modes |
 | `make model` | Murphi models of the fill protocol (outside CI) |
+| `make formal` | SBY proofs on the RTL, and the same proofs on copies with faults, which must fail (outside CI) |
 
 `build/` is not committed. Stages are redone when the content of their inputs
 changes. `make signoff` runs every own check even when one before it fails,
@@ -119,6 +121,7 @@ project's own scripts cover what it does not measure. Each is run by
 | `check-floorplan` | utilization over the L, keep-outs, macro orientation and facing, pin sides, supplies | a rotated macro, an unconnected tap, 4,000 um2 of extra cells |
 | `check-layers` | no shape on V7, M8, V8, M9 or V9 in the GDS, and shapes on every layer M1 to M7 | one M8 wire and one V7 cut |
 | `check-straps` | supply straps take at most a quarter of the M6 and M7 tracks | M7 stripes widened to 3 um |
+| `formal` | SBY proofs on the RTL: the walk term of the feedback funnel's pop decides nothing, and the counters wrap at 2^32 | RTL copies where the recent-miss set takes keys during the walk, and where a counter stops at 2^32 - 4 |
 
 The design is one flat level, so there is no timing across a hierarchy to
 check.
