@@ -31,21 +31,49 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair on extracted parasitics
-# Every cell stays where the router left it, and only new and resized cells
-# are legalized around them.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# clock drivers of slow register clock pins
+# Sign-off reads clock pin slew at the typical corner against 60 ps. A gate
+# copy or leaf buffer whose registers see more than 55 ps at the slow corner
+# is upsized.
+set db [ord::get_db]
+set stronger [dict create ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 55 } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { $driver != "" } {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if { [dict exists $stronger $master] } {
+        dict set drivers [$inst getName] [list $inst [dict get $stronger $master]]
+      }
+    }
   }
 }
+foreach {name entry} $drivers {
+  lassign $entry inst master
+  $inst swapMaster [$db findMaster $master]
+}
+puts "eco: [dict size $drivers] clock drivers upsized"
+
+# repair on extracted parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 3 -max_iterations 200 -verbose
+
+# Cells that kept their master and place are locked, so that only new and
+# resized cells are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $placed $name]
+       && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
