@@ -6,7 +6,7 @@ const
   LINES: 3;
   KMAX: 1;
   BOOK_AHEAD: 4;
-  RESETS: 0;
+  RESETS: 1;
   REQUEST_STALLS: 0;
   CLEARS: 1;
 
@@ -16,17 +16,20 @@ const
   OPEN_WINDOW: 1;
   CLEAR_WAITS_PIPE: 1;
   RESET_DRAIN: 1;
+  SLOT_RETRY: 1;
 
 type
   line_t: scalarset(LINES);
   entry_t: 0..MQ_ENTRIES-1;
   id_choice: 0..MQ_ENTRIES;
+  stall_choice: 0..REQUEST_STALLS;
   lane_t: 0..1;
   stage_t: 2..5;
   slot_t: 0..CQ_DEPTH-1;
   count_t: 0..2*CQ_DEPTH;
   version_t: 0..1;
   way_t: 0..1;
+  window_t: 0..3;
 
   data_t: record
     line: line_t;
@@ -34,6 +37,8 @@ type
   end;
 
   -- quad between the issue register (stage 2) and the compare at edge 6
+  -- A lane that hits is dropped and a lone miss moves to lane 0, which changes no
+  -- outcome and keeps mirror-image quads from counting as two states.
   quad_t: record
     valid: boolean;
     collide: boolean;
@@ -41,7 +46,6 @@ type
     version: version_t;
     rank: slot_t;
     present: array [lane_t] of boolean;
-    miss: array [lane_t] of boolean;
     line: array [lane_t] of line_t;
   end;
 
@@ -61,13 +65,14 @@ type
 
   entry_state: enum { free, request, reading, returned };
 
+  -- open to merges until the window after its fill has passed, then closed until released
   mq_entry: record
     state: entry_state;
     line: line_t;
     count: count_t;
     data: data_t;
     filled: boolean;
-    window: 0..3;
+    window: window_t;
   end;
 
   way_rec: record
@@ -80,6 +85,12 @@ type
     valid: boolean;
     line: line_t;
   end;
+
+  -- deferred-lookup walker of the completion queue
+  walker_state: enum { walker_idle, walker_scan, walker_issue };
+
+  entry_counts: array [entry_t] of count_t;
+  entry_flags: array [entry_t] of boolean;
 
 var
   stage: array [stage_t] of quad_t;
@@ -94,6 +105,8 @@ var
   clear_pending: boolean;
   draining: boolean;
   resets_left: 0..RESETS;
+  walker: walker_state;
+  walker_slot: slot_t;
 
 -- helpers
 
@@ -112,11 +125,25 @@ begin
   return exists w: way_t do way[w].valid & way[w].line = l end;
 end;
 
+function entry_open(e: entry_t): boolean;
+begin
+  return entry[e].state != free &
+         (entry[e].state != returned | !entry[e].filled | entry[e].window > 0);
+end;
+
+function slot_deferred(i: slot_t): boolean;
+begin
+  return i < cq_count & exists j: lane_t do cq[i].lookup[j].state = deferred end;
+end;
+
 function deferred_any(): boolean;
 begin
-  return exists i: slot_t do
-           i < cq_count & exists j: lane_t do cq[i].lookup[j].state = deferred end
-         end;
+  return exists i: slot_t do slot_deferred(i) end;
+end;
+
+function request_any(): boolean;
+begin
+  return exists e: entry_t do entry[e].state = request end;
 end;
 
 function booking_now(): boolean;
@@ -183,8 +210,53 @@ begin
       assert way[w].data.version = q.version "hit returns an entry of another frame";
     endif;
   end;
-  q.miss[j] := !hit;
-  if hit then undefine q.line[j]; endif;
+  if hit then
+    q.present[j] := false;
+    undefine q.line[j];
+  endif;
+end;
+
+-- one missing lookup through the miss queue compare and resolve, called in lane order
+-- Open holds the entries open at the start of the cycle and those taken by an older
+-- lane. Failed is set once an older lane got no entry, and every later lane then defers.
+-- A lookup served by the walker has waited and was not compared with the tags.
+procedure resolve(var lookup: lookup_t; var failed: boolean; var open: entry_flags;
+                  var taken: entry_flags; var merges: entry_counts; waited: boolean);
+var found: boolean;
+begin
+  found := false;
+  if failed then
+    lookup.state := deferred;
+    found := true;
+  endif;
+  for e: entry_t do
+    if !found & open[e] & entry[e].line = lookup.line then
+      found := true;
+      merges[e] := merges[e] + 1;
+      lookup.state := waiting;
+      lookup.entry := e;
+    endif;
+  end;
+  for e: entry_t do
+    if !found & entry[e].state = free & !taken[e] then
+      found := true;
+      if !waited then
+        assert !in_cache(lookup.line) "second L2 read of a line that the cache holds";
+      endif;
+      taken[e] := true;
+      open[e] := true;
+      entry[e].state := request;
+      entry[e].line := lookup.line;
+      merges[e] := 1;
+      lookup.state := waiting;
+      lookup.entry := e;
+    endif;
+  end;
+  if !found then
+    lookup.state := deferred;
+    failed := true;
+  endif;
+  if lookup.state = deferred then undefine lookup.entry; endif;
 end;
 
 startstate
@@ -207,6 +279,8 @@ begin
   clear_pending := false;
   draining := false;
   resets_left := RESETS;
+  walker := walker_idle;
+  undefine walker_slot;
 end;
 
 -- one core_clk cycle
@@ -216,34 +290,35 @@ end;
 procedure cycle(accept: boolean; collide: boolean; ready: boolean; rsp: id_choice; control: boolean);
 var
   old_entry: array [entry_t] of mq_entry;
-  old_cq: array [slot_t] of slot_quad;
   old_cq_count: 0..CQ_DEPTH;
   deferred_before: boolean;
-  merges: array [entry_t] of count_t;
+  head_blocked: boolean;
+  serving: boolean;
+  merges: entry_counts;
   reads: array [entry_t] of 0..1;
-  taken: array [entry_t] of boolean;
-  compared: array [entry_t] of boolean;
+  taken: entry_flags;
+  open: entry_flags;
   hold: boolean;
   writing: boolean;
   booking: boolean;
   walking: boolean;
-  new_window: 0..3;
+  new_window: window_t;
   chosen: way_t;
   found: boolean;
+  failed: boolean;
   q: quad_t;
   n: slot_quad;
   leaving: boolean;
-  lane_deferred: boolean;
-  served: boolean;
   count_after: count_t;
-  window_after: 0..3;
+  window_after: window_t;
   release: boolean;
   new_rank: 0..CQ_DEPTH;
 begin
   old_entry := entry;
-  old_cq := cq;
   old_cq_count := cq_count;
   deferred_before := deferred_any();
+  head_blocked := cq_count = 0 | slot_deferred(0);
+  serving := walker = walker_issue;
   booking := booking_now();
   writing := fill_wait = 1;
   walking := clear_can_walk();
@@ -251,6 +326,7 @@ begin
     merges[e] := 0;
     reads[e] := 0;
     taken[e] := false;
+    open[e] := entry_open(e);
   end;
   leaving := false;
 
@@ -352,116 +428,95 @@ begin
     fill_wait := BOOK_AHEAD + 1;
   endif;
 
-  -- deferred lookups, oldest first, one per cycle
-  served := false;
-  for i: slot_t do
+  -- walker issue, every deferred lookup of its slot through the compare together
+  if serving then
+    assert walker_slot < old_cq_count & slot_deferred(walker_slot) "walker issues a slot without deferred lookups";
+    failed := false;
     for j: lane_t do
-      if !served & i < old_cq_count & old_cq[i].lookup[j].state = deferred then
-        served := true;
-        found := false;
-        for e: entry_t do
-          if !found & old_entry[e].state != free & old_entry[e].line = old_cq[i].lookup[j].line then
-            found := true;
-            merges[e] := merges[e] + 1;
-            cq[i].lookup[j].state := waiting;
-            cq[i].lookup[j].entry := e;
-          endif;
-        end;
-        for e: entry_t do
-          if !found & old_entry[e].state = free then
-            found := true;
-            taken[e] := true;
-            entry[e].state := request;
-            entry[e].line := old_cq[i].lookup[j].line;
-            merges[e] := 1;
-            cq[i].lookup[j].state := waiting;
-            cq[i].lookup[j].entry := e;
-          endif;
-        end;
+      if cq[walker_slot].lookup[j].state = deferred then
+        resolve(cq[walker_slot].lookup[j], failed, open, taken, merges, true);
       endif;
     end;
-  end;
+  endif;
 
-  -- completion queue head, one line-buffer read per cycle
-  if old_cq_count > 0 then
+  -- completion queue head, lanes in order, one line-buffer read per cycle
+  if !head_blocked then
     found := false;
     for j: lane_t do
-      if !found & old_cq[0].lookup[j].state = waiting &
-         old_entry[old_cq[0].lookup[j].entry].state = returned then
+      if !found & cq[0].lookup[j].state = waiting then
         found := true;
-        assert old_entry[old_cq[0].lookup[j].entry].line = old_cq[0].lookup[j].line
-          "lookup reads the line buffer of another line";
-        assert old_entry[old_cq[0].lookup[j].entry].data.line = old_cq[0].lookup[j].line
-          "lookup completes with another line's data";
-        assert old_entry[old_cq[0].lookup[j].entry].data.version = old_cq[0].version
-          "lookup completes with another frame's data";
-        reads[old_cq[0].lookup[j].entry] := 1;
-        cq[0].lookup[j].state := done;
-        undefine cq[0].lookup[j].entry;
-        undefine cq[0].lookup[j].line;
+        if old_entry[cq[0].lookup[j].entry].state = returned then
+          assert old_entry[cq[0].lookup[j].entry].line = cq[0].lookup[j].line
+            "lookup reads the line buffer of another line";
+          assert old_entry[cq[0].lookup[j].entry].data.line = cq[0].lookup[j].line
+            "lookup completes with another line's data";
+          assert old_entry[cq[0].lookup[j].entry].data.version = cq[0].version
+            "lookup completes with another frame's data";
+          reads[cq[0].lookup[j].entry] := 1;
+          cq[0].lookup[j].state := done;
+          undefine cq[0].lookup[j].entry;
+          undefine cq[0].lookup[j].line;
+        endif;
       endif;
     end;
-    if forall j: lane_t do cq[0].lookup[j].state = done end then
-      assert cq[0].rank = 0 "quad leaves ahead of an older quad";
-      for i: slot_t do
-        if i + 1 < cq_count then cq[i] := cq[i + 1]; endif;
-      end;
-      undefine cq[cq_count - 1];
-      cq_count := cq_count - 1;
-      leaving := true;
+    if cq[0].lookup[0].state = done & cq[0].lookup[1].state != done then
+      cq[0].lookup[0] := cq[0].lookup[1];
+      cq[0].lookup[1].state := done;
+      undefine cq[0].lookup[1].entry;
+      undefine cq[0].lookup[1].line;
+    endif;
+    leaving := cq[0].lookup[0].state = done;
+  endif;
+
+  -- walker, from the state at the start of the cycle
+  -- A slot whose lookups stay deferred is issued again in the next cycle, so a stopped
+  -- block is one state that is its own successor and the deadlock check sees it.
+  switch walker
+  case walker_scan:
+    if walker_slot >= old_cq_count then
+      if !deferred_before then walker := walker_idle; endif;
+    elsif slot_deferred(walker_slot) then
+      walker := walker_issue;
+    elsif !deferred_before then
+      walker := walker_idle;
+    else
+      walker_slot := (walker_slot + 1) % CQ_DEPTH;
+    endif;
+  case walker_issue:
+    if !slot_deferred(walker_slot) | SLOT_RETRY = 0 then
+      walker_slot := (walker_slot + 1) % CQ_DEPTH;
+      walker := walker_scan;
+    endif;
+  endswitch;
+  if walker = walker_idle then undefine walker_slot; endif;
+
+  -- head leaves, the walker's slot is counted from the head
+  if leaving then
+    assert cq[0].rank = 0 "quad leaves ahead of an older quad";
+    for i: slot_t do
+      if i + 1 < cq_count then cq[i] := cq[i + 1]; endif;
+    end;
+    undefine cq[cq_count - 1];
+    cq_count := cq_count - 1;
+    if walker != walker_idle then
+      walker_slot := (walker_slot + CQ_DEPTH - 1) % CQ_DEPTH;
     endif;
   endif;
 
-  -- miss queue compare at edge 6, with the quad's other lookup of the same cycle
-  for e: entry_t do compared[e] := old_entry[e].state != free; end;
+  -- miss queue compare at edge 6, lanes in order
+  -- While the walker uses the compare, every miss of the quad is deferred at once.
   if stage[5].valid then
     q := stage[5];
     n.version := q.version;
     n.rank := q.rank;
-    lane_deferred := false;
+    failed := serving | (DEFER_YOUNGER = 1 & deferred_before);
     for j: lane_t do
       undefine n.lookup[j];
-      if !q.present[j] | !q.miss[j] then
+      if !q.present[j] then
         n.lookup[j].state := done;
       else
         n.lookup[j].line := q.line[j];
-        found := false;
-        if DEFER_YOUNGER = 1 & (deferred_before | lane_deferred) then
-          n.lookup[j].state := deferred;
-          found := true;
-        endif;
-        for e: entry_t do
-          if !found & compared[e] & entry[e].line = q.line[j] then
-            found := true;
-            merges[e] := merges[e] + 1;
-            n.lookup[j].state := waiting;
-            n.lookup[j].entry := e;
-          endif;
-        end;
-        if !found & (deferred_before | lane_deferred) then
-          n.lookup[j].state := deferred;
-          found := true;
-        endif;
-        for e: entry_t do
-          if !found & old_entry[e].state = free & !taken[e] then
-            found := true;
-            assert !in_cache(q.line[j]) "second L2 read of a line that the cache holds";
-            taken[e] := true;
-            compared[e] := true;
-            entry[e].state := request;
-            entry[e].line := q.line[j];
-            merges[e] := 1;
-            n.lookup[j].state := waiting;
-            n.lookup[j].entry := e;
-          endif;
-        end;
-        if !found then
-          n.lookup[j].state := deferred;
-        endif;
-        if n.lookup[j].state = deferred then
-          lane_deferred := true;
-          undefine n.lookup[j].entry;
-        endif;
+        resolve(n.lookup[j], failed, open, taken, merges, false);
       endif;
     end;
     if old_cq_count = 0 & forall j: lane_t do n.lookup[j].state = done end then
@@ -471,6 +526,10 @@ begin
       assert cq_count < CQ_DEPTH "completion queue overflow";
       cq[cq_count] := n;
       cq_count := cq_count + 1;
+      if walker = walker_idle & exists j: lane_t do n.lookup[j].state = deferred end then
+        walker := walker_scan;
+        walker_slot := cq_count - 1;
+      endif;
     endif;
   endif;
 
@@ -480,9 +539,9 @@ begin
       count_after := old_entry[e].count + merges[e] - reads[e];
       release := entry[e].state = returned & entry[e].filled;
       window_after := 0;
-      if release & !old_entry[e].filled then
+      if OPEN_WINDOW = 1 & release & !old_entry[e].filled then
         window_after := new_window;
-      elsif release & old_entry[e].window > 0 then
+      elsif OPEN_WINDOW = 1 & release & old_entry[e].window > 0 then
         window_after := old_entry[e].window - 1;
       endif;
       if RELEASE_COUNTS_MERGES = 1 then
@@ -490,9 +549,7 @@ begin
       else
         release := release & old_entry[e].count - reads[e] = 0;
       endif;
-      if OPEN_WINDOW = 1 then
-        release := release & window_after = 0;
-      endif;
+      release := release & window_after = 0;
       if release then
         free_entry(e);
       else
@@ -513,7 +570,16 @@ begin
     clear_quad(stage[3]);
   else
     q := stage[2];
-    if q.valid then q.issued := false; endif;
+    if q.valid then
+      undefine q.collide;
+      undefine q.issued;
+      if !q.present[0] & q.present[1] then
+        q.present[0] := true;
+        q.line[0] := q.line[1];
+        q.present[1] := false;
+        undefine q.line[1];
+      endif;
+    endif;
     stage[3] := q;
     clear_quad(stage[2]);
   endif;
@@ -551,29 +617,34 @@ begin
   endif;
 end;
 
-function cycle_allowed(ready: boolean; rsp: id_choice; control: boolean): boolean;
+-- l2_req_ready is high whenever a read can be issued, unless a stall is chosen
+function cycle_allowed(stall: stall_choice; rsp: id_choice; control: boolean): boolean;
 begin
-  return (ready -> (!draining & exists e: entry_t do entry[e].state = request end)) &
-         (!ready -> (REQUEST_STALLS = 1 | draining | !exists e: entry_t do entry[e].state = request end)) &
-         (rsp != MQ_ENTRIES -> fabric[rsp].valid) &
-         (control -> (CLEARS = 1 & !clear_pending));
+  return (rsp = MQ_ENTRIES | fabric[rsp].valid) &
+         (!control | (CLEARS = 1 & !clear_pending)) &
+         (stall = 0 | (!draining & request_any()));
 end;
 
-ruleset ready: boolean; rsp: id_choice; control: boolean do
+function request_ready(stall: stall_choice): boolean;
+begin
+  return stall = 0 & !draining & request_any();
+end;
+
+ruleset stall: stall_choice; rsp: id_choice; control: boolean do
 
 rule "cycle without a new quad"
-  cycle_allowed(ready, rsp, control)
+  cycle_allowed(stall, rsp, control)
 ==>
 begin
-  cycle(false, false, ready, rsp, control);
+  cycle(false, false, request_ready(stall), rsp, control);
 end;
 
 ruleset l0: line_t; two: boolean; l1: line_t do
 rule "cycle with one new quad, no collision"
-  cycle_allowed(ready, rsp, control) & qi_ready() & (!two -> l1 = l0)
+  (two | l1 = l0) & cycle_allowed(stall, rsp, control) & qi_ready()
 ==>
 begin
-  cycle(true, false, ready, rsp, control);
+  cycle(true, false, request_ready(stall), rsp, control);
   stage[2].present[0] := true;
   stage[2].line[0] := l0;
   stage[2].present[1] := two;
@@ -581,10 +652,10 @@ begin
 end;
 
 rule "cycle with one new quad, lookups in one bank"
-  KMAX > 0 & cycle_allowed(ready, rsp, control) & qi_ready() & two & l1 != l0
+  KMAX > 0 & two & l1 != l0 & cycle_allowed(stall, rsp, control) & qi_ready()
 ==>
 begin
-  cycle(true, true, ready, rsp, control);
+  cycle(true, true, request_ready(stall), rsp, control);
   stage[2].present[0] := true;
   stage[2].line[0] := l0;
   stage[2].present[1] := true;
@@ -594,6 +665,8 @@ end;
 
 end;
 
+-- core reset, at any point, returns every register of the miss path to its reset value
+-- The fabric is outside the block and keeps its reads.
 rule "core reset"
   resets_left > 0
 ==>
@@ -611,13 +684,22 @@ begin
   fill_wait := 0;
   clear_pending := false;
   draining := RESET_DRAIN = 1 & exists e: entry_t do fabric[e].valid end;
+  walker := walker_idle;
+  undefine walker_slot;
   resets_left := resets_left - 1;
 end;
 
-invariant "one miss queue entry per line"
+invariant "one open miss queue entry per line"
   forall e: entry_t do forall f: entry_t do
-    (e != f & entry[e].state != free & entry[f].state != free) -> entry[e].line != entry[f].line
+    (e != f & entry_open(e) & entry_open(f)) -> entry[e].line != entry[f].line
   end end;
 
 invariant "one way per line"
   (way[0].valid & way[1].valid) -> way[0].line != way[1].line;
+
+invariant "walker runs while a lookup is deferred"
+  deferred_any() -> walker != walker_idle;
+
+invariant "walker serves the oldest deferred lookups first"
+  walker != walker_idle ->
+    forall i: slot_t do (i < walker_slot & i < cq_count) -> !slot_deferred(i) end;
