@@ -20,7 +20,8 @@ the database that it was made from, and the open items say whether that
 database has the fixed outline yet.
 
 Pins stand two tracks (0.096 um) apart and 0.084 um deep, on M4 along the
-vertical edges and on M5 along the horizontal ones. Each interface starts at
+vertical edges and on M5 along the horizontal ones. The filter output stands
+four tracks (0.192 um) apart. Each interface starts at
 the position in the table, counted from the lower or left end of its edge, and
 runs along the edge in the order of its ports.
 
@@ -36,10 +37,10 @@ runs along the edge in the order of its ports.
      - centred on H/2
    * - ``fo_valid``, ``fo_data`` pixels 0 and 1
      - notch south edge, M5
-     - from 2 um east of the notch corner
+     - from 0.5 um east of the notch corner
    * - ``fo_data`` pixels 2 and 3
      - notch west edge, M4
-     - from 2 um north of the notch corner
+     - from 0.5 um north of the notch corner
    * - scan (``scan_en``, ``scan_in``, ``scan_out``)
      - south, M5
      - from 10 um
