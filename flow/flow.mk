@@ -112,40 +112,36 @@ FLOORPLAN_ODB ?= $(BUILD)/scan_stitch.odb
 check-floorplan: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) ODB=$< $(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl
 
-# The routing-layer and chain cases share one run, because each run spends
-# most of its two minutes in the supply grid check. Each case leaves its own
-# FAIL line, and every one must appear.
-SETTING_CASES := floorplan_routing_signal_m8 floorplan_routing_setting_missing \
+# The bad cases share one run, since most of a run goes to the supply grid
+# check. Each expected line names what only its own case changes, so no case
+# can stand in for another. The tap is matched by its name because the
+# unplaced extra cells leave their supply pins open too. Of the eight cases
+# only the rotated macro fails the grid check. The count line shows that the
+# run reached its end.
+FLOORPLAN_CASES := floorplan_rotated_macro floorplan_unconnected_supply floorplan_over_utilized \
+	floorplan_routing_signal_m8 floorplan_routing_setting_missing \
 	floorplan_chain_broken_link floorplan_chain_synchronizer_end floorplan_chain_two_clocks
 
 check-floorplan-fails: $(FLOORPLAN_ODB)
-	$(FLOW_ENV) ODB=$< CASE=$(VTI_ROOT)/tests/cases/floorplan_rotated_macro.tcl \
+	@$(FLOW_ENV) ODB=$< CASE="$(patsubst %,$(VTI_ROOT)/tests/cases/%.tcl,$(FLOORPLAN_CASES))" \
 		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_fails.log 2>&1; \
-		status=$$?; grep "^FAIL" $(BUILD)/check_floorplan_fails.log; \
-		if [ $$status -ne 0 ] && grep -q "^FAIL macro: .* stands in R90" $(BUILD)/check_floorplan_fails.log; then \
-		echo "check_floorplan refused the rotated macro"; else echo "check_floorplan did not refuse the rotated macro"; exit 1; fi
-	$(FLOW_ENV) ODB=$< CASE=$(VTI_ROOT)/tests/cases/floorplan_unconnected_supply.tcl \
-		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_supply.log 2>&1; \
-		status=$$?; grep -m 4 "^FAIL" $(BUILD)/check_floorplan_supply.log; \
-		if [ $$status -ne 0 ] && grep -q "^FAIL supply: .* is not connected" $(BUILD)/check_floorplan_supply.log; then \
-		echo "check_floorplan refused the unconnected supply"; else echo "check_floorplan did not refuse the unconnected supply"; exit 1; fi
-	$(FLOW_ENV) ODB=$< CASE=$(VTI_ROOT)/tests/cases/floorplan_over_utilized.tcl \
-		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_utilization.log 2>&1; \
-		status=$$?; grep -m 4 "^FAIL" $(BUILD)/check_floorplan_utilization.log; \
-		if [ $$status -ne 0 ] && grep -q "^FAIL utilization: .* over the L is above 60%" $(BUILD)/check_floorplan_utilization.log; then \
-		echo "check_floorplan refused the over-utilized L"; else echo "check_floorplan did not refuse the over-utilized L"; exit 1; fi
-	$(FLOW_ENV) ODB=$< CASE="$(patsubst %,$(VTI_ROOT)/tests/cases/%.tcl,$(SETTING_CASES))" \
-		$(OPENROAD) $(VTI_ROOT)/scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_settings.log 2>&1; \
-		status=$$?; grep "^FAIL" $(BUILD)/check_floorplan_settings.log; missed=0; \
-		for line in "^FAIL layers: .*/case_detail_route.tcl routes signals on M2-M8, not M2-M7" \
-			"^FAIL layers: .*/case_config.mk sets no MAX_ROUTING_LAYER" \
-			"^FAIL scan: chain 5 breaks after " \
-			"^FAIL scan: chain 23 ends on the synchronizer first stage u_ring_reset_sync.stage1" \
-			"^FAIL scan: chain 22 mixes core_clk and ring_clk"; do \
-		grep -q "$$line" $(BUILD)/check_floorplan_settings.log || { echo "check_floorplan gave no line $$line"; missed=1; }; done; \
-		if [ $$status -ne 0 ] && [ $$missed -eq 0 ]; then \
-		echo "check_floorplan refused the moved routing layers and the broken, mixed and badly ended chains"; \
-		else echo "check_floorplan did not refuse every routing-layer and chain case"; exit 1; fi
+		status=$$?; missed=0; \
+		for expected in \
+			"rotated macro|^FAIL macro: .* stands in R90" \
+			"rotated macro|^FAIL supply: VDD grid: " \
+			"unconnected tap|^FAIL supply: TAP[^ /]*/VDD is not connected" \
+			"over-utilized L|^FAIL utilization: .* over the L is above 60%" \
+			"detailed routing on M8|^FAIL layers: .*/case_detail_route.tcl routes signals on M2-M8, not M2-M7" \
+			"missing top routing layer|^FAIL layers: .*/case_config.mk sets no MAX_ROUTING_LAYER" \
+			"broken chain link|^FAIL scan: chain 5 breaks after " \
+			"synchronizer at a chain end|^FAIL scan: chain 23 ends on the synchronizer first stage u_ring_reset_sync.stage1" \
+			"two clocks in a chain|^FAIL scan: chain 22 mixes core_clk and ring_clk" \
+			"end of run|^check_floorplan: [0-9]* failures$$"; do \
+		line=$$(grep -m 1 -- "$${expected#*|}" $(BUILD)/check_floorplan_fails.log); \
+		if [ -n "$$line" ]; then echo "$${expected%%|*}: $$line"; \
+		else echo "$${expected%%|*}: no line matching $${expected#*|}"; missed=1; fi; done; \
+		if [ $$status -ne 0 ] && [ $$missed -eq 0 ]; then echo "check_floorplan refused every bad case"; \
+		else echo "check_floorplan did not refuse every bad case, see $(BUILD)/check_floorplan_fails.log"; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD) $(ORFS_WORK) $(PLATFORM_DIR)
