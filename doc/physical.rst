@@ -514,8 +514,47 @@ leaf.
 
 On the databases of the first full pass, one run of the check took 125 s on
 ``scan_stitch.odb`` and 293 s on ``final.odb``, most of it in the supply grid
-check. ``check-floorplan-fails`` makes four runs, since the routing-layer and
-chain cases share one, and took 568 s on ``scan_stitch.odb``.
+check. ``check-floorplan-fails`` therefore applies all eight bad cases to
+the database in one run. Each case must leave a FAIL line that names what only
+that case changes, so that no case can pass for another: the macro in R90,
+the utilization above 60%, the tap by its name, the copied routing script and
+platform settings by their file names, and the chains by their numbers. The
+4,000 um2 of extra cells are not placed and leave their supply pins open too,
+which is why the tap is matched by name. The rotated macro is the one case that fails the
+supply grid check (PSM-0069 on VDD), and a run of the other seven cases on
+``scan_stitch.odb`` passed the grid. The target also needs a non-zero exit and
+the check's closing count line, which shows that the run reached its end.
+
+The table gives the times of the targets before and after the cases were put
+into one run, each from one make run on the ``scan_stitch.odb`` (52.5% of the
+L) and ``final.odb`` (56.9%) of the same kept build, on a machine shared with
+other place-and-route runs. Before, the target made four runs, since the
+routing-layer and chain cases already shared one. ``check-floorplan`` itself
+did not change, and its differences come from the load of the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Database
+     - Before (s)
+     - After (s)
+   * - ``check-floorplan``
+     - ``scan_stitch.odb``
+     - 101
+     - 116
+   * - ``check-floorplan-fails``
+     - ``scan_stitch.odb``
+     - 455
+     - 121
+   * - ``check-floorplan``
+     - ``final.odb``
+     - 235
+     - 258
+   * - ``check-floorplan-fails``
+     - ``final.odb``
+     - 1,012
+     - 252
 
 Scan chains
 -----------
