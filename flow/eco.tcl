@@ -63,6 +63,30 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 3 -max_iterations 200 -verbose
 
+# hold left by the repair
+# repair_timing gives up on input-port registers clocked after the mean
+# (RSZ-0064), though their setup has 400 ps to spare. Each endpoint still
+# short of hold gets a delay cell in front of its pin, where setup has more
+# than 150 ps, in at most two rounds.
+set added 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $end endpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] != "input" || [get_property $pin slack_max] < 150 } {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold_$added \
+      -net_name eco_hold_net_$added -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr added
+  }
+}
+puts "eco: $added delay cells in front of hold endpoints"
+
 # Cells that kept their master and place are locked, so that only new and
 # resized cells are legalized around them.
 set locked {}
