@@ -20,10 +20,11 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 # bench and design rules
-bench:
+# Sign-off reads the reduced platform's extraction rules even for the bench.
+bench: $(PLATFORM_DIR)/.done
 	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: $(PLATFORM_DIR)/.done
 	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
 
 # constraints and taps on the placed database
