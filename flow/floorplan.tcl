@@ -48,6 +48,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # Each cache group is two columns of four 128x64 macros, tag over entry, whose
 # pins (all on the macro's west side) face a channel between the columns that
 # holds the bank logic and the hold buffers. The west column is mirrored.
+# Macros in a column stand two rows apart. Abutted, the M4 pin nearest a
+# macro's lower edge (rd_out[0]) broke the spacing to the macro below, and the
+# router left those eight markers after 60 iterations.
 proc place_column {macros x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
@@ -55,6 +58,7 @@ proc place_column {macros x y orientation} {
   foreach macro $macros {
     set y [expr {floor(($y - [[$macro getMaster] getHeight] / double($dbu)) / 0.27) * 0.27}]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+    set y [expr {$y - 0.54}]
   }
 }
 
@@ -91,7 +95,7 @@ set channel 20.0
 # notch's west edge, so the columns start above them, and the channel opens
 # south onto the hub.
 set west_x [expr {$half_width - 10.0 - 2 * $macro_width - $channel}]
-set top_y [expr {$height - 2.0}]
+set top_y [expr {$height - 0.8}]
 place_column [lrange $cache 0 3] $west_x $top_y MY
 place_column [lrange $cache 4 7] [expr {$west_x + $macro_width + $channel}] $top_y R0
 
@@ -104,7 +108,7 @@ set top_y [expr {$half_height - 8.0}]
 set passage 10.0
 foreach first {8 12} x [list $south_x [expr {$south_x + $macro_width + $channel}]] orientation {MY R0} {
   place_column [lrange $cache $first [expr {$first + 1}]] $x $top_y $orientation
-  place_column [lrange $cache [expr {$first + 2}] [expr {$first + 3}]] $x [expr {$top_y - 2 * 21.6 - $passage}] $orientation
+  place_column [lrange $cache [expr {$first + 2}] [expr {$first + 3}]] $x [expr {$top_y - 2 * 21.6 - 0.54 - $passage}] $orientation
 }
 
 # feedback deduplicator against the east edge of the south arm, pins facing west
@@ -191,7 +195,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+# The M7 stripes run to the die's edge, where the chip's straps meet them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
