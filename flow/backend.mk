@@ -25,8 +25,15 @@ $(STAMPS)/global_route: $(BUILD)/cts_repair.odb stamp-always
 $(STAMPS)/detail_route: $(BUILD)/global_route.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/detail_route.tcl)
 
-$(STAMPS)/eco: $(BUILD)/detail_route.odb stamp-always
-	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl)
+$(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
+	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl)
+
+# parasitics of the routed block for the ECO stage
+$(STAMPS)/extract: $(BUILD)/detail_route.odb stamp-always
+	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/extract.tcl)
+
+$(BUILD)/detail_route.spef: $(STAMPS)/extract
+	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract.log 2>&1 || (tail -40 $(BUILD)/extract.log; exit 1)
 
 $(STAMPS)/final: $(BUILD)/eco.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/final.tcl)

@@ -9,11 +9,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
 # extracted timing of the routed block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routed.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_routed.spef
+  read_spef -corner $corner $build/detail_route.spef
 }
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
