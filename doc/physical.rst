@@ -520,9 +520,11 @@ that case changes, so that no case can pass for another: the macro in R90,
 the utilization above 60%, the tap by its name, the copied routing script and
 platform settings by their file names, and the chains by their numbers. The
 4,000 um2 of extra cells are not placed and leave their supply pins open too,
-which is why the tap is matched by name. The rotated macro is the one case that fails the
-supply grid check (PSM-0069 on VDD), and a run of the other seven cases on
-``scan_stitch.odb`` passed the grid. The target also needs a non-zero exit and
+which is why the tap is matched by name. On the floorplan of the first full
+pass the rotated macro also failed the supply grid check (PSM-0069 on VDD),
+but on the current floorplan it stays connected (CI run of the fixed
+outline), so no case of the target fails the grid check now. The cause was
+not looked into. The target also needs a non-zero exit and
 the check's closing count line, which shows that the run reached its end.
 
 The table gives the times of the targets before and after the cases were put

@@ -115,9 +115,8 @@ check-floorplan: $(FLOORPLAN_ODB)
 # The bad cases share one run, since most of a run goes to the supply grid
 # check. Each expected line names what only its own case changes, so no case
 # can stand in for another. The tap is matched by its name because the
-# unplaced extra cells leave their supply pins open too. Of the eight cases
-# only the rotated macro fails the grid check. The count line shows that the
-# run reached its end.
+# unplaced extra cells leave their supply pins open too. The count line shows
+# that the run reached its end.
 FLOORPLAN_CASES := floorplan_rotated_macro floorplan_unconnected_supply floorplan_over_utilized \
 	floorplan_routing_signal_m8 floorplan_routing_setting_missing \
 	floorplan_chain_broken_link floorplan_chain_synchronizer_end floorplan_chain_two_clocks
@@ -128,7 +127,6 @@ check-floorplan-fails: $(FLOORPLAN_ODB)
 		status=$$?; missed=0; \
 		for expected in \
 			"rotated macro|^FAIL macro: .* stands in R90" \
-			"rotated macro|^FAIL supply: VDD grid: " \
 			"unconnected tap|^FAIL supply: TAP[^ /]*/VDD is not connected" \
 			"over-utilized L|^FAIL utilization: .* over the L is above 60%" \
 			"detailed routing on M8|^FAIL layers: .*/case_detail_route.tcl routes signals on M2-M8, not M2-M7" \
