@@ -123,6 +123,48 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+
+# A cell placed or resized beside a routed one can take its pins' access
+# points, and the router then stops on that pin (DRT-1231) though its net was
+# not touched. The nets of every cell within a row and 1 um of a changed cell
+# are routed again too.
+set bucket 2000
+set grid {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set x [expr {[$box xMin] / $bucket}] } { $x <= [$box xMax] / $bucket } { incr x } {
+    dict lappend grid [list $x [expr {[$box yMin] / 270}]] $inst
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / 270}]
+  for { set x [expr {([$box xMin] - 1000) / $bucket}] } { $x <= ([$box xMax] + 1000) / $bucket } { incr x } {
+    foreach y [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if { ![dict exists $grid [list $x $y]] } {
+        continue
+      }
+      foreach other [dict get $grid [list $x $y]] {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]] } {
+            dict set changed [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells routed again"
 foreach net [dict values $changed] {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
