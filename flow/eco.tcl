@@ -95,7 +95,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new cell that abutted a routed register took the access point of its D
+# pin (DRT-1231), so new and resized cells keep one site from every cell.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

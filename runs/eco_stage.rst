@@ -1,0 +1,39 @@
+ECO stage on the routed database
+================================
+
+The last violations are repaired by a scripted stage between detailed
+routing and the final views (``flow/eco.tcl``, ``make eco``). It reads the
+routed database and the parasitics extracted from it, upsizes the clock
+drivers of register clock pins slower than 55 ps at the slow corner, repairs
+slew, capacitance, setup and hold, puts a delay cell in front of any hold
+endpoint that the repair leaves where setup has room, legalizes only the new
+and resized cells, and routes again the nets whose pins changed.
+
+On the routed database of the passages floorplan the extracted timing before
+the stage read::
+
+   slow corner: setup -49.4 ps (tns -1818.1 ps), hold -26.4 ps (tns -26.4 ps)
+   fast corner: setup 184.3 ps (tns 0.0 ps), hold -25.9 ps (tns -75.4 ps)
+   eco: 100 clock drivers upsized
+
+and the repairs ended at +0.011 ps of setup and +3.07 ps of hold on their
+own estimates, with 12 buffers for slew, 21 resized cells and 36 hold buffers.
+
+Two runs failed in the stage's router:
+
+- The first extracted the parasitics in the same session. Extraction rewrites
+  the routed wires it reads, and the router then found 4,770,289 markers in
+  its first pass (short, rectangle-only and minimum-area markers on every
+  layer). Extraction now runs in a session of its own (``flow/extract.tcl``),
+  which does not write the database back.
+- The second stopped on pins whose nets it had not been asked to route::
+
+     [ERROR DRT-1231] Pin u_cq.g_slot\[21\].payload\[176\]$_DFF_P_/D does not have access point
+     [ERROR DRT-1231] Pin u_fill.g_entry\[2\].u_entry.line\[40\]$_DFF_P_/D does not have access point
+
+  A buffer placed beside a routed cell can take its pins' access points. The
+  stage now also routes again the nets of every cell within a row and about
+  1 um of a changed cell.
+
+The result of the stage on the final database is in the run table and in the
+sign-off run.
