@@ -35,7 +35,7 @@ $(STAMPS)/extract: $(BUILD)/detail_route.odb stamp-always
 $(BUILD)/detail_route.spef: $(STAMPS)/extract
 	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract.log 2>&1 || (tail -40 $(BUILD)/extract.log; exit 1)
 
-$(STAMPS)/final: $(BUILD)/eco.odb stamp-always
+$(STAMPS)/final: $(BUILD)/$(FINAL_INPUT).odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/final.tcl)
 
 # stages

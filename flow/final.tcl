@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/eco.odb
+read_db $build/$::env(FINAL_INPUT).odb
 
 # filler in every free site, since the deck wants every row filled
 set fillers {}
