@@ -128,47 +128,6 @@ foreach net [$block getNets] {
   }
 }
 
-# A cell placed or resized beside a routed one can take its pins' access
-# points, and the router then stops on that pin (DRT-1231) though its net was
-# not touched. The nets of every cell within a row and 1 um of a changed cell
-# are routed again too.
-set bucket 2000
-set grid {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  for { set x [expr {[$box xMin] / $bucket}] } { $x <= [$box xMax] / $bucket } { incr x } {
-    dict lappend grid [list $x [expr {[$box yMin] / 270}]] $inst
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / 270}]
-  for { set x [expr {([$box xMin] - 1000) / $bucket}] } { $x <= ([$box xMax] + 1000) / $bucket } { incr x } {
-    foreach y [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      if { ![dict exists $grid [list $x $y]] } {
-        continue
-      }
-      foreach other [dict get $grid [list $x $y]] {
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]] } {
-            dict set changed [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "eco: $neighbours nets of neighbouring cells routed again"
 foreach net [dict values $changed] {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -178,7 +137,33 @@ puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 global_connect
 
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+# pins without access point
+# On a routed database the router's own pin-access step finds no access point
+# for a few pins whose nets are already routed, even with no edit at all, and
+# stops (DRT-1231). Their nets' wires are taken off and the router runs again,
+# at most three times. The pins are read from this stage's log.
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message] } {
+    break
+  }
+  if { $attempt >= 3 || ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set stream [open $build/eco.log]
+  set text [read $stream]
+  close $stream
+  global_route -start_incremental
+  foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    set wire [[$iterm getNet] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      puts "eco: wire of [[$iterm getNet] getName] taken off for $name"
+    }
+  }
+  global_route -end_incremental
+}
 if { ![design_is_routed] } {
   error "eco: the design has unrouted nets"
 }

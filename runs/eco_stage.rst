@@ -31,9 +31,15 @@ Two runs failed in the stage's router:
      [ERROR DRT-1231] Pin u_cq.g_slot\[21\].payload\[176\]$_DFF_P_/D does not have access point
      [ERROR DRT-1231] Pin u_fill.g_entry\[2\].u_entry.line\[40\]$_DFF_P_/D does not have access point
 
-  A buffer placed beside a routed cell can take its pins' access points. The
-  stage now also routes again the nets of every cell within a row and about
-  1 um of a changed cell.
+  A buffer placed beside a routed cell can take its pins' access points, so
+  the stage was made to route again the nets of every cell within a row and
+  about 1 um of a changed cell (6,503 more nets), and then to legalize new
+  and resized cells one site clear of every cell. Both runs stopped on the
+  same pin.
 
-The result of the stage on the final database is in the run table and in the
-sign-off run.
+A run of the router on the routed database with no change at all, in a
+session of its own (incremental global route started and ended, then
+``detailed_route``), stopped on the same two pins after its pin-access step.
+So the router cannot take up the routed database of this block again,
+whatever the edit. The second floorplan's routed database stopped the same
+way, on ``u_fill.g_entry[8].u_entry.line[56]$_DFF_P_/SE``.
