@@ -151,8 +151,8 @@ are ordered by the number in the instance name.
    * - Macros
      - Place
    * - banks 0 to 3
-     - West arm, 10 um clear of the notch's west edge and 2 um below the north
-       edge, so that the lowest 24 um of the notch's west edge, where the pins
+     - West arm, 10 um clear of the notch's west edge and 0.8 um below the
+       north edge, so that the lowest 24 um of the notch's west edge, where the pins
        of pixels 2 and 3 stand, has no macro beside it. The channel opens
        south onto the hub.
    * - banks 4 to 7
@@ -163,6 +163,10 @@ are ordered by the number in the instance name.
    * - four 64x28, one 256x34
      - Against the east edge of the south arm in R0, pins facing west, the
        FIFO above the hash banks
+
+Macros in a column stand two rows (0.54 um) apart. Abutted, the pin of each
+upper macro nearest its lower edge (``rd_out[0]``) broke the M4 spacing to the
+macro below, and the router left eight such markers after 64 iterations.
 
 The first full pass had group S 10 um from the notch corner in unbroken
 columns. Every net from the hub into its channel then crossed the west column
@@ -264,7 +268,8 @@ straps, each 6 um tall 64x28 macro met the M6 straps at two or three vias,
 and the first full pass read 3.5% of static drop there. check_power_grid finds every shape of
 VDD and VSS connected after the floorplan stage.
 
-The chip's straps land on the M7 stripes, which are the block's supply pins,
+The M7 stripes run to the die's edge, so that the chip's straps can meet
+them there. The chip's straps land on the M7 stripes, which are the block's supply pins,
 so the sign-off drop analysis feeds each supply over its M7 pins and sets no
 other source. The macros are counted at the powers that the requirements
 give them (2.5 mW for each 128x64, 1.0 mW for each 64x28 and 2.0 mW for the
@@ -620,12 +625,16 @@ constraints are then read again with ``clock_tree_built`` set, so that the
 port budgets count from the registers' mean clock arrival.
 
 Ahead of the tree, each clock gate is copied until no copy drives more than
-24 registers, and each copy is placed at the middle of its registers, so that
-its enable is timed against a clock close to the registers'. The copies keep
-the wrapper's enable and test enable. After the tree, each scan chain keeps its
-flip-flops but is reordered by clock leaf, latest leaf first, so that shift
-paths between gated branches need few hold buffers. The chain order is written
-to ``build/vti/scan_chains.txt``.
+24 registers or spans more than 20 um, and each copy is placed at the middle
+of its registers, so that its enable is timed against a clock close to the
+registers'. The copies keep the wrapper's enable and test enable. Only
+``core_clk`` and ``ring_clk`` are named to the tree builder, so each copy
+drives its registers directly, with no tree of its own, and the 230 copies of
+more than 12 registers are ICGx8DC. With a tree under each of the 3,154 copies
+the block grew by about 2,000 um2 of buffers. After the tree, each scan chain
+keeps its flip-flops but is reordered by clock leaf, latest leaf first, so
+that shift paths between gated branches need few hold buffers. The chain
+order is written to ``build/vti/scan_chains.txt``.
 
 ``flow/cts_repair.tcl`` repairs slew and fan-out of the enable nets, then setup
 and then hold at both corners with a hold margin of 5 ps, with the platform's
@@ -636,21 +645,32 @@ Routing
 -------
 
 ``flow/global_route.tcl`` routes signals on M2 to M7 and clock nets on M4 to
-M7, with the platform's capacity adjustment of 0.25 on every layer but M4
-(0.15) and M6 (0.10). The west column of the east cache group blocks M1 to M4,
-so nets from the hub to that group's bank channel cross it on M6 alone, and
-with 0.25 there the router did not clear its overflow.
+M7, with the platform's capacity adjustment of 0.25 on every layer.
 ``global_route`` stops with an error while any overflow remains, so detailed
 routing never starts from an overflowing database. The stage then repairs
-slew, capacitance, fanout, setup and hold on the global routes and routes the
-changed nets again. Setup and hold repair stop after 300 endpoint moves each,
-because without a limit the hold repair spent half an hour on one endpoint
-whose fix would have broken its setup. The reduced technology LEF, like the kit's, states no
-antenna rules, so ``check_antennas`` finds nothing and the antenna repair
-never runs. ``flow/detail_route.tcl`` routes between M2 and M7 and fails on
-any unrouted net. The router stops after its fourth pass and lists what is
-left in ``build/vti/detail_route_drc.rpt``, since each of the first three
-takes 20 to 27 minutes on this block.
+slew and capacitance with a margin of 20%, setup and hold on the global routes
+and routes the changed nets again. Setup and hold repair stop after 300
+endpoint moves each, because without a limit the hold repair spent half an
+hour on one endpoint whose fix would have broken its setup. The reduced
+technology LEF, like the kit's, states no antenna rules, so
+``check_antennas`` finds nothing and the antenna repair never runs.
+``flow/detail_route.tcl`` routes between M2 and M7 until the router reaches
+zero markers or its last iteration, and fails on any unrouted net.
+
+``flow/extract.tcl`` extracts the routed database in a session of its own and
+writes ``detail_route.spef``, since extraction rewrites the wires it reads.
+``flow/eco.tcl`` is the ECO stage. On those parasitics it upsizes the clock
+drivers of register clock pins slower than 55 ps at the slow corner, repairs
+slew, capacitance, setup and hold, puts a delay cell in front of any hold
+endpoint that the repair leaves where setup has room, legalizes the new and
+resized cells one site clear of every cell with the others locked, and routes
+the changed nets again. On this block the router's pin-access step finds no
+access point for a few pins of unchanged, routed nets (DRT-1231), even with no
+edit at all, so the stage takes those nets' wires off and runs the router
+again, at most three times. ``make signoff`` writes the final views from the
+ECO stage's database. ``FINAL_INPUT=detail_route`` writes them from the routed
+database instead, which the second full pass used while the ECO stage did not
+yet finish (see the ECO run record).
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which
@@ -683,6 +703,9 @@ layout and stay empty cells.
    * - ``detail_route``
      - ``detail_route.odb``
      - detailed route on M2 to M7
+   * - ``eco``
+     - ``eco.odb``
+     - parasitics of the routed block, repair, legalization, routing of the changed nets
    * - ``final``
      - ``final.odb``
      - filler, views, extraction, final timing
@@ -802,3 +825,30 @@ with its figure in the open items:
 The other checks passed, among them the bench on both netlists from random
 starts, equivalence, the RTL proof, crossings, structure, placement, macros,
 grid, power (141.0 mW on the workload) and the corners.
+
+The second full pass ran on the floorplan with the east group's passages,
+the filter-output pins at four tracks, the fixed outline, macros two rows
+apart in each column and the deduplicator's own grid, with clock-gate copies
+of at most 20 um. Its final views were written from the routed database
+(``FINAL_INPUT=detail_route``, commit 94f6c49), and the whole sign-off run in
+both modes ended in SIGNOFF FAIL with these checks open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as far as it is known
+   * - slack
+     - setup -34.1 ps (SS, 102 endpoints), hold -1.2 ps (FF, 3 endpoints)
+     - the enables of the payload gates, which now fan out to every copy of a gate, and scan inputs; the ECO stage that repairs them was not in this run
+   * - clocks
+     - port register skew 68.8 ps at SS, 50.8 ps at TT
+     - registers on free leaves run one gate delay ahead of the gated ones
+   * - electrical
+     - signal slew up to 341.5 ps at 59 pins (FF)
+     - ``scan_en`` into the test enables of the 3,154 gate copies
+
+Routing (no router marker), DRC, LVS, static drop (1.39% on VDD, 1.11% on
+VSS), clock pin slew and the outline passed in that run, as did every own
+check of the same ``make signoff``.

@@ -53,7 +53,14 @@ macros of a column abut::
 The pin is ``rd_out[0]``, 0.048 um above the macro's lower edge, and its
 access wire meets the obstruction of the macro below at the edge of the
 column. Each of the eight pairs of abutting macros gives one. The cause is in
-the floorplan, so the macros of a column now stand two rows apart. That needs
-placement and routing again, and its result is in the run table.
+the floorplan, so the macros of a column now stand two rows apart. Placed
+and routed again (commit 94f6c49), the router reached zero markers at its
+seventh iteration, in 38 minutes::
+
+   Number of violations = 51152, 9648, 8355, 408, 30, 2, 2, 0
+   [INFO DRT-0267] cpu time = 04:35:39, elapsed time = 00:38:04, memory = 15476.10 (MB), peak = 16854.27 (MB)
+
+The sign-off run of that layout found no router marker, no DRC marker and a
+clean LVS (``signoff_second_pass.txt``).
 
 Peak memory of the router was 16.8 GB.

@@ -141,6 +141,78 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 564 router markers, 22 DRC markers, 40 LVS shorts
      - 23,264
+   * - Passages in the east group, filter-output pins at four tracks, fixed outline, gate copies of 20 um with trees under them
+     - clock tree and its repair
+     - -6.7 (SS, the repair's own figure)
+     - not read
+     - +3.4 (the repair's own figure)
+     - 
+     - not run
+     - 26,019
+   * - Same, gate copies without trees of their own
+     - clock tree and its repair
+     - -15.0 (SS)
+     - -76.6
+     - -36.9 (SS), -29.8 (FF), one input-port register
+     - 
+     - not run
+     - 23,259
+   * - Same, global route at 0.25 on every layer
+     - global route and its repair
+     - -26.7 (SS)
+     - -221.7
+     - -38.6 (SS), -32.4 (FF), one endpoint
+     - 0 after 11 extra iterations
+     - not run
+     - 23,330
+   * - Same, detailed route to its end
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 8 router markers after 64 iterations, M4 spacing where macros abut
+     - 23,330
+   * - Same, ECO stage
+     - ECO stage, stopped in its router (DRT-1231)
+     - -49.4 (SS, extracted, before repair)
+     - -1,818
+     - -26.4 (SS), -25.9 (FF), before repair
+     - 0
+     - not reached
+     - not read
+   * - Macros of a column two rows apart, M7 stripes to the die's edge
+     - clock tree and its repair
+     - -1.7 (SS)
+     - -5.5
+     - +17.4 (SS), +2.9 (FF)
+     - 
+     - not run
+     - 23,206
+   * - Same
+     - global route and its repair
+     - -9.0 (SS)
+     - -13.6
+     - +17.8 (SS), -3.5 (FF)
+     - 0 after 11 extra iterations
+     - not run
+     - 23,296
+   * - Same
+     - detailed route, 38 minutes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - 23,296
+   * - Same, final stage from the routed database, sign-off run, 94f6c49
+     - sign-off (SIGNOFF FAIL, slack, port register skew and signal slew open)
+     - -34.1 (SS)
+     - -1,080
+     - +13.4 (SS), -1.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 23,296
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -152,12 +224,15 @@ after the tree with gate copies, Global-route overflow beside the east cache
 group, and Clock-gate leaves at global route. Netlist simulation from random
 starts records the two bench faults that the netlist simulation found,
 Detailed route of the first full pass the last two rows, and First full
-sign-off run the sign-off run.
+sign-off run the sign-off run. For the second full pass, East cache group
+opened towards the hub, Clock-gate copies by span, Detailed route to the
+router's own end, ECO stage on the routed database and Static drop at the
+deduplicator's macros describe the rows from the passages on.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
-``layout_placed.png``. The sign-off run's summary is in
-``signoff_first_pass.txt``, its figures in ``signoff.csv``, and the routed
-layout in ``layout_final.png`` (cells) and ``layout_routed.png`` (wires on M3
-to M7). In the cell pictures registers are coloured by unit: front end blue,
+``layout_placed.png``. The sign-off runs' summaries are in
+``signoff_first_pass.txt`` and ``signoff_second_pass.txt``, the figures of
+the second in ``signoff.csv``, and its routed layout in ``layout_final.png``
+(cells) and ``layout_routed.png`` (wires on M3 to M7). In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.
