@@ -12,48 +12,54 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 
 ## Targets and results
 
-The design is not signed off. The first full pass took it from RTL to a
-routed GDS on M2 to M7, and the whole sign-off run in both modes (func and
-shift) at SS, TT and FF ended in SIGNOFF FAIL, with eight checks failing.
-Each failure stands in `signoff/pending` with its figure. The table gives the
-measured figure and the run that gave it, at commit e06e8bb unless it says
-otherwise; the runs are described in `runs/runs.rst`. Timing of paths that
+The design is not signed off. The second full pass took the frozen RTL to a
+routed GDS on M2 to M7 on the outline fixed at RTL freeze, and the whole
+sign-off run in both modes (func and shift) at SS, TT and FF ended in SIGNOFF
+FAIL. Routing, DRC, LVS, static drop and clock pin slew now pass. Setup and
+hold slack, port register skew and signal slew do not, and each stands in
+`signoff/pending` with its figure and cause. The final views of that run were
+written from the routed database (`make signoff SIGNOFF_ARGS=--record
+FINAL_INPUT=detail_route`, layout of commit 94f6c49), because the ECO stage,
+which repairs the last timing and slew misses on the routed database, did not
+finish in time for it (see `runs/eco_stage.rst`). The table gives each figure
+with its run; the runs are described in `runs/runs.rst`. Timing of paths that
 touch the macros rests on their typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | `make signoff`, test=workload |
-| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | `make signoff`, test=latency |
-| Setup slack, every mode and corner | at least 0 | -32.2 ps (func, SS; 31 endpoints), +112.9 ps at TT, +458.8 ps in shift | `make signoff` |
-| Hold slack, every mode and corner | at least 0 | -1.9 ps (FF, both modes; 8 endpoints), +16.7 ps at SS | `make signoff` |
-| Clock pin slew at TT | at most 60 ps | 150.6 ps, 50 of 23,218 pins over | `make signoff` |
-| Port register skew | within the budget | 55.1 ps against 47.2 ps, 3 of 964 registers | `make signoff` |
-| Static IR drop | at most 3% per rail | 3.48% VDD, 3.43% VSS | `make signoff` |
-| Router markers, DRC, LVS | none beyond a stock block's | 564 router markers, 22 DRC markers in 6 rules, 40 LVS shorts | `make signoff` |
-| Shapes on M8, M9 and their vias | none | none | `make signoff`, `check-layers` |
-| Strap share of M6 and M7 tracks | at most 25% | 13.0% and 11.3% | `make signoff`, `check-floorplan` and `check-straps` |
-| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops, stitched and final | `check-floorplan` |
-| Signal routing layers | M2 to M7 | M2-M7 in global and detailed route, platform M2 to M7 | `check-floorplan` |
-| SLVT share of cells | at most 32% | 5.42% | `make signoff`, `check-slvt` |
-| Utilization over the L | 52% at the start | 52.4% placed, 56.9% with the tree, repair and routing | `make flow-place`, `make signoff` |
-| Cells | about 50,000 (estimate) | 87,914 at synthesis, 94,948 in the final layout | `make signoff` |
+| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | second pass `make signoff`, test=workload |
+| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | second pass `make signoff`, test=latency |
+| Setup slack, every mode and corner | at least 0 | -34.1 ps (func, SS; 102 endpoints) | second pass `make signoff` |
+| Hold slack, every mode and corner | at least 0 | -1.2 ps (FF, both modes; 3 endpoints), +13.4 ps at SS | second pass `make signoff` |
+| Clock pin slew at TT | at most 60 ps | passes | second pass `make signoff` |
+| Port register skew | 47.2 ps from the mean | 68.8 ps at SS (20 of 962 registers), 50.8 ps at TT (1) | second pass `make signoff` |
+| Signal slew | Liberty's 320 ps | 341.5 ps at FF, 59 pins (27 at SS, 25 at TT) | second pass `make signoff` |
+| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | second pass `make signoff` |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | second pass `make signoff` |
+| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | second pass `make signoff` |
+| Shapes on M8, M9 and their vias | none | none | second pass `make signoff`, `check-layers` |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% | second pass `make signoff`, `check-straps` |
+| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops | second pass `make signoff`, `check-floorplan`, `scan-shift` |
+| Signal routing layers | M2 to M7 | M2 to M7 | `check-floorplan` |
+| SLVT share of cells | at most 32% | 5.15% | second pass `make signoff`, `check-slvt` |
+| Utilization over the L | 52% at the start | 52.0% placed | `make flow-place` |
+| Cells | about 50,000 (estimate) | 87,914 at synthesis | second pass `make signoff` |
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | ORFS synthesis at 24 and 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make signoff` |
-| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | `make signoff` |
-| Power on the workload | none set | 141.0 mW (109.0 mW in the macros' Liberty) | `make signoff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | second pass `make signoff` |
+| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | second pass `make signoff` |
+| Power on the workload | none set | 146.9 mW | second pass `make signoff` |
 
 The design is about twice the planned 50,000 cells at every `MQ_ENTRIES` in
 the allowed range (127,069 cells at synthesis with 24 entries), so
 `MQ_ENTRIES` is 16 and the planned size is corrected rather than the function
 cut.
 
-The sign-off run took 38 minutes on 8 cores. Its summary is in
-`runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Every
-own check passed in the same `make signoff`, and each refused its bad case.
-The sign-off run failed sdc on the scan ports, which had no budget in the
-functional mode; the configuration now gives them one, and
-`signoff run --only sdc` passes on the same layout. The routed wires are in
-`runs/layout_routed.png`.
+The sign-off run's summary is in `runs/signoff_second_pass.txt`, its figures
+in `runs/signoff.csv`, and the own stack checks of the same run in
+`runs/stack_checks_second_pass.txt`. Every own check passed in that
+`make signoff`, and each refused its bad case. The routed wires are in
+`runs/layout_routed.png`. The first full pass and its eight failing checks
+are in `runs/signoff_first_pass.txt`.
 
 ## RTL freeze
 
@@ -66,10 +72,8 @@ were fixed in the bench (commit ebf52f2).
 The outline is fixed at 244.188 x 225.180 um, a bounding box of 54,986 um2
 and an L of 41,240 um2. This puts the placed area of the frozen RTL, 21,444
 um2 (14,939 um2 of standard cells and taps and 6,505 um2 of macros, from
-`make flow-place`), at 52.0% of the L. The floorplan of the first full pass
-was sized from the synthesized netlist and is 243.324 x 224.100 um, where the
-same placement fills 52.4% of the L. The floorplan stage takes the fixed
-outline from the next pass on.
+`make flow-place`), at 52.0% of the L. The floorplan stage draws these
+numbers.
 
 ## Layout of the repository
 
