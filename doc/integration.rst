@@ -15,9 +15,8 @@ Outline and pin sides
 
 The outline is the bounding box W x H less its north-east quarter (W/2 x H/2).
 It was fixed at RTL freeze at 244.188 x 225.180 um, so the notch is 122.094 x
-112.590 um and the L covers 41,240 um2. The abstract carries the outline of
-the database that it was made from, and the open items say whether that
-database has the fixed outline yet.
+112.590 um and the L covers 41,240 um2. The floorplan draws these numbers, and
+the abstract carries the outline of the database that it was made from.
 
 Pins stand two tracks (0.096 um) apart and 0.084 um deep, on M4 along the
 vertical edges and on M5 along the horizontal ones. The filter output stands
@@ -456,9 +455,10 @@ run, since rows on the outline, the IR drop at the M7 pins, LVS at the notch
 pins and timing bear on the boundary. The release run's sign-off report gives
 the verdict for the release.
 
-Two items of the hand-off are open beside that file. The M7 stripes stop at
-the core's edge, so the way the chip's straps join them across the obstructed
-margin is not settled in the layout or the abstract. The abstract's ``SIZE`` is
-the bounding box, and a placer that reads no obstruction as the outline will
-keep the filter out of the notch unless the two macros are allowed to
-overlap.
+Two items of the hand-off are open beside that file. The M7 stripes run to
+the die's edge since the second full pass, but the abstract of that layout
+has not been read by a chip-level tool, so how the chip's straps join them is
+not settled. The abstract's ``SIZE`` is the bounding box, and a placer that
+reads no obstruction as the outline will keep the filter out of the notch
+unless the two macros are allowed to overlap. No release has been made, since
+items of ``signoff/pending`` are open.
