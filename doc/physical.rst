@@ -668,9 +668,9 @@ the changed nets again. On this block the router's pin-access step finds no
 access point for a few pins of unchanged, routed nets (DRT-1231), even with no
 edit at all, so the stage takes those nets' wires off and runs the router
 again, at most three times. ``make signoff`` writes the final views from the
-ECO stage's database. ``FINAL_INPUT=detail_route`` writes them from the routed
-database instead, which the second full pass used while the ECO stage did not
-yet finish (see the ECO run record).
+routed database, and from the ECO stage's database with ``FINAL_INPUT=eco``.
+The second full pass used the routed database, since the ECO stage had not
+yet finished on this block (see the ECO run record).
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which

@@ -18,8 +18,8 @@ sign-off run in both modes (func and shift) at SS, TT and FF ended in SIGNOFF
 FAIL. Routing, DRC, LVS, static drop and clock pin slew now pass. Setup and
 hold slack, port register skew and signal slew do not, and each stands in
 `signoff/pending` with its figure and cause. The final views of that run were
-written from the routed database (`make signoff SIGNOFF_ARGS=--record
-FINAL_INPUT=detail_route`, layout of commit 94f6c49), because the ECO stage,
+written from the routed database (`make signoff SIGNOFF_ARGS=--record`,
+layout of commit 94f6c49), because the ECO stage (`FINAL_INPUT=eco`),
 which repairs the last timing and slew misses on the routed database, did not
 finish in time for it (see `runs/eco_stage.rst`). The table gives each figure
 with its run; the runs are described in `runs/runs.rst`. Timing of paths that
