@@ -43,3 +43,21 @@ session of its own (incremental global route started and ended, then
 So the router cannot take up the routed database of this block again,
 whatever the edit. The second floorplan's routed database stopped the same
 way, on ``u_fill.g_entry[8].u_entry.line[56]$_DFF_P_/SE``.
+
+The stage now takes the wires off the nets of the pins that the router names
+in DRT-1231 and runs the router again, at most three times. On the routed
+database of the second full pass (commit 94f6c49) the first attempt stopped on
+three scan-enable pins::
+
+   eco: wire of net16491 taken off for u_cq.g_slot\[5\].payload\[173\]$_DFF_P_/SE
+   eco: wire of net16453 taken off for u_cq.g_slot\[3\].payload\[106\]$_DFF_P_/SE
+   eco: wire of net16798 taken off for u_fill.g_entry\[8\].u_entry.line\[56\]$_DFF_P_/SE
+
+and the second attempt passed the pin-access step, but its first iteration
+ended with 57,717 markers, as many as a first detailed route of the whole
+block, and the stage had not finished when the work had to be handed in. The
+second full pass therefore wrote its final views from the routed database,
+and the ECO stage is not part of ``make signoff`` until it has finished on
+this block. Why the second attempt starts from so many markers was not looked
+into.
+
