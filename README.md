@@ -54,6 +54,9 @@ the allowed range (127,069 cells at synthesis with 24 entries), so
 `MQ_ENTRIES` is 16 and the planned size is corrected rather than the function
 cut.
 
+No release has been made, since items of `signoff/pending` are open, and
+`signoff run signoff/vti.toml --release` has not been run.
+
 The sign-off run's summary is in `runs/signoff_second_pass.txt`, its figures
 in `runs/signoff.csv`, and the own stack checks of the same run in
 `runs/stack_checks_second_pass.txt`. Every own check passed in that
