@@ -55,7 +55,9 @@ three scan-enable pins::
 
 and the second attempt passed the pin-access step, but its first iteration
 ended with 57,717 markers, as many as a first detailed route of the whole
-block, and the stage had not finished when the work had to be handed in. The
+block. The run was stopped in the second iteration, at 90% with 23,544
+markers, since the stage could not have finished with a sign-off run after
+it in the time left. The
 second full pass therefore wrote its final views from the routed database,
 and the ECO stage is not part of ``make signoff`` until it has finished on
 this block. Why the second attempt starts from so many markers was not looked
