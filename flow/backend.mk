@@ -14,7 +14,7 @@ $(STAMPS)/scan_stitch: $(BUILD)/detail_place.odb stamp-always
 	$(call content_stamp,$< $(STAGE_SCRIPTS) $(VTI_ROOT)/flow/scan_stitch.tcl)
 
 $(STAMPS)/cts: $(BUILD)/scan_stitch.odb stamp-always
-	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/cts.tcl)
+	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/cts.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
 
 $(STAMPS)/cts_repair: $(BUILD)/cts.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/cts_repair.tcl)
@@ -26,7 +26,7 @@ $(STAMPS)/detail_route: $(BUILD)/global_route.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/detail_route.tcl)
 
 $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
-	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl)
+	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
 
 # parasitics of the routed block for the ECO stage
 $(STAMPS)/extract: $(BUILD)/detail_route.odb stamp-always

@@ -12,8 +12,7 @@ set db [ord::get_db]
 set_wire_rc -clock -layer M5
 
 # The sign-off limit on clock pin slew is 60 ps at the typical corner. The
-# tree is held to it at the slow corner, with small leaf clusters and clock
-# nets buffered again beyond 50 um.
+# tree is held to it at the slow corner, with small leaf clusters.
 set_max_transition 60 -clock_path [all_clocks]
 
 # macro clock pins off the tree builder
@@ -138,6 +137,61 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates: $strong copies of more than 12 registers made ICGx8DC"
+
+# local scan enable buffers
+# Every copy joined its gate's scan enable net, so one net reached 61 gate
+# pins across a completion queue slot, and routed it had 340 ps of slew at
+# the slow corner. The copies on such a net now share a buffer for each 12
+# copies within 20 um.
+proc gate_pin_buffers {pin_name master limit span prefix} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        dict lappend loads [$net getName] [list $iterm {*}[center [$inst getBBox]]]
+      }
+    }
+  }
+  set index 0
+  dict for {name pins} $loads {
+    if { [llength $pins] <= $limit } {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach group [split_sinks $pins $limit $span] {
+      set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+      set output [odb::dbNet_create $block ${prefix}_net_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return $index
+}
+
+set enable_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set buffers [gate_pin_buffers SE $enable_buffer 12 $gate_span gate_scan_buffer]
+puts "clock gates: $buffers scan enable buffers"
+
+# local enable buffers
+# A gate's enable fans out to all of its copies, up to 71 in a completion
+# queue slot, and routed, one such net had 100 ps of wire delay that global
+# route had not shown. The copies on such a net now share a buffer for each 8
+# copies within 20 um, so that the long wires lie ahead of these buffers,
+# where timing repair sees them.
+set buffers [gate_pin_buffers ENA $enable_buffer 8 $gate_span gate_enable_buffer]
+puts "clock gates: $buffers enable buffers"
 detailed_placement
 
 # register trees for core_clk and ring_clk
@@ -218,7 +272,8 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {$x - 2000}] $y
+  lassign [center [$best getBBox]] leaf_x leaf_y
+  $buffer setLocation [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "clock tree: %s on %s beside leaf %s, %.1f um away" [[$pin getInst] getName] [$buffer getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
@@ -231,10 +286,74 @@ set ::clock_tree_built 1
 read_sdc $flow/vti.sdc
 set_max_transition 60 -clock_path [all_clocks]
 
+# long clock wires
+# Buffers on long wires inside the tree clocked their branches up to 70 ps
+# late, so only those between a clock port and the tree's root stay.
 detailed_placement
 estimate_parasitics -placement
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 50
+set root_buffers {}
+foreach port {core_clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set found 1
+  while { $found } {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm getIoType] == "INPUT" && ![dict exists $before [$inst getName]] } {
+        lappend root_buffers [$inst getName]
+        set net [[$inst findITerm Y] getNet]
+        set found 1
+        break
+      }
+    }
+  }
+}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && [$inst getName] ni $root_buffers } {
+    lappend tree_buffers [$inst getName]
+  }
+}
+puts "clock tree: [llength $root_buffers] buffers ahead of the roots kept, [llength $tree_buffers] inside the tree removed"
+foreach name $tree_buffers {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
 detailed_placement
+estimate_parasitics -placement
+
+# port registers toward the mean arrival
+# A register on a leaf without a gate is clocked one gate delay before the
+# gated ones, and such port registers came 69 ps before the mean once routed,
+# against 47 ps allowed. Each leaf's port registers that are more than 12 ps
+# early get a clock buffer of their own, repeated while they stay early.
+source $flow/port_clocks.tcl
+set port_core_registers [core_port_registers]
+
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set early [early_port_leaves $port_core_registers 12]
+  if { [dict size $early] == 0 } {
+    break
+  }
+  incr added [buffer_port_leaves $early clkbuf_port]
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "port registers: $added clock buffers"
+
 check_placement -verbose
 estimate_parasitics -placement
 

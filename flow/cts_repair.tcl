@@ -20,8 +20,11 @@ report_corner_slack
 # is buffered first. The hold margin covers the step from placement estimates
 # to routed wires. The macros' inputs need 50 ps of hold at every corner,
 # which their Liberty states, so most hold buffers go into the bank channels.
+# The setup margin covers the loss from here to global route (1.7 ps here,
+# then 9.0 ps short after the global-route repair and 34.1 ps once routed,
+# in the second full pass).
 repair_design
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 detailed_placement

@@ -53,6 +53,14 @@ foreach {name entry} $drivers {
 }
 puts "eco: [dict size $drivers] clock drivers upsized"
 
+# port registers toward the mean arrival
+# The tree stage placed them on placement estimates. A leaf whose port
+# registers still come more than 20 ps early on extracted wires gets one
+# more clock buffer.
+source $flow/port_clocks.tcl
+set early [early_port_leaves [core_port_registers] 20]
+puts "eco: [buffer_port_leaves $early eco_clkbuf_port] port register clock buffers"
+
 # repair on extracted parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental

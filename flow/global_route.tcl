@@ -28,9 +28,11 @@ report_corner_slack
 # one endpoint whose fix would have broken its setup.
 # Routed wires came out slower than these estimates, and 102 pins broke the
 # slew limit at the slow corner, so design repair keeps a margin.
+# The setup and hold margins cover the step to routed wires, which took
+# 25 ps of setup and 4.7 ps of hold in the second full pass.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 5 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 25 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_repair.rpt
