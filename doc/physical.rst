@@ -609,9 +609,9 @@ corners, with the macros' single typical view in both.
 
 The macros' clock pins are taken off ``core_clk`` before the tree is built,
 because the tree builder would give them a tree of their own, clocked well
-ahead of the registers that feed them. Each macro then gets a BUFx12f beside
-its clock pin, driven from the net that feeds the nearest leaf buffer whose
-path to the root passes no clock gate. The macro is thereby clocked at the
+ahead of the registers that feed them. Each macro then gets a BUFx12f halfway
+between its clock pin and the nearest leaf buffer whose path to the root
+passes no clock gate, driven from the net that feeds that leaf buffer. The macro is thereby clocked at the
 registers' leaf level without loading a leaf. Each ICGx1 of the clock gate
 wrapper is made ICGx4 ahead of the tree, since the gates drive their whole
 branch and their drive is not repaired later.
@@ -619,15 +619,32 @@ branch and their drive is not repaired later.
 Clock wires are estimated at the resistance of M5, where the trunks run,
 rather than the platform's average. The tree uses BUFx12f with a BUFx16f
 root, leaf clusters of at most ten sinks within 20 um, clusters of at most four
-clock gates within 15 um, and a buffer at least every 40 um, and clock nets longer than 50 um are buffered again, so that the
-clock pins stay within the sign-off limit of 60 ps at the slow corner. The
-constraints are then read again with ``clock_tree_built`` set, so that the
-port budgets count from the registers' mean clock arrival.
+clock gates within 15 um, and a buffer at least every 40 um, so that the
+clock pins stay within the sign-off limit of 60 ps. Clock nets longer than
+50 um are then buffered again, but only the buffers between a clock port and
+the tree's root are kept. Buffers inside the tree delayed their own branches
+by up to 70 ps against the rest, which the tree builder does not balance
+again. The constraints are then read again with ``clock_tree_built`` set, so
+that the port budgets count from the registers' mean clock arrival.
+
+Port registers must lie within 47.2 ps of that mean at every corner. A
+register on a leaf without a clock gate is clocked about one gate delay
+before the gated registers, which are most of the block. The port registers
+are found by tracing from the inputs and to the outputs (920 on ``core_clk``,
+scan ports aside), and each leaf whose port registers arrive more than 12 ps
+before the mean gets a clock buffer of its own in front of them, repeated
+until none is early (``flow/port_clocks.tcl``). The ECO stage repeats this on
+extracted wires with a 20 ps margin.
 
 Ahead of the tree, each clock gate is copied until no copy drives more than
 24 registers or spans more than 20 um, and each copy is placed at the middle
 of its registers, so that its enable is timed against a clock close to the
-registers'. The copies keep the wrapper's enable and test enable. Only
+registers'. The copies keep the wrapper's enable and test enable. The
+copies on one enable or scan enable net share a BUFx4f for each 8 copies
+(12 on the scan enable) within 20 um, so that the long wires of these nets
+lie ahead of local buffers, where repair sees them. Without them a scan
+enable net reached 61 gate pins across a queue slot and 340 ps of slew once
+routed. Only
 ``core_clk`` and ``ring_clk`` are named to the tree builder, so each copy
 drives its registers directly, with no tree of its own, and the 230 copies of
 more than 12 registers are ICGx8DC. With a tree under each of the 3,154 copies
@@ -637,7 +654,7 @@ that shift paths between gated branches need few hold buffers. The chain
 order is written to ``build/vti/scan_chains.txt``.
 
 ``flow/cts_repair.tcl`` repairs slew and fan-out of the enable nets, then setup
-and then hold at both corners with a hold margin of 5 ps, with the platform's
+with a margin of 20 ps and then hold at both corners with a hold margin of 5 ps, with the platform's
 HB delay cells allowed for hold. The macros' inputs need 50 ps of hold at every corner, as
 their Liberty states.
 
@@ -648,7 +665,8 @@ Routing
 M7, with the platform's capacity adjustment of 0.25 on every layer.
 ``global_route`` stops with an error while any overflow remains, so detailed
 routing never starts from an overflowing database. The stage then repairs
-slew and capacitance with a margin of 20%, setup and hold on the global routes
+slew and capacitance with a margin of 20%, setup with a margin of 25 ps and
+hold with a margin of 10 ps on the global routes
 and routes the changed nets again. Setup and hold repair stop after 300
 endpoint moves each, because without a limit the hold repair spent half an
 hour on one endpoint whose fix would have broken its setup. The reduced

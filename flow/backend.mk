@@ -26,7 +26,18 @@ $(STAMPS)/detail_route: $(BUILD)/global_route.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/detail_route.tcl)
 
 $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
-	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
+	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/eco_route.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
+
+# The ECO's edits and its router run in separate sessions. A router attempt
+# that stops at pins without access point takes their nets' wires off, and the
+# next attempt starts in a new session, at most three in all.
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -40 $(BUILD)/eco.log; exit 1)
+	@for attempt in 1 2 3; do \
+		echo "eco: router attempt $$attempt"; \
+		$(FLOW_ENV) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl > $(BUILD)/eco_route_$$attempt.log 2>&1 && exit 0; \
+		grep -q "stopped at pins without access point" $(BUILD)/eco_route_$$attempt.log || { tail -40 $(BUILD)/eco_route_$$attempt.log; exit 1; }; \
+	done; echo "eco: the router stopped at pins without access point three times"; exit 1
 
 # parasitics of the routed block for the ECO stage
 $(STAMPS)/extract: $(BUILD)/detail_route.odb stamp-always

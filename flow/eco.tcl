@@ -145,36 +145,4 @@ puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 global_connect
 
-# pins without access point
-# On a routed database the router's own pin-access step finds no access point
-# for a few pins whose nets are already routed, even with no edit at all, and
-# stops (DRT-1231). Their nets' wires are taken off and the router runs again,
-# at most three times. The pins are read from this stage's log.
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message] } {
-    break
-  }
-  if { $attempt >= 3 || ![string match *DRT-1231* $message] } {
-    error $message
-  }
-  set stream [open $build/eco.log]
-  set text [read $stream]
-  close $stream
-  global_route -start_incremental
-  foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $name]
-    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-    set wire [[$iterm getNet] getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      puts "eco: wire of [[$iterm getNet] getName] taken off for $name"
-    }
-  }
-  global_route -end_incremental
-}
-if { ![design_is_routed] } {
-  error "eco: the design has unrouted nets"
-}
-report_design_area
-
-write_db $build/eco.odb
+write_db $build/eco_edit.odb
