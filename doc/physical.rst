@@ -678,17 +678,23 @@ zero markers or its last iteration, and fails on any unrouted net.
 ``flow/extract.tcl`` extracts the routed database in a session of its own and
 writes ``detail_route.spef``, since extraction rewrites the wires it reads.
 ``flow/eco.tcl`` is the ECO stage. On those parasitics it upsizes the clock
-drivers of register clock pins slower than 55 ps at the slow corner, repairs
-slew, capacitance, setup and hold, puts a delay cell in front of any hold
-endpoint that the repair leaves where setup has room, legalizes the new and
-resized cells one site clear of every cell with the others locked, and routes
-the changed nets again. On this block the router's pin-access step finds no
-access point for a few pins of unchanged, routed nets (DRT-1231), even with no
-edit at all, so the stage takes those nets' wires off and runs the router
-again, at most three times. ``make signoff`` writes the final views from the
-routed database, and from the ECO stage's database with ``FINAL_INPUT=eco``.
-The second full pass used the routed database, since the ECO stage had not
-yet finished on this block (see the ECO run record).
+drivers of register clock pins slower than 55 ps at the slow corner, gives
+register clock pins slower than 70 ps on a tree buffer's net a local buffer,
+moves port registers that arrive more than 20 ps before the mean toward it
+(the last flop of each ``core_clk`` scan chain included, since its
+``scan_out`` port is timed in functional mode), repairs slew, capacitance,
+setup and hold, puts a delay cell in front of any hold endpoint that the
+repair leaves where setup has room, legalizes the new and resized cells one
+site clear of every cell with the others locked, takes off the changed nets'
+wires and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` then runs the
+router in a session of its own. On this block the router's pin-access step
+finds no access point for a few pins of unchanged, routed nets (DRT-1231),
+even with no edit at all. The attempt then takes those nets' wires off,
+writes ``eco_edit.odb`` again and fails, and ``make eco`` starts the next
+attempt in a new session, at most three. A retry in the same session went on
+from the failed attempt's markers and never cleared them. The router's first
+pass covers the whole block again, so the stage takes about as long as
+detailed routing.
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which
@@ -723,7 +729,7 @@ layout and stay empty cells.
      - detailed route on M2 to M7
    * - ``eco``
      - ``eco.odb``
-     - parasitics of the routed block, repair, legalization, routing of the changed nets
+     - parasitics of the routed block, clock buffers, repair, legalization, routing in up to three sessions
    * - ``final``
      - ``final.odb``
      - filler, views, extraction, final timing

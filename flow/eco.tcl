@@ -53,13 +53,69 @@ foreach {name entry} $drivers {
 }
 puts "eco: [dict size $drivers] clock drivers upsized"
 
+# registers on long tree nets
+# A few registers hang on a branch net of the tree rather than on a leaf, and
+# routed, three of them read up to 86 ps of clock slew at the typical corner.
+# Register clock pins over 70 ps at the slow corner on a tree buffer's net
+# get a local buffer, the same as an early port leaf.
+source $flow/port_clocks.tcl
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 70 } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { $driver != "" && ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]] } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow_pins [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+puts "eco: [buffer_port_leaves $slow_pins eco_clkbuf_slew] clock buffers for slow register clock pins"
+
 # port registers toward the mean arrival
 # The tree stage placed them on placement estimates. A leaf whose port
 # registers still come more than 20 ps early on extracted wires gets one
-# more clock buffer.
-source $flow/port_clocks.tcl
-set early [early_port_leaves [core_port_registers] 20]
-puts "eco: [buffer_port_leaves $early eco_clkbuf_port] port register clock buffers"
+# more clock buffer, in up to three rounds. The last flop of each core_clk
+# scan chain counts too, since its scan_out port is timed in functional mode
+# as well, and the tree stage's trace leaves it out.
+set registers [core_port_registers]
+set ring_registers {}
+foreach cell [all_registers -clock ring_clk -edge_triggered] {
+  dict set ring_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    if { [string match SDFH* [[$driver getMaster] getName]] } {
+      if { ![dict exists $ring_registers [$driver getName]] && [$driver getName] ni $registers } {
+        lappend registers [$driver getName]
+      }
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "eco: [llength $registers] port registers with the scan chains' last flops"
+set added 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set early [early_port_leaves $registers 20]
+  if { [dict size $early] == 0 } {
+    break
+  }
+  incr added [buffer_port_leaves $early eco_clkbuf_port]
+}
+puts "eco: $added port register clock buffers"
 
 # repair on extracted parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7

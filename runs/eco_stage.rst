@@ -63,3 +63,32 @@ and the ECO stage is not part of ``make signoff`` until it has finished on
 this block. Why the second attempt starts from so many markers was not looked
 into.
 
+Retry in a new session
+----------------------
+
+Run again on the second pass's routed database with the retry in the same
+session, the second attempt converged to 4,677 markers by its eighth pass and
+stayed there for 64 passes, and the stage stopped with unrouted nets. 4,677
+is the count that the failed first attempt had reached at 60% of its first
+pass, so the router went on from the failed attempt's state. The stage is
+therefore split. ``flow/eco.tcl`` makes the edits, takes off the changed
+nets' wires and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` runs the
+router in a session of its own. When it stops on DRT-1231 it takes off the
+wires of the named pins' nets, writes ``eco_edit.odb`` again and fails, and
+``make eco`` starts the next attempt in a new session, at most three.
+
+The edits now also give a local clock buffer to register clock pins slower
+than 70 ps at the slow corner on a tree buffer's net, and move early port
+registers toward the mean on the extracted clock, counting the last flop of
+each ``core_clk`` scan chain, whose ``scan_out`` port is timed in functional
+mode too. On the routed database of the third pass::
+
+   slow corner: setup -19.0 ps (tns -20.8 ps), hold 20.2 ps (tns 0.0 ps)
+   fast corner: setup 195.1 ps (tns 0.0 ps), hold 0.9 ps (tns 0.0 ps)
+   eco: 98 clock drivers upsized
+   eco: 1 clock buffers for slow register clock pins
+   eco: 943 port registers with the scan chains' last flops
+   port registers: mean 347.6 ps over 23040 registers, worst 69.9 ps from it, 18 leaves early
+   port registers: mean 347.7 ps over 23040 registers, worst 30.8 ps from it, 4 leaves early
+   eco: 37 port register clock buffers
+   eco: 408 nets routed again
