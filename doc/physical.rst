@@ -876,3 +876,25 @@ both modes ended in SIGNOFF FAIL with these checks open:
 Routing (no router marker), DRC, LVS, static drop (1.39% on VDD, 1.11% on
 VSS), clock pin slew and the outline passed in that run, as did every own
 check of the same ``make signoff``.
+
+The third full pass ran with the tree stage described above (no buffers
+inside the tree, port registers toward the mean, local enable and scan
+enable buffers, repair margins). Its final views were again written from the
+routed database (commit 69ac8e3), and the sign-off run ended in SIGNOFF FAIL
+with these checks open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as far as it is known
+   * - slack
+     - setup -19.0 ps (SS, 2 endpoints)
+     - a completion-queue head path that the global-route repair left near zero; the ECO stage, not in this run, repairs it
+   * - clocks
+     - port register skew 62.1 ps at SS (6 of 964), clock pin slew 86.4 ps at TT (3 registers)
+     - the scan chains' last flops, whose ``scan_out`` ports the tree stage does not trace, and registers on a branch net of the tree
+
+Hold slack, signal slew, routing, DRC, LVS and static drop passed, as did
+every own check of the same ``make signoff``.

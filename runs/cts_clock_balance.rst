@@ -87,3 +87,47 @@ own buffer inputs at the slow corner, now reads 141.8 ps at a macro buffer's
 input (72.8 ps before), 234 pins over 60 ps against 200, all at the
 cache banks' feed net and the root. Sign-off reads register and macro clock
 pins only, at the typical corner, so the routed figure decides.
+
+Routed, the third full pass (layout of commit 69ac8e3, final views from the
+routed database, ``make signoff``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Second pass
+     - Third pass
+   * - setup, SS
+     - -34.1 ps, 102 endpoints
+     - -19.0 ps, 2 endpoints (``u_cq.head[18]`` to ``u_cq.head_entry[60]``)
+   * - hold, FF
+     - -1.2 ps, 3 endpoints
+     - +0.9 ps
+   * - signal slew, worst
+     - 341.5 ps at FF, 59 pins over
+     - 315.3 ps at FF, none over
+   * - port register skew, SS
+     - 68.8 ps, 20 of 962
+     - 62.1 ps, 6 of 964
+   * - port register skew, TT
+     - 50.8 ps, 1 of 962
+     - 46.9 ps, none over
+   * - clock pin slew, TT
+     - passes
+     - 86.4 ps, 3 of 23,218
+   * - clock skew (sign-off figure)
+     - 130.4 ps
+     - 94.1 ps
+
+The worst port register is still ``u_cq.cq_out_valid``, 62.1 ps before the
+mean at SS. It is the last flop of a scan chain and drives ``scan_out[5]``,
+which is timed in functional mode too, and the tree stage's trace from the
+ports leaves the scan ports out (920 registers against sign-off's 964), so it
+was never moved. Three registers, the worst ``u_regs.frame_clear_req``, hang
+on a branch net of the register tree, which the removed buffers had split;
+the flow's own clock-slew report had shown them on placement estimates
+(89.6 ps at SS for that register) without failing the stage. Both are handed
+to the ECO stage, which counts the chains' last flops as port registers and
+gives such registers a local buffer, but that stage has not finished on this
+layout (see the ECO run record). The tree stage's trace should include the
+scan ports in the next pass.

@@ -213,6 +213,46 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers, DRC and LVS clean
      - 23,296
+   * - Tree-inside wire buffers removed, port registers toward the mean, local enable and scan-enable buffers, repair margins
+     - clock tree and its repair
+     - +1.0 (SS)
+     - 0
+     - +17.6 (SS), +4.4 (FF)
+     - 
+     - not run
+     - 23,423
+   * - Same, without the local enable buffers
+     - global route and its repair
+     - -10.4 (SS)
+     - -12.9
+     - -27.0 (SS), -24.6 (FF)
+     - 0
+     - not run
+     - not read
+   * - Same, with the local enable buffers
+     - global route and its repair
+     - +2.0 (SS)
+     - 0
+     - +22.2 (SS), -4.8 (FF)
+     - 0 after 11 extra iterations
+     - not run
+     - 23,575
+   * - Same
+     - detailed route, 40 minutes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - 23,575
+   * - Same, final stage from the routed database, sign-off run, 69ac8e3
+     - sign-off (SIGNOFF FAIL, setup slack, port register skew at SS and clock pin slew open)
+     - -19.0 (SS)
+     - -20.8
+     - +21.0 (SS), +0.9 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 23,575
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -227,11 +267,15 @@ Detailed route of the first full pass the last two rows, and First full
 sign-off run the sign-off run. For the second full pass, East cache group
 opened towards the hub, Clock-gate copies by span, Detailed route to the
 router's own end, ECO stage on the routed database and Static drop at the
-deduplicator's macros describe the rows from the passages on.
+deduplicator's macros describe the rows from the passages on. For the third
+full pass, Clock balance, port registers and gate-copy nets describes the
+rows from the tree stage on, and ECO stage on the routed database the ECO
+stage's attempts.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
-``signoff_first_pass.txt`` and ``signoff_second_pass.txt``, the figures of
-the second in ``signoff.csv``, and its routed layout in ``layout_final.png``
+``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
+``signoff_third_pass.txt``, the figures of the third in ``signoff.csv``, and
+its routed layout in ``layout_final.png``
 (cells) and ``layout_routed.png`` (wires on M3 to M7). In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other

@@ -12,42 +12,43 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 
 ## Targets and results
 
-The design is not signed off. The second full pass took the frozen RTL to a
-routed GDS on M2 to M7 on the outline fixed at RTL freeze, and the whole
-sign-off run in both modes (func and shift) at SS, TT and FF ended in SIGNOFF
-FAIL. Routing, DRC, LVS, static drop and clock pin slew now pass. Setup and
-hold slack, port register skew and signal slew do not, and each stands in
-`signoff/pending` with its figure and cause. The final views of that run were
-written from the routed database (`make signoff SIGNOFF_ARGS=--record`,
-layout of commit 94f6c49), because the ECO stage (`FINAL_INPUT=eco`),
-which repairs the last timing and slew misses on the routed database, did not
-finish in time for it (see `runs/eco_stage.rst`). The table gives each figure
-with its run; the runs are described in `runs/runs.rst`. Timing of paths that
-touch the macros rests on their typical-only view, so it is an estimate.
+The design is not signed off. The third full pass took the frozen RTL through
+the reworked tree stage to a routed GDS on M2 to M7 on the fixed outline, and
+the whole sign-off run in both modes (func and shift) at SS, TT and FF ended
+in SIGNOFF FAIL (`make signoff SIGNOFF_ARGS=--record`, layout of commit
+69ac8e3, final views from the routed database). Hold slack, signal slew,
+routing, DRC, LVS and static drop pass. Setup slack (-19.0 ps at two
+endpoints), port register skew at SS and clock pin slew at three registers do
+not, and each stands in `signoff/pending` with its figure and cause. The ECO
+stage that repairs these on the routed database has not yet finished on this
+block (see `runs/eco_stage.rst`), so the default `FINAL_INPUT` is still the
+routed database. The table gives each figure with its run; the runs are
+described in `runs/runs.rst`. Timing of paths that touch the macros rests on
+their typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | second pass `make signoff`, test=workload |
-| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | second pass `make signoff`, test=latency |
-| Setup slack, every mode and corner | at least 0 | -34.1 ps (func, SS; 102 endpoints) | second pass `make signoff` |
-| Hold slack, every mode and corner | at least 0 | -1.2 ps (FF, both modes; 3 endpoints), +13.4 ps at SS | second pass `make signoff` |
-| Clock pin slew at TT | at most 60 ps | passes | second pass `make signoff` |
-| Port register skew | 47.2 ps from the mean | 68.8 ps at SS (20 of 962 registers), 50.8 ps at TT (1) | second pass `make signoff` |
-| Signal slew | Liberty's 320 ps | 341.5 ps at FF, 59 pins (27 at SS, 25 at TT) | second pass `make signoff` |
-| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | second pass `make signoff` |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | second pass `make signoff` |
-| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | second pass `make signoff` |
-| Shapes on M8, M9 and their vias | none | none | second pass `make signoff`, `check-layers` |
-| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% | second pass `make signoff`, `check-straps` |
-| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops | second pass `make signoff`, `check-floorplan`, `scan-shift` |
+| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | third pass `make signoff`, test=workload |
+| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | third pass `make signoff`, test=latency |
+| Setup slack, every mode and corner | at least 0 | -19.0 ps (func, SS; 2 endpoints) | third pass `make signoff` |
+| Hold slack, every mode and corner | at least 0 | +0.9 ps (FF, both modes), +21.0 ps at SS | third pass `make signoff` |
+| Clock pin slew at TT | at most 60 ps | 86.4 ps at 3 of 23,218 registers | third pass `make signoff` |
+| Port register skew | 47.2 ps from the mean | 62.1 ps at SS (6 of 964 registers), 46.9 ps at TT, 38.7 ps at FF | third pass `make signoff` |
+| Signal slew | Liberty's 320 ps | 315.3 ps at FF, no pin over | third pass `make signoff` |
+| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | third pass `make signoff` |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | third pass `make signoff` |
+| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | third pass `make signoff` |
+| Shapes on M8, M9 and their vias | none | none | third pass `make signoff`, `check-layers` |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% | third pass `make signoff`, `check-straps` |
+| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops | third pass `make signoff`, `check-floorplan`, `scan-shift` |
 | Signal routing layers | M2 to M7 | M2 to M7 | `check-floorplan` |
-| SLVT share of cells | at most 32% | 5.15% | second pass `make signoff`, `check-slvt` |
+| SLVT share of cells | at most 32% | 5.25% | third pass `make signoff`, `check-slvt` |
 | Utilization over the L | 52% at the start | 52.0% placed | `make flow-place` |
-| Cells | about 50,000 (estimate) | 87,914 at synthesis | second pass `make signoff` |
+| Cells | about 50,000 (estimate) | 87,914 at synthesis | third pass `make signoff` |
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | ORFS synthesis at 24 and 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | second pass `make signoff` |
-| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | second pass `make signoff` |
-| Power on the workload | none set | 146.9 mW | second pass `make signoff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | third pass `make signoff` |
+| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | third pass `make signoff` |
+| Power on the workload | none set | 147.0 mW | third pass `make signoff` |
 
 The design is about twice the planned 50,000 cells at every `MQ_ENTRIES` in
 the allowed range (127,069 cells at synthesis with 24 entries), so
