@@ -29,8 +29,8 @@ $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
 	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/eco_route.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
 
 # The ECO's edits and its router run in separate sessions. A router attempt
-# that stops at pins without access point takes their nets' wires off, and the
-# next attempt starts in a new session, at most three in all.
+# that stops at pins without access point lists their nets, and the next
+# attempt takes those nets' wires off in a new session, at most three in all.
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -40 $(BUILD)/eco.log; exit 1)
 	@for attempt in 1 2 3; do \

@@ -14,6 +14,13 @@ foreach corner {slow fast} {
 }
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+file delete $build/eco_taken_off.txt
+
+# Incremental global route starts ahead of every edit, so that the nets of
+# the clock buffers below get guides too. Two of them had none when it
+# started after them, and stayed unrouted.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 
 # connections before the repair
 proc net_pins {net} {
@@ -118,8 +125,6 @@ for { set round 0 } { $round < 3 } { incr round } {
 puts "eco: $added port register clock buffers"
 
 # repair on extracted parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 3 -max_iterations 200 -verbose
