@@ -691,7 +691,7 @@ router in a session of its own. On this block the router's pin-access step
 finds no access point for a few pins of unchanged, routed nets (DRT-1231),
 even with no edit at all. The attempt then takes those nets' wires off,
 writes ``eco_edit.odb`` again and fails, and ``make eco`` starts the next
-attempt in a new session, at most three. A retry in the same session went on
+attempt in a new session, at most five. A retry in the same session went on
 from the failed attempt's markers and never cleared them. The router's first
 pass covers the whole block again, so the stage takes about as long as
 detailed routing.

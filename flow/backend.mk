@@ -30,14 +30,15 @@ $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
 
 # The ECO's edits and its router run in separate sessions. A router attempt
 # that stops at pins without access point lists their nets, and the next
-# attempt takes those nets' wires off in a new session, at most three in all.
+# attempt takes those nets' wires off in a new session, at most five in all.
+# Each attempt on this block has met one new pin so far.
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -40 $(BUILD)/eco.log; exit 1)
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5; do \
 		echo "eco: router attempt $$attempt"; \
 		$(FLOW_ENV) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl > $(BUILD)/eco_route_$$attempt.log 2>&1 && exit 0; \
 		grep -q "stopped at pins without access point" $(BUILD)/eco_route_$$attempt.log || { tail -40 $(BUILD)/eco_route_$$attempt.log; exit 1; }; \
-	done; echo "eco: the router stopped at pins without access point three times"; exit 1
+	done; echo "eco: the router stopped at pins without access point five times"; exit 1
 
 # parasitics of the routed block for the ECO stage
 $(STAMPS)/extract: $(BUILD)/detail_route.odb stamp-always

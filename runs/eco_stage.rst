@@ -73,9 +73,8 @@ is the count that the failed first attempt had reached at 60% of its first
 pass, so the router went on from the failed attempt's state. The stage is
 therefore split. ``flow/eco.tcl`` makes the edits, takes off the changed
 nets' wires and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` runs the
-router in a session of its own. When it stops on DRT-1231 it takes off the
-wires of the named pins' nets, writes ``eco_edit.odb`` again and fails, and
-``make eco`` starts the next attempt in a new session, at most three.
+router in a session of its own, and ``make eco`` starts each next attempt in
+a new session, at most five.
 
 The edits now also give a local clock buffer to register clock pins slower
 than 70 ps at the slow corner on a tree buffer's net, and move early port
@@ -92,3 +91,37 @@ mode too. On the routed database of the third pass::
    port registers: mean 347.7 ps over 23040 registers, worst 30.8 ps from it, 4 leaves early
    eco: 37 port register clock buffers
    eco: 408 nets routed again
+
+The first version of the split had the failed attempt take off the named
+nets' wires and write ``eco_edit.odb`` back. Its second attempt routed the
+whole block again (53,969 markers after the first pass, 0 after the last,
+35 min), and the stage then stopped with unrouted nets. The database that
+the failed attempt had written back held no wire on any of its 98,118
+nets, so the router had taken every wire off before it stopped, and two
+nets of the new port clock buffers had no guides, because incremental global
+route started only after those buffers were added. Now a failed attempt only
+writes the named pins' nets to ``eco_taken_off.txt``. The next attempt reads
+``eco_edit.odb`` as the edits left it and takes off just those nets' wires,
+and incremental global route starts ahead of every edit.
+
+With that change, on the third pass's routed database (97,710 of its nets
+routed when each attempt started):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets taken off before it
+     - Result
+   * - 1
+     - none
+     - DRT-1231 at ``u_cq.g_slot[17].entry_high[82]/D`` in pin access
+   * - 2
+     - 1
+     - 931 markers after the first pass, then DRT-1231 at ``u_cq.g_slot[12].payload[192]/SI``
+   * - 3
+     - 2
+     - 931 markers after the first pass, then DRT-1231 at ``u_cq.g_slot[5].payload[198]/SI``
+
+Each attempt met one new pin. ``make eco`` then allowed three attempts and
+stopped, so the limit is now five.
