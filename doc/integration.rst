@@ -451,8 +451,8 @@ Open items
 Every target that the block does not meet yet stands in ``signoff/pending``
 with its figure and cause, and the sign-off run prints those rows with its
 verdict. Integration must read that file together with the views of the same
-run, since rows on the outline, the IR drop at the M7 pins, LVS at the notch
-pins and timing bear on the boundary. The release run's sign-off report gives
+run, since its rows on setup slack, port register skew and clock pin slew
+bear on the timing at the boundary. The release run's sign-off report gives
 the verdict for the release.
 
 Two items of the hand-off are open beside that file. The M7 stripes run to

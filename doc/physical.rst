@@ -692,9 +692,12 @@ finds no access point for a few pins of unchanged, routed nets (DRT-1231),
 even with no edit at all. The attempt then takes those nets' wires off,
 writes ``eco_edit.odb`` again and fails, and ``make eco`` starts the next
 attempt in a new session, at most five. A retry in the same session went on
-from the failed attempt's markers and never cleared them. The router's first
-pass covers the whole block again, so the stage takes about as long as
-detailed routing.
+from the failed attempt's markers and never cleared them. An attempt takes
+about 15 minutes on this block. On the third pass's database each attempt met
+one new pin without access point, so the stage has not yet finished, and
+``make signoff`` writes the final views from the routed database
+(``FINAL_INPUT=detail_route``, the default). ``FINAL_INPUT=eco`` writes them
+from the ECO stage's database.
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which

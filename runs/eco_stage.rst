@@ -118,10 +118,18 @@ routed when each attempt started):
      - DRT-1231 at ``u_cq.g_slot[17].entry_high[82]/D`` in pin access
    * - 2
      - 1
-     - 931 markers after the first pass, then DRT-1231 at ``u_cq.g_slot[12].payload[192]/SI``
+     - 5,007 and 931 markers after the first two passes, then DRT-1231 at ``u_cq.g_slot[12].payload[192]/SI``
    * - 3
      - 2
-     - 931 markers after the first pass, then DRT-1231 at ``u_cq.g_slot[5].payload[198]/SI``
+     - 5,014 and 931 markers after the first two passes, then DRT-1231 at ``u_cq.g_slot[5].payload[198]/SI``
+   * - 4, run by hand with the same script and settings
+     - 3
+     - 5,020, 931, 862 and 239 markers after the first four passes, then DRT-1231 at ``u_cq.cq_out_entry[105]/SE``
 
-Each attempt met one new pin. ``make eco`` then allowed three attempts and
-stopped, so the limit is now five.
+Each attempt met one new pin, all on flip-flops of the completion queue, so
+taking off one net an attempt does not converge in the time an attempt takes
+(about 15 minutes). ``make eco`` allows five attempts, and the stage has not
+finished on this block. Why the router loses the access points of untouched
+flip-flops' pins was not found. Still to try: the router's stored access
+points (``-no_pin_access``), a larger ``-min_access_points``, or taking off the
+wires of every net around a failing pin's row.
