@@ -31,7 +31,7 @@ $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
 # The ECO's edits and its router run in separate sessions. A router attempt
 # that stops at pins without access point lists their nets, and the next
 # attempt takes those nets' wires off in a new session, at most five in all.
-# Each attempt on this block has met one new pin so far.
+# On this block four attempts each met one new pin, and the fifth routed.
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -40 $(BUILD)/eco.log; exit 1)
 	@for attempt in 1 2 3 4 5; do \

@@ -125,11 +125,28 @@ routed when each attempt started):
    * - 4, run by hand with the same script and settings
      - 3
      - 5,020, 931, 862 and 239 markers after the first four passes, then DRT-1231 at ``u_cq.cq_out_entry[105]/SE``
+   * - 5, run by hand with the same script and settings
+     - 4
+     - 5,033, 926, 860, 247, 19 and 0 markers, routed (10.4 min of routing), ``eco.odb`` written
 
-Each attempt met one new pin, all on flip-flops of the completion queue, so
-taking off one net an attempt does not converge in the time an attempt takes
-(about 15 minutes). ``make eco`` allows five attempts, and the stage has not
-finished on this block. Why the router loses the access points of untouched
-flip-flops' pins was not found. Still to try: the router's stored access
-points (``-no_pin_access``), a larger ``-min_access_points``, or taking off the
-wires of every net around a failing pin's row.
+Each failed attempt met one new pin, all on flip-flops of the completion
+queue, and the fifth routed to zero markers. ``make eco`` allowed three
+attempts when it ran, so attempts 4 and 5 were started by hand with the
+stage's own script, settings and list of nets, and the limit is now five,
+so that ``make eco`` can run all five itself. Why the router loses the
+access points of untouched flip-flops' pins was not found. Worth trying
+before the next pass: the router's stored access points (``-no_pin_access``),
+a larger ``-min_access_points``, or taking off the wires of every net around a
+failing pin's row, since each attempt costs about 15 minutes.
+
+The final stage's own extraction of the ECO stage's database read::
+
+   slow corner: setup 1.1 ps (tns 0.0 ps), hold -12.8 ps (tns -19.4 ps)
+   fast corner: setup 189.9 ps (tns 0.0 ps), hold -8.1 ps (tns -11.5 ps)
+
+Setup is repaired, but hold is now short where it had +0.9 ps at FF before
+the stage. A likely cause, not yet checked against the paths, is that the
+stage repaired hold with no parasitics on the nets of its new clock buffers,
+so the registers behind them were timed earlier than they are once routed.
+A hold round on extracted wires after the router is still missing from the
+stage.
