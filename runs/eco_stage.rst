@@ -150,3 +150,39 @@ stage repaired hold with no parasitics on the nets of its new clock buffers,
 so the registers behind them were timed earlier than they are once routed.
 A hold round on extracted wires after the router is still missing from the
 stage.
+
+A whole sign-off run on the ECO stage's database (``make signoff
+FINAL_INPUT=eco``, summary in ``signoff_third_pass_eco.txt``, not recorded in
+``signoff.csv``) gave SIGNOFF FAIL with 25 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed database (recorded run)
+     - ECO stage's database
+   * - setup, SS
+     - -19.0 ps, 2 endpoints
+     - passes
+   * - hold
+     - passes (+0.9 ps at FF)
+     - -12.8 ps at SS, -8.1 ps at FF (2 to 3 endpoints, worst ``u_qfe.last_above_q[12]`` to ``u_fill.u_sequencer.frame_clear_done/SI``)
+   * - port register skew
+     - 62.1 ps at SS (6 of 964)
+     - passes at every corner
+   * - clock pin slew
+     - 86.4 ps at TT (3 registers)
+     - passes
+   * - signal slew and capacitance
+     - pass
+     - 414.9 ps at 5 pins at SS (``fill_key_q[17]`` D pins of the cache banks), 25.8 fF at ``wire21136/Y``
+   * - routing, DRC, LVS, IR
+     - pass
+     - pass
+
+So the stage closes setup, port register skew and clock pin slew, and brings
+in a hold miss and new slew and capacitance misses of its own. ``wire21136``
+is a buffer that the stage's design repair added for a long wire, sized on
+estimated rather than extracted wires. The default stays the routed
+database until a second repair round on the extracted ECO database clears
+these.

@@ -21,7 +21,11 @@ routing, DRC, LVS and static drop pass. Setup slack (-19.0 ps at two
 endpoints), port register skew at SS and clock pin slew at three registers do
 not, and each stands in `signoff/pending` with its figure and cause. The ECO
 stage that repairs these on the routed database has not yet finished on this
-block (see `runs/eco_stage.rst`), so the default `FINAL_INPUT` is still the
+block as a whole: its router finished only at a fifth attempt, two of them
+started by hand, and a sign-off run on its database (`FINAL_INPUT=eco`,
+`runs/signoff_third_pass_eco.txt`) passed setup, port register skew and clock
+pin slew but missed hold by 12.8 ps and signal slew at 5 pins (see
+`runs/eco_stage.rst`). The default `FINAL_INPUT` is therefore still the
 routed database. The table gives each figure with its run; the runs are
 described in `runs/runs.rst`. Timing of paths that touch the macros rests on
 their typical-only view, so it is an estimate.
