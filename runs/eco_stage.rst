@@ -182,7 +182,7 @@ FINAL_INPUT=eco``, summary in ``signoff_third_pass_eco.txt``, not recorded in
 
 So the stage closes setup, port register skew and clock pin slew, and brings
 in a hold miss and new slew and capacitance misses of its own. ``wire21136``
-is a buffer that the stage's design repair added for a long wire, sized on
-estimated rather than extracted wires. The default stays the routed
+was added by the stage's design repair (the name marks a long-wire repair),
+while its nets had no extracted parasitics. The default stays the routed
 database until a second repair round on the extracted ECO database clears
 these.
