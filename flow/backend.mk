@@ -7,7 +7,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach ram,fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(ram).lef)
 
-.PHONY: scan_stitch cts cts_repair global_route detail_route eco final gds check-layers check-straps \
+.PHONY: scan_stitch cts cts_repair global_route detail_route eco eco_fix final gds check-layers check-straps \
 	check-layers-fails check-straps-fails flow-route layout-final
 
 $(STAMPS)/scan_stitch: $(BUILD)/detail_place.odb stamp-always
@@ -26,26 +26,47 @@ $(STAMPS)/detail_route: $(BUILD)/global_route.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/detail_route.tcl)
 
 $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
-	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/eco_route.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
+	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(VTI_ROOT)/flow/eco_route.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
+
+$(STAMPS)/eco_fix: $(BUILD)/eco.odb $(BUILD)/eco.spef stamp-always
+	$(call content_stamp,$< $(BUILD)/eco.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco_fix.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(VTI_ROOT)/flow/eco_route.tcl)
 
 # The ECO's edits and its router run in separate sessions. A router attempt
 # that stops at pins without access point lists their nets, and the next
 # attempt takes those nets' wires off in a new session, at most five in all.
-# On this block four attempts each met one new pin, and the fifth routed.
+# On this block the first round's first four attempts each met one new pin,
+# and the fifth routed.
+# eco_route STAGE: the router attempts of one round
+define eco_route
+	@for attempt in 1 2 3 4 5; do \
+		echo "$(1): router attempt $$attempt"; \
+		$(FLOW_ENV) ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl > $(BUILD)/$(1)_route_$$attempt.log 2>&1 && exit 0; \
+		grep -q "stopped at pins without access point" $(BUILD)/$(1)_route_$$attempt.log || { tail -40 $(BUILD)/$(1)_route_$$attempt.log; exit 1; }; \
+	done; echo "$(1): the router stopped at pins without access point five times"; exit 1
+endef
+
+# first round: clock drivers, leaf buffers and repair on the routed block
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -40 $(BUILD)/eco.log; exit 1)
-	@for attempt in 1 2 3 4 5; do \
-		echo "eco: router attempt $$attempt"; \
-		$(FLOW_ENV) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl > $(BUILD)/eco_route_$$attempt.log 2>&1 && exit 0; \
-		grep -q "stopped at pins without access point" $(BUILD)/eco_route_$$attempt.log || { tail -40 $(BUILD)/eco_route_$$attempt.log; exit 1; }; \
-	done; echo "eco: the router stopped at pins without access point five times"; exit 1
+	$(call eco_route,eco)
 
-# parasitics of the routed block for the ECO stage
+# second round: data-path repair on the first round's routed block
+$(BUILD)/eco_fix.odb: $(STAMPS)/eco_fix
+	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/eco_fix.tcl > $(BUILD)/eco_fix.log 2>&1 || (tail -40 $(BUILD)/eco_fix.log; exit 1)
+	$(call eco_route,eco_fix)
+
+# parasitics of the routed block for each ECO round
 $(STAMPS)/extract: $(BUILD)/detail_route.odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/extract.tcl)
 
 $(BUILD)/detail_route.spef: $(STAMPS)/extract
-	$(FLOW_ENV) $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract.log 2>&1 || (tail -40 $(BUILD)/extract.log; exit 1)
+	$(FLOW_ENV) EXTRACT_STAGE=detail_route $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract.log 2>&1 || (tail -40 $(BUILD)/extract.log; exit 1)
+
+$(STAMPS)/extract_eco: $(BUILD)/eco.odb stamp-always
+	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/extract.tcl)
+
+$(BUILD)/eco.spef: $(STAMPS)/extract_eco
+	$(FLOW_ENV) EXTRACT_STAGE=eco $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract_eco.log 2>&1 || (tail -40 $(BUILD)/extract_eco.log; exit 1)
 
 $(STAMPS)/final: $(BUILD)/$(FINAL_INPUT).odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/final.tcl)
@@ -60,6 +81,7 @@ cts_repair: $(BUILD)/cts_repair.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
+eco_fix: $(BUILD)/eco_fix.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -22,18 +22,9 @@ file delete $build/eco_taken_off.txt
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# connections before the repair
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# connections and places before the edits
+source $flow/eco_procs.tcl
+eco_snapshot
 
 # clock drivers of slow register clock pins
 # Sign-off reads clock pin slew at the typical corner against 60 ps. A gate
@@ -129,80 +120,12 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 3 -max_iterations 200 -verbose
 
-# hold left by the repair
-# repair_timing gives up on input-port registers clocked after the mean
-# (RSZ-0064), though their setup has 400 ps to spare. Each endpoint still
-# short of hold gets a delay cell in front of its pin, where setup has more
-# than 150 ps, in at most two rounds.
-set added 0
-for { set round 0 } { $round < 2 } { incr round } {
-  set names {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    lappend names [get_full_name [get_property $end endpoint]]
-  }
-  foreach name $names {
-    set pin [get_pins $name]
-    if { [get_property $pin direction] != "input" || [get_property $pin slack_max] < 150 } {
-      continue
-    }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold_$added \
-      -net_name eco_hold_net_$added -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    incr added
-  }
-}
-puts "eco: $added delay cells in front of hold endpoints"
+# hold left by the repair: delay cells
+puts "eco: [eco_delay_cells eco_hold] delay cells in front of hold endpoints"
 
-# Cells that kept their master and place are locked, so that only new and
-# resized cells are legalized around them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $placed $name]
-       && [dict get $placed $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# A new cell that abutted a routed register took the access point of its D
-# pin (DRT-1231), so new and resized cells keep one site from every cell.
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net whose pins changed are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $placed $name] || [dict get $placed $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { ![dict exists $before $name] || [dict get $before $name] != [net_pins $net] } {
-    dict set changed $name $net
-  }
-}
-
-foreach net [dict values $changed] {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $changed] nets routed again"
+# legalization of new and resized cells, and their nets routed again
+eco_legalize
+puts "eco: [eco_take_off_changed] nets routed again"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 global_connect
 

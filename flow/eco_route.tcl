@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/eco_edit.odb
+# ECO_STAGE names the round: eco (the first) or eco_fix (the second).
+set stage $::env(ECO_STAGE)
+read_db $build/${stage}_edit.odb
 set block [ord::get_db_block]
 set attempt $::env(ECO_ATTEMPT)
 
@@ -19,11 +21,11 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-puts "eco: attempt $attempt starts with $routed nets routed"
+puts "$stage: attempt $attempt starts with $routed nets routed"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set taken_off {}
-if { [file exists $build/eco_taken_off.txt] } {
-  set stream [open $build/eco_taken_off.txt]
+if { [file exists $build/${stage}_taken_off.txt] } {
+  set stream [open $build/${stage}_taken_off.txt]
   set taken_off [read -nonewline $stream]
   close $stream
   global_route -start_incremental
@@ -34,30 +36,30 @@ if { [file exists $build/eco_taken_off.txt] } {
     }
   }
   global_route -end_incremental
-  puts "eco: wires of [llength $taken_off] nets taken off"
+  puts "$stage: wires of [llength $taken_off] nets taken off"
 }
 
-if { [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message] } {
+if { [catch {detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1} message] } {
   if { ![string match *DRT-1231* $message] } {
     error $message
   }
-  set stream [open $build/eco_route_$attempt.log]
+  set stream [open $build/${stage}_route_$attempt.log]
   set text [read $stream]
   close $stream
   foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     set slash [string last / $name]
     set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
     lappend taken_off [[$iterm getNet] getName]
-    puts "eco: [[$iterm getNet] getName] goes on the list for $name"
+    puts "$stage: [[$iterm getNet] getName] goes on the list for $name"
   }
-  set stream [open $build/eco_taken_off.txt w]
+  set stream [open $build/${stage}_taken_off.txt w]
   puts $stream [lsort -unique $taken_off]
   close $stream
-  error "eco: attempt $attempt stopped at pins without access point"
+  error "$stage: attempt $attempt stopped at pins without access point"
 }
 if { ![design_is_routed -verbose] } {
-  error "eco: the design has unrouted nets"
+  error "$stage: the design has unrouted nets"
 }
 report_design_area
 
-write_db $build/eco.odb
+write_db $build/$stage.odb

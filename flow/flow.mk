@@ -11,10 +11,9 @@ STAMP := $(VTI_ROOT)/scripts/content_stamp
 # another folder reads the same stamps.
 content_stamp = @cd $(VTI_ROOT) && $(STAMP) $@ $(patsubst $(VTI_ROOT)/%,%,$(1))
 OPENROAD := openroad -no_init -no_splash -exit
-# The final views are written from the routed database. The ECO stage's
-# database takes its place with FINAL_INPUT=eco, once that stage's router
-# has been seen to finish on this block.
-FINAL_INPUT ?= detail_route
+# The final views are written from the second ECO round's database;
+# FINAL_INPUT=detail_route or eco gives the views of an earlier stage.
+FINAL_INPUT ?= eco_fix
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) DONT_USE="$(DONT_USE)" FINAL_INPUT=$(FINAL_INPUT)
 STAGE_SCRIPTS := $(VTI_ROOT)/flow/load.tcl $(VTI_ROOT)/flow/vti.sdc $(VTI_ROOT)/flow/config.mk
 
