@@ -675,29 +675,42 @@ technology LEF, like the kit's, states no antenna rules, so
 ``flow/detail_route.tcl`` routes between M2 and M7 until the router reaches
 zero markers or its last iteration, and fails on any unrouted net.
 
-``flow/extract.tcl`` extracts the routed database in a session of its own and
-writes ``detail_route.spef``, since extraction rewrites the wires it reads.
-``flow/eco.tcl`` is the ECO stage. On those parasitics it upsizes the clock
-drivers of register clock pins slower than 55 ps at the slow corner, gives
-register clock pins slower than 70 ps on a tree buffer's net a local buffer,
-moves port registers that arrive more than 20 ps before the mean toward it
-(the last flop of each ``core_clk`` scan chain included, since its
-``scan_out`` port is timed in functional mode), repairs slew, capacitance,
-setup and hold, puts a delay cell in front of any hold endpoint that the
-repair leaves where setup has room, legalizes the new and resized cells one
-site clear of every cell with the others locked, takes off the changed nets'
-wires and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` then runs the
-router in a session of its own. On this block the router's pin-access step
-finds no access point for a few pins of unchanged, routed nets (DRT-1231),
-even with no edit at all. The attempt then takes those nets' wires off,
-writes ``eco_edit.odb`` again and fails, and ``make eco`` starts the next
-attempt in a new session, at most five. A retry in the same session went on
-from the failed attempt's markers and never cleared them. An attempt takes
-about 15 minutes on this block. On the third pass's database each attempt met
-one new pin without access point, so the stage has not yet finished, and
-``make signoff`` writes the final views from the routed database
-(``FINAL_INPUT=detail_route``, the default). ``FINAL_INPUT=eco`` writes them
-from the ECO stage's database.
+``flow/extract.tcl`` extracts a routed database in a session of its own,
+since extraction rewrites the wires it reads: ``detail_route.spef`` for the
+ECO stage's first round and ``eco.spef`` for its second.
+
+The ECO stage has two rounds, each a session of edits and then the router in
+sessions of its own. ``flow/eco.tcl``, the first round, reads the routed
+database and its extraction. It upsizes the clock drivers of register clock
+pins slower than 55 ps at the slow corner, gives register clock pins slower
+than 70 ps on a tree buffer's net a local buffer, moves port registers that
+arrive more than 20 ps before the mean toward it (the last flop of each
+``core_clk`` scan chain included, since its ``scan_out`` port is timed in
+functional mode), repairs slew, capacitance, setup and hold, puts a delay
+cell in front of any hold endpoint that the repair leaves where setup has
+room, legalizes the new and resized cells one site clear of every cell with
+the others locked, takes off the changed nets' wires and writes
+``eco_edit.odb``. The nets that this round adds have no parasitics while it
+repairs, so its hold and slew repairs are not final. ``flow/eco_fix.tcl``,
+the second round, reads the first round's routed database with placement
+estimates under its extraction, so that every net keeps its extracted
+parasitics until the repair changes it, and repairs slew, capacitance, setup
+and hold on the data paths only, with wider margins, then legalizes and
+takes off the changed nets' wires in the same way (``flow/eco_procs.tcl``
+holds the steps that both rounds share).
+
+``flow/eco_route.tcl`` runs the router of either round (``ECO_STAGE``) in a
+session of its own. On this block the router stops on a few pins of
+unchanged, routed nets that have no access point (DRT-1231), even with no
+edit at all. The attempt then lists those pins' nets in
+``<round>_taken_off.txt`` and fails, and the make target starts the next
+attempt in a new session, which takes just those nets' wires off, at most
+five in all. A retry in the same session went on from the failed attempt's
+markers and never cleared them. On the third pass's database the first round
+routed at its fifth attempt and the second at its second. ``make signoff``
+writes the final views from the second round's database
+(``FINAL_INPUT=eco_fix``, the default); ``FINAL_INPUT=detail_route`` or
+``eco`` writes them from an earlier stage.
 
 ``flow/final.tcl`` fills every free site with FILLER and FILLERxp5 cells and
 writes ``final.odb``, ``final.def`` and ``final.v`` ahead of extraction, which
@@ -732,7 +745,10 @@ layout and stay empty cells.
      - detailed route on M2 to M7
    * - ``eco``
      - ``eco.odb``
-     - parasitics of the routed block, clock buffers, repair, legalization, routing in up to three sessions
+     - first ECO round: parasitics of the routed block, clock buffers, repair, legalization, routing in up to five sessions
+   * - ``eco_fix``
+     - ``eco_fix.odb``
+     - second ECO round: parasitics of ``eco.odb``, data-path repair, legalization, routing in up to five sessions
    * - ``final``
      - ``final.odb``
      - filler, views, extraction, final timing
@@ -901,3 +917,43 @@ with these checks open:
 
 Hold slack, signal slew, routing, DRC, LVS and static drop passed, as did
 every own check of the same ``make signoff``.
+
+The same pass then gained the ECO stage's two rounds (see Routing and the run
+record ECO stage on the routed database), and ``make signoff
+SIGNOFF_ARGS=--record`` on the layout of commit 1eb2c23, with the final views
+from the second round's database, gave SIGNOFF PASS with 28 checks passed and
+none open. Every own check of that ``make signoff`` passed and refused its
+bad case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed database (69ac8e3)
+     - After both ECO rounds (1eb2c23)
+   * - setup slack
+     - -19.0 ps (SS, 2 endpoints)
+     - +12.8 ps (SS)
+   * - hold slack
+     - +0.9 ps (FF)
+     - +4.4 ps (FF), +20.8 ps (SS)
+   * - port register skew, against 47.2 ps
+     - 62.1 ps at SS (6 of 964)
+     - 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF
+   * - clock pin slew at TT, against 60 ps
+     - 86.4 ps (3 registers)
+     - 57.3 ps
+   * - signal slew, against 320 ps
+     - 315.3 ps
+     - 307.8 ps (FF)
+   * - static drop
+     - 1.39% VDD, 1.11% VSS
+     - 1.39% VDD, 1.11% VSS
+   * - cell area, wire length
+     - 16,889 um2, 932,428 um
+     - 16,937 um2, 933,769 um
+
+The tree stage still traces port registers without the scan ports, so the
+last flop of each ``core_clk`` chain is balanced only by the ECO stage's first
+round; tracing ``scan_out`` in ``flow/port_clocks.tcl`` would move that to
+the tree, at the cost of a run from the tree stage on, which was not made.

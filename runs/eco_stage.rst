@@ -186,3 +186,90 @@ was added by the stage's design repair (the name marks a long-wire repair),
 while its nets had no extracted parasitics. The default stays the routed
 database until a second repair round on the extracted ECO database clears
 these.
+
+Second round on the first round's extraction
+--------------------------------------------
+
+The stage now has a second round, ``eco_fix`` (``flow/eco_fix.tcl``). The
+first round's routed database is extracted in a session of its own
+(``flow/extract.tcl`` with ``EXTRACT_STAGE=eco``, ``eco.spef``), and the
+second round repairs slew, capacitance, setup and hold on the data paths
+only, with the clock tree as the first round left it, then legalizes and
+routes the changed nets with the same router script and attempts
+(``flow/eco_route.tcl`` with ``ECO_STAGE=eco_fix``). The steps that both
+rounds share are procedures in ``flow/eco_procs.tcl``. The final views are
+written from ``eco_fix.odb`` (``FINAL_INPUT=eco_fix``, now the default).
+
+``make eco`` was run again with the shared procedures and the stage name in
+the router script. It took the same five attempts as the run above, with the
+same pins without access point and the same marker counts (5,033, 926, 860,
+247, 19 and 0 in the fifth), and the same four nets in ``eco_taken_off.txt``.
+
+The second round was tried on that database by hand with the stage's own
+scripts, each try writing into a scratch folder. The extraction of the first
+round's database read::
+
+   slow corner: setup 1.1 ps (tns 0.0 ps), hold -12.8 ps (tns -19.4 ps)
+   fast corner: setup 198.7 ps (tns 0.0 ps), hold -8.1 ps (tns -11.5 ps)
+
+with 414.9 ps of slew at the four ``fill_key_q[17]`` D pins behind
+``wire21136``, as the sign-off run on that database found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Repair
+     - Router
+     - Final stage's extraction, slow corner
+   * - 1: nets that the repair adds or changes have no parasitics; slew and capacitance margin 15%, setup 3 ps, hold 6 ps
+     - 15 slew buffers, 34 hold buffers, 108 nets routed again; setup +3.6 ps, hold +6.1 ps (FF) on its own figures
+     - DRT-1231 at ``u_cq.g_slot[5].payload[173]/SE`` in the first attempt; the second routed (837, 49, 41, 3, 3, 0 markers)
+     - setup -2.9 ps (1 endpoint), hold +20.8 ps (FF +5.9 ps); slew 324.2 ps at ``u_icache.u_request.g_bank[7].key_q[4]/D`` behind the round's own ``wire21148``
+   * - 2: placement estimates under the extraction, so that changed and new nets are estimated; setup margin 5 ps
+     - 15 slew buffers, 15 hold buffers, 112 nets routed again; setup +5.7 ps, hold +6.1 ps (FF)
+     - the same pin in the first attempt; the second routed (847, 52, 38, 2, 2, 0)
+     - setup -2.2 ps (1 endpoint), hold +20.8 ps (FF +4.4 ps), no slew or capacitance violation
+   * - 3: as 2, setup margin 10 ps (``make eco_fix``; its final stage ran after the make was stopped)
+     - 15 slew buffers, 6 cells resized for 7 setup endpoints, 15 hold buffers, 120 nets routed again; setup +10.9 ps
+     - the same pin in the first attempt; the second routed (1,022, 55, 39, 2, 2, 0)
+     - setup -2.0 ps (1 endpoint, not looked at), hold +20.8 ps (FF +4.4 ps), no slew or capacitance violation
+   * - 4: as 2, setup margin 15 ps (the margin committed)
+     - 15 slew buffers, 10 cells resized (2 upsized, 8 to a faster flavour) for 14 setup endpoints, 15 hold buffers, 135 nets routed again; setup +16.8 ps
+     - the same pin in the first attempt; the second routed (1,190, 57, 40, 2, 2, 0)
+     - setup +12.8 ps, hold +20.8 ps (FF +4.4 ps), no slew or capacitance violation
+
+The first try's repair timed the nets it added with no wire at all
+(``EST-0027 no estimated parasitics``), so one of its own slew buffers still
+drove a long wire. With placement estimates read first and the extraction
+over them, every net keeps its extracted parasitics until the repair changes
+it, and slew and capacitance came out clean.
+
+The endpoint at -2.2 ps in the second try is the enable of a payload clock
+gate, ``u_icache.u_return.g_lane[1].hit_q`` to
+``u_cq.g_slot[14].u_payload_gate.u_icg_17/ENA``, at +2.7 ps on the first
+round's extraction. The cells of the path are the same in both databases,
+and the delay of ``_143863_`` (NAND2x2) rose from 66.1 to 69.2 ps at an
+unchanged load of 5.8 fF, as if its output net had been routed again with
+more resistance (not checked). The repair's own figure of +5.7 ps also rests on placement estimates
+for every net that a tried move touched. A setup margin of 5 ps is thus less
+than a routed net's change on this path.
+
+With 15 ps the round repairs the endpoints that lie within a routed net's
+change of zero, and the final stage's extraction of its database passes
+setup, hold, slew and capacitance at both corners. Of the three margins
+tried, only 15 ps did so, at the cost of 10 resized cells. Each try's router
+met the same pin without access point in its first attempt (about 10
+minutes) and routed in its second (about 17 minutes).
+
+``make eco_fix`` with the committed margin gave the fourth try's figures
+exactly, and ``make signoff SIGNOFF_ARGS=--record`` on that build (layout of
+commit 1eb2c23) gave SIGNOFF PASS with 28 checks passed
+(``signoff_third_pass_eco_fix.txt``): setup +12.8 ps at SS, hold +4.4 ps at
+FF, port register skew 29.6 ps at SS against 47.2 ps, clock pin slew 57.3 ps
+at TT against 60 ps, signal slew 307.8 ps at FF against 320 ps, and routing,
+DRC and LVS clean.
+
+Left as it is: the router's pin access still fails on one untouched pin per
+attempt in both rounds, which costs one attempt of about 10 minutes in the
+second round and four in the first. Why was not found.

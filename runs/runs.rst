@@ -253,6 +253,38 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers, DRC and LVS clean
      - 23,575
+   * - Same, ECO stage's first round again with its steps as shared procedures
+     - ECO first round, routed at its fifth attempt as before
+     - +1.1 (SS)
+     - 0
+     - -12.8 (SS), -8.1 (FF)
+     - 0
+     - 0 router markers
+     - 23,617
+   * - Same, second ECO round, trials 1 to 3 (no estimates for changed nets; estimates and setup margin 5 ps; 10 ps)
+     - final stage of each, by hand in a scratch folder (3: by ``make eco_fix``)
+     - -2.9, -2.2, -2.0 (SS)
+     - -2.9, -2.2, -2.0
+     - +5.9, +4.4, +4.4 (FF)
+     - 0
+     - 0 router markers
+     - 23,622 to 23,624
+   * - Same, second ECO round with setup margin 15 ps
+     - final stage (trial, then ``make eco_fix`` with the same result)
+     - +12.8 (SS)
+     - 0
+     - +20.8 (SS), +4.4 (FF)
+     - 0
+     - 0 router markers
+     - 23,624
+   * - Same, final stage from the second ECO round's database, sign-off run, 1eb2c23
+     - sign-off (SIGNOFF PASS, 28 checks passed, none open)
+     - +12.8 (SS)
+     - 0
+     - +20.8 (SS), +4.4 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 23,624
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -270,12 +302,15 @@ router's own end, ECO stage on the routed database and Static drop at the
 deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
-stage's attempts.
+stage's attempts and its second round.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
-``signoff_third_pass.txt``, the figures of the third in ``signoff.csv``, and
-its routed layout in ``layout_final.png``
+``signoff_third_pass.txt``, ``signoff_third_pass_eco.txt`` (the ECO stage's
+first round alone) and ``signoff_third_pass_eco_fix.txt`` (both rounds, the
+recorded run), its figures in ``signoff.csv``, the own checks of that run in
+``stack_checks_third_pass_eco_fix.txt``, and its routed layout in
+``layout_final.png``
 (cells) and ``layout_routed.png`` (wires on M3 to M7). In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other

@@ -3,17 +3,17 @@ vti,bench_hit_latency_cycles,11
 vti,bench_lookups_per_kcycle,4000
 vti,bench_workload_end_ns,2960
 vti,bench_workload_start_ns,1058
-vti,cell_area_um2,16888.8
+vti,cell_area_um2,16937
 vti,core_area_um2,54480.5
 vti,die_area_um2,54986.3
 vti,excepted_endpoints,52882
 vti,exceptions,9
-vti,hold_slack_ns,0.000903
+vti,hold_slack_ns,0.00441
 vti,lookups_g_per_s,4.24178
 vti,max_delays_ns,4.243
 vti,period_ns,0.943
-vti,power_mw,146.996
-vti,setup_slack_ns,-0.019016
+vti,power_mw,147.312
+vti,setup_slack_ns,0.012781
 vti,synth_cells,87914
 vti,timed_endpoints,128625
-vti,wire_length_um,932428
+vti,wire_length_um,933769
