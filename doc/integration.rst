@@ -244,9 +244,12 @@ most a quarter of the M6 and of the M7 tracks (``make check-straps``).
 The static IR drop limit is 3% per rail. The drops of the chip's grid and the
 block's grid add, so at the chip the limit is shared out between the two
 levels. The block's own drop is read by the sign-off run with every
-supply fed at its M7 pins. The first full sign-off run (run record "First
-full sign-off run") read 3.48% on VDD and 3.43% on VSS, above the limit, and
-the release run's report gives the figure for the release.
+supply fed at its M7 pins. The recorded sign-off run on the layout of
+commit 1eb2c23 read 1.39% on VDD and 1.11% on VSS, worst at a hash macro of
+the deduplicator by the east edge, so a chip grid may add up to about 1.6%.
+The first full sign-off run (run record "First full sign-off run") read
+3.48% and 3.43%, before the grid at the east end was reworked. The drop rests
+on the macros' Liberty power, which is typical-only, so it is an estimate.
 
 Views
 -----
@@ -448,17 +451,17 @@ shows the error of mixing them.
 Open items
 ----------
 
-Every target that the block does not meet yet stands in ``signoff/pending``
-with its figure and cause, and the sign-off run prints those rows with its
-verdict. Integration must read that file together with the views of the same
-run, since its rows on setup slack, port register skew and clock pin slew
-bear on the timing at the boundary. The release run's sign-off report gives
-the verdict for the release.
+``signoff/pending`` is empty: the sign-off run on the layout of commit
+1eb2c23 (``make signoff SIGNOFF_ARGS=--record``, final views from the second
+ECO round's database) gave SIGNOFF PASS with every check in both modes and at
+every corner passed. The views of that build are the ones described above,
+and they are the views of release 1.0.
 
 Two items of the hand-off are open beside that file. The M7 stripes run to
 the die's edge since the second full pass, but the abstract of that layout
 has not been read by a chip-level tool, so how the chip's straps join them is
 not settled. The abstract's ``SIZE`` is the bounding box, and a placer that
 reads no obstruction as the outline will keep the filter out of the notch
-unless the two macros are allowed to overlap. No release has been made, since
-items of ``signoff/pending`` are open.
+unless the two macros are allowed to overlap. Release 1.0 is commit 9ed8582 (layout of commit 1eb2c23): ``signoff run
+signoff/vti.toml --release`` on that build gave SIGNOFF PASS with nothing
+open; its summary is in ``runs/signoff_release_1.0.txt``.

@@ -12,62 +12,81 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 
 ## Targets and results
 
-The design is not signed off. The third full pass took the frozen RTL through
-the reworked tree stage to a routed GDS on M2 to M7 on the fixed outline, and
-the whole sign-off run in both modes (func and shift) at SS, TT and FF ended
-in SIGNOFF FAIL (`make signoff SIGNOFF_ARGS=--record`, layout of commit
-69ac8e3, final views from the routed database). Hold slack, signal slew,
-routing, DRC, LVS and static drop pass. Setup slack (-19.0 ps at two
-endpoints), port register skew at SS and clock pin slew at three registers do
-not, and each stands in `signoff/pending` with its figure and cause. The ECO
-stage that repairs these on the routed database has not yet finished on this
-block as a whole: its router finished only at a fifth attempt, two of them
-started by hand, and a sign-off run on its database (`FINAL_INPUT=eco`,
-`runs/signoff_third_pass_eco.txt`) passed setup, port register skew and clock
-pin slew but missed hold by 12.8 ps and signal slew at 5 pins (see
-`runs/eco_stage.rst`). The default `FINAL_INPUT` is therefore still the
-routed database. The table gives each figure with its run; the runs are
-described in `runs/runs.rst`. Timing of paths that touch the macros rests on
-their typical-only view, so it is an estimate.
+The design is signed off. The third full pass took the frozen RTL through
+the tree stage, global and detailed route on M2 to M7 on the fixed outline,
+and the two rounds of the ECO stage on the routed database, to a GDS and the
+hand-off views. The whole sign-off run in both modes (func and shift) at SS,
+TT and FF gave SIGNOFF PASS, 28 checks passed and none open, and so did the
+release run (see Release 1.0)
+(`make signoff SIGNOFF_ARGS=--record` on the layout of commit 1eb2c23,
+summary in `runs/signoff_third_pass_eco_fix.txt`, figures in
+`runs/signoff.csv`), and every own check of the same `make signoff` passed
+and refused its bad case (`runs/stack_checks_third_pass_eco_fix.txt`).
+`signoff/pending` is empty. The table gives each figure with its run; the
+runs are described in `runs/runs.rst`. Timing, power and static drop of the
+paths and supplies that touch the macros rest on their typical-only views,
+so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | third pass `make signoff`, test=workload |
-| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | third pass `make signoff`, test=latency |
-| Setup slack, every mode and corner | at least 0 | -19.0 ps (func, SS; 2 endpoints) | third pass `make signoff` |
-| Hold slack, every mode and corner | at least 0 | +0.9 ps (FF, both modes), +21.0 ps at SS | third pass `make signoff` |
-| Clock pin slew at TT | at most 60 ps | 86.4 ps at 3 of 23,218 registers | third pass `make signoff` |
-| Port register skew | 47.2 ps from the mean | 62.1 ps at SS (6 of 964 registers), 46.9 ps at TT, 38.7 ps at FF | third pass `make signoff` |
-| Signal slew | Liberty's 320 ps | 315.3 ps at FF, no pin over | third pass `make signoff` |
-| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | third pass `make signoff` |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | third pass `make signoff` |
-| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | third pass `make signoff` |
-| Shapes on M8, M9 and their vias | none | none | third pass `make signoff`, `check-layers` |
-| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% | third pass `make signoff`, `check-straps` |
-| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops | third pass `make signoff`, `check-floorplan`, `scan-shift` |
+| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | release 1.0 build (layout of 1eb2c23), `make signoff`, test=workload |
+| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | release 1.0 build (layout of 1eb2c23), `make signoff`, test=latency |
+| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Clock pin slew at TT | at most 60 ps | 57.3 ps, none of 23,218 register clock pins over | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF; no pin over | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Shapes on M8, M9 and their vias | none | none | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-layers` |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-straps` |
+| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-floorplan`, `scan-shift` |
 | Signal routing layers | M2 to M7 | M2 to M7 | `check-floorplan` |
-| SLVT share of cells | at most 32% | 5.25% | third pass `make signoff`, `check-slvt` |
-| Utilization over the L | 52% at the start | 52.0% placed | `make flow-place` |
-| Cells | about 50,000 (estimate) | 87,914 at synthesis | third pass `make signoff` |
+| SLVT share of cells | at most 32% | 5.26% | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-slvt` |
+| Utilization over the L | 52% at the start | 52.0% placed, 57.3% after the tree, repair and ECO | `make flow-place`; release 1.0 build, `check-floorplan` |
+| Cells | about 50,000 (estimate) | 87,914 at synthesis (80,625 buffers and ties aside, against sign-off's ceiling of 150,000) | release 1.0 build (layout of 1eb2c23), `make signoff` |
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | ORFS synthesis at 24 and 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | third pass `make signoff` |
-| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | third pass `make signoff` |
-| Power on the workload | none set | 147.0 mW | third pass `make signoff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Power on the workload | none set | 147.3 mW (TT) | release 1.0 build (layout of 1eb2c23), `make signoff` |
 
-The design is about twice the planned 50,000 cells at every `MQ_ENTRIES` in
-the allowed range (127,069 cells at synthesis with 24 entries), so
-`MQ_ENTRIES` is 16 and the planned size is corrected rather than the function
-cut.
+The design is off the size estimate: about twice the planned 50,000 cells at
+every `MQ_ENTRIES` in the allowed range (127,069 cells at synthesis with 24
+entries, 87,914 with 16). `MQ_ENTRIES` is 16, the value nearest the
+estimate, and neither the function is cut nor the netlist padded. The
+estimate is not a limit; sign-off's size check holds the synthesised cells
+to 1.5 times its setting of 100,000 and passes. `signoff/pending` listed the
+size as an open item until this run; it is stated here instead, since no run
+can close it.
 
-No release has been made, since items of `signoff/pending` are open, and
-`signoff run signoff/vti.toml --release` has not been run.
+## Release 1.0
 
-The sign-off run's summary is in `runs/signoff_second_pass.txt`, its figures
-in `runs/signoff.csv`, and the own stack checks of the same run in
-`runs/stack_checks_second_pass.txt`. Every own check passed in that
-`make signoff`, and each refused its bad case. The routed wires are in
-`runs/layout_routed.png`. The first full pass and its eight failing checks
-are in `runs/signoff_first_pass.txt`.
+Release 1.0 is commit 9ed8582: the layout of commit 1eb2c23 (the flow and
+RTL are the same in both) with the recorded figures. `signoff run
+signoff/vti.toml --release` on that build gave SIGNOFF PASS, 29 checks
+passed, the record check among them, and nothing open
+(`runs/signoff_release_1.0.txt`). The own checks of the same build, among
+them the strap share of M6 and M7 and the layers found in the GDS, are in
+`runs/stack_checks_third_pass_eco_fix.txt`. Later commits change only
+documents. The hand-off views and how to rebuild them are described in
+`doc/integration.rst`.
+
+What is closed: every limit of the specification in both modes at SS, TT and
+FF, and every own check. What is left open, none of it a miss of a limit:
+the size estimate above; the tree stage's trace of port registers leaves the
+scan ports out, so the ECO stage balances the chains' last flops; the router
+loses the access point of one untouched pin per attempt in each ECO round
+(cause not found), which costs router attempts but not the result; and the
+thinnest margins are clock pin slew (57.3 ps against 60 ps) and hold at FF
+(+4.4 ps).
+
+The routed wires are in `runs/layout_routed.png`. The earlier sign-off runs
+are in `runs/signoff_first_pass.txt` (eight failing checks),
+`runs/signoff_second_pass.txt`, `runs/signoff_third_pass.txt` (the routed
+database without the ECO stage: setup, port register skew and clock pin slew
+open) and `runs/signoff_third_pass_eco.txt` (the ECO stage's first round
+alone: hold, slew and capacitance open).
 
 ## RTL freeze
 
