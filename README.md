@@ -22,11 +22,12 @@ release run (see Release 1.0)
 summary in `runs/signoff_third_pass_eco_fix.txt`, figures in
 `runs/signoff.csv`), and every own check of the same `make signoff` passed
 and refused its bad case (`runs/stack_checks_third_pass_eco_fix.txt`).
-`signoff/pending` is empty. That `make signoff` reused the stages up to
-detailed routing from the third pass's build folder, whose content stamps
-match the committed scripts, and ran both ECO rounds, the final stage, the
-views and every check itself; a rebuild from an empty build folder was not
-run after the second ECO round was added. The table gives each figure with its run; the
+`signoff/pending` is empty. The build reused the stages up to detailed
+routing from the third pass's build folder, whose content stamps match the
+committed scripts; `make eco` and `make eco_fix` then ran both ECO rounds,
+and that `make signoff` ran the final stage, the views and every check. A
+rebuild from an empty build folder was not run after the second ECO round
+was added. The table gives each figure with its run; the
 runs are described in `runs/runs.rst`. Timing, power and static drop of the
 paths and supplies that touch the macros rest on their typical-only views,
 so they are estimates.
