@@ -14,6 +14,7 @@ include flow/checks.mk
 include flow/views.mk
 include models/model.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # own quick tests
 test:

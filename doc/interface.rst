@@ -306,7 +306,10 @@ Feedback port
 -------------
 
 A lookup yields a feedback candidate when its entry is not mapped or its
-resident mip *r* is greater than the requested mip *m*. The request is:
+resident mip *r* is greater than the requested mip *m*, and bit *s* of the
+working ``FEEDBACK_ENABLE`` is 1, where *s* is the lookup's page-table select.
+A lookup of a disabled select makes no candidate, so it is neither sent, nor
+held in the recent-miss or hash set, nor counted. The request is:
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +411,7 @@ clears that counter alone.
    * - 0x000
      - ``ID``
      - RO
-     - 0x56544901
+     - 0x56544902
    * - 0x001
      - ``CONTROL``
      - W
@@ -421,6 +424,14 @@ clears that counter alone.
      - ``CONFIG``
      - RO
      - bits ``[4:0]`` ``MQ_ENTRIES``
+   * - 0x004
+     - ``FEEDBACK_ENABLE``
+     - RW
+     - staged feedback enable, bit *s* for page-table select *s*, bits ``[7:0]``
+   * - 0x005
+     - working ``FEEDBACK_ENABLE``
+     - RO
+     - the feedback enable in use, bits ``[7:0]``
    * - 0x010 + 4s
      - ``PT_BASE_LO[s]``
      - RW
@@ -445,7 +456,13 @@ clears that counter alone.
 Descriptor writes change only the staged copy. The staged copies are copied
 into the working descriptors by a frame clear, after the drain, so a 40-bit
 base written in two parts is never used half written. All descriptors are 0
-after a core reset.
+after a core reset. ``FEEDBACK_ENABLE`` is staged and applied in the same way,
+and both its copies are 0xFF after a core reset, so a driver that never writes
+it sees every select enabled.
+
+This is release 1.1 of the register map. Release 1.0 has no feedback enable,
+so 0x004 and 0x005 read 0 there, writes to them are ignored, every lookup that
+meets the mip condition is a candidate, and ``ID`` reads 0x56544901.
 
 .. list-table::
    :header-rows: 1
