@@ -34,10 +34,12 @@ early: $(BUILD)/global_place.odb
 
 ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails
 
-# full sign-off on the routed block
-# The sign-off run in both modes goes on in the background while every own
-# check runs, each even when one before it fails. The target fails if any of
-# them did.
+# full sign-off on release 1.0 and on the ECO of release 1.1
+# Release 1.0's sign-off run goes on in the background while the ECO stage
+# builds release 1.1 from release 1.0's final database and release 1.0's own
+# checks run; then release 1.1's sign-off run goes on while its own checks
+# run. Each check runs even when one before it fails, and the target fails
+# if any of them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
 	check-floorplan check-floorplan-fails formal views check-views-fails
@@ -46,12 +48,21 @@ signoff: $(BUILD)/final.gds layout-final
 	@failed=""; \
 	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --out build/signoff/vti $(SIGNOFF_ARGS) \
 		> build/signoff_vti.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-final"; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory FLOORPLAN_ODB=$(BUILD)/final.odb $$check || failed="$$failed $$check"; \
 	done; \
+	eco_run=""; \
+	if [ -z "$$failed" ] || ! echo "$$failed" | grep -q eco-final; then \
+		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/vti_feedback_enable $(SIGNOFF_ARGS) \
+			> build/signoff_vti_feedback_enable.log 2>&1 & eco_run=$$!; \
+	fi; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	wait $$run || failed="$$failed signoff"; \
+	if [ -n "$$eco_run" ]; then wait $$eco_run || failed="$$failed signoff-eco"; else failed="$$failed signoff-eco"; fi; \
 	cat build/signoff_vti.log; \
+	if [ -f build/signoff_vti_feedback_enable.log ]; then cat build/signoff_vti_feedback_enable.log; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf build/vti build/orfs build/signoff
+	rm -rf build/vti build/orfs build/signoff build/eco

@@ -194,7 +194,7 @@ otherwise high. ``qi_ready`` never depends on the inputs of the same cycle.
    * - ``core_rst_n`` low, and after its release until the tag walk, the hash walk and the 512-cycle response drain are done
      - low
    * - a frame clear is in progress
-     - low from at most three cycles after the write reaches the core until one cycle after the core acknowledges it; quads accepted before it goes low use the old descriptors
+     - low from at most three cycles after the write reaches the core until one cycle after the core acknowledges it; quads accepted before it goes low use the old descriptors and feedback enable
    * - a fill is booked
      - low from the cycle after the fill is requested until it is granted, which is once no lookup of the quads already accepted is left to sample the macros after the next edge; beyond the slots low for a collision this costs one slot, or two when the fill is booked at an accepting edge or during a collision stall
    * - the completion queue has no slot for one more quad beyond those accepted and not yet past the completion stage
@@ -399,7 +399,8 @@ Every register is in the core domain and 32 bits wide. Reads of numbers that
 are not listed return 0, and writes to them are ignored. Bits that a register
 does not define read 0. ``PT_BASE_LO`` and its working copy hold all 32 bits
 as written, and the read address ignores bits ``[4:0]``. A write to a counter
-clears that counter alone.
+clears that counter alone. A write to a read-only register is ignored and
+answered with the data written.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +497,8 @@ Frame clear
 A write of 1 to ``CONTROL`` bit 0 lowers ``qi_ready`` and waits until the
 pipeline, the completion queue, the miss queue and the feedback funnel and
 compare stages have been empty for eight cycles in a row. It then invalidates every tag, empties the
-recent-miss set and the hash set, copies the staged descriptors into the
-working ones and increments the frame number. The write is acknowledged only
+recent-miss set and the hash set, copies the staged descriptors and
+``FEEDBACK_ENABLE`` into the working ones and increments the frame number. The write is acknowledged only
 then, so every ring access that reaches the node meanwhile is answered with
 retry. Requests already in the feedback request FIFO are kept, with the frame number
 they were pushed with.
@@ -533,6 +534,8 @@ Requests that meet
      - answered with error 2 in the same slot, or with retry if the node is busy; an access in progress when the node sees the reset ends with error 2 in the first empty slot; a write is not made
    * - a ring access during a frame clear
      - answered with retry
+   * - a ring access during a frame clear that a ring reset interrupted
+     - the ring reset frees the node, so the access is taken; it waits in the crossing until the clear is done and is then made and answered, so a write to a staged register takes effect at the next frame clear
    * - two ring requests for the node back to back
      - the second is answered with retry
 
@@ -553,7 +556,7 @@ are low from then on. Both clocks must run while either reset is asserted.
      - What it does alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles
-     - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain.
+     - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors, and sets both copies of ``FEEDBACK_ENABLE`` to 0xFF. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Clears the ring node and both halves of the request and acknowledge pair. Packets that arrive meanwhile, and in the two ``ring_clk`` cycles after ``ring_rst_n`` is released, are lost, and ``ring_out_valid`` is low. The core keeps its registers, and an access in progress completes in the core without a response.

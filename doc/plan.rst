@@ -100,8 +100,9 @@ Units and pipeline
        and acknowledge crossing
      - north-west corner
    * - ``regs``
-     - core half of the crossing, staged and working descriptors, frame
-       number, counters, ``CONTROL``, ``STATUS``, ``CONFIG`` and ``ID``
+     - core half of the crossing, staged and working descriptors and
+       feedback enable, frame number, counters, ``CONTROL``, ``STATUS``,
+       ``CONFIG`` and ``ID``
      - north-west, near the front end
 
 Edges are counted from the edge that accepts a quad (edge 0). An all-hit quad
@@ -391,7 +392,9 @@ Feedback deduplicator
 ---------------------
 
 At E7 each lane whose entry is not mapped or whose resident mip is coarser
-than the requested mip yields a candidate of page key and resident mip. The
+than the requested mip yields a candidate of page key and resident mip, if
+bit ``key[26:24]`` (the page-table select) of the working feedback enable is
+set. The
 candidates of a quad enter an eight-entry funnel in lane order while there is
 room, counted as eight less the occupancy at the start of the cycle. The rest
 are dropped and counted. The deduplicator never stalls the quad path.
@@ -456,7 +459,8 @@ unit then works in this order:
    The busy flags of both walks rise within four cycles of the start, so the
    sequencer reads them only after that.
 #. When both walks are done, it pulses ``frame_clear_done``. The register
-   block then copies the staged descriptors into the working ones,
+   block then copies the staged descriptors and feedback enable into the
+   working ones,
    increments the frame number, lowers ``frame_clear_req`` and acknowledges
    the ``CONTROL`` write.
 #. ``accept_enable`` rises once ``frame_clear_req`` is low.

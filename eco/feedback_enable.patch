@@ -31,7 +31,7 @@ diff -ruN a/rtl/agu.sv b/rtl/agu.sv
  
 diff -ruN a/rtl/regs.sv b/rtl/regs.sv
 --- a/rtl/regs.sv	2026-12-26 05:22:44.423650218 +0000
-+++ b/rtl/regs.sv	2026-12-26 05:22:44.604997372 +0000
++++ b/rtl/regs.sv	2026-12-26 05:30:16.315063506 +0000
 @@ -20,6 +20,7 @@
    output logic [2:0] frame_number,
    output logic [NUM_TABLES-1:0][ADDR_W-1:0] base,
@@ -49,16 +49,17 @@ diff -ruN a/rtl/regs.sv b/rtl/regs.sv
    localparam logic [9:0] REG_STAGED = 10'h010;
    localparam logic [9:0] REG_WORKING = 10'h030;
    localparam logic [9:0] REG_COUNTER = 10'h080;
-@@ -62,6 +65,8 @@
+@@ -62,6 +65,9 @@
    logic [NUM_TABLES-1:0][7:0] staged_base_high;
    logic [NUM_TABLES-1:0][3:0] staged_last_mip;
    logic [NUM_TABLES-1:0] staged_write;
 +  logic enable_write;
++  logic enable_clk;
 +  logic [NUM_TABLES-1:0] staged_feedback_enable;
    logic working_clk;
  
    logic [COUNTERS-1:0][2:0] event_count;
-@@ -160,7 +165,18 @@
+@@ -160,7 +166,25 @@
      assign staged_last_mip[s] = mip;
    end
  
@@ -66,10 +67,17 @@ diff -ruN a/rtl/regs.sv b/rtl/regs.sv
 +  // staged feedback enable
 +  assign enable_write = request_valid && request_write && request_reg == REG_FEEDBACK_ENABLE;
 +
-+  always_ff @(posedge core_clk) begin
++  vti_clock_gate u_enable_gate (
++    .clk(core_clk),
++    .enable(enable_write || rst),
++    .test_enable(scan_en),
++    .gated_clk(enable_clk)
++  );
++
++  always_ff @(posedge enable_clk) begin
 +    if (rst) begin
 +      staged_feedback_enable <= '1;
-+    end else if (enable_write) begin
++    end else begin
 +      staged_feedback_enable <= request_data[NUM_TABLES-1:0];
 +    end
 +  end
@@ -78,7 +86,7 @@ diff -ruN a/rtl/regs.sv b/rtl/regs.sv
    vti_clock_gate u_working_gate (
      .clk(core_clk),
      .enable(apply || rst),
-@@ -172,7 +188,9 @@
+@@ -172,7 +196,9 @@
      if (rst) begin
        base <= '0;
        last_mip <= '0;
@@ -88,7 +96,7 @@ diff -ruN a/rtl/regs.sv b/rtl/regs.sv
        for (int s = 0; s < NUM_TABLES; s++) begin
          base[s] <= {staged_base_high[s], staged_base_low[s]};
          last_mip[s] <= staged_last_mip[s];
-@@ -236,6 +254,12 @@
+@@ -236,6 +262,12 @@
      if (request_reg == REG_CONFIG) begin
        read_value = 32'(MQ_ENTRIES);
      end

@@ -20,7 +20,8 @@ cd "$root"
 # Icarus 13 does not read the RTL's array parameters, so Yosys elaborates it
 # with slang and writes one flat module. Macros and clock gates stay as
 # instances for the models below.
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN names another design file, such as the ECO's patched copy
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}")
 models="tb/models/fakeram7_128x64.sv tb/models/fakeram7_64x28.sv tb/models/fakeram7_256x34.sv"
 yosys -q -l "$out/yosys.log" -p "
   read_liberty -lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib

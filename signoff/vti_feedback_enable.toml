@@ -1,10 +1,11 @@
-include = "signoff/vti.limits.toml"
+# the ECO stage's exceptions to the frozen design are generated, see make eco-except
+include = ["signoff/vti.limits.toml", "signoff/vti_feedback_enable_except.toml"]
 name = "vti_feedback_enable"
 design = "eco/design.json"
 patience = 4
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/eco/patched_synth.v"
 odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 
@@ -158,3 +159,32 @@ reason = "request words held by the ring side from the toggle until the acknowle
 scheme = "qualified"
 from = ["u_regs.u_crossing.cross_ack_data"]
 reason = "response word held by the core side until the next request; the ring captures it through a clock gate enabled by the synchronized acknowledge toggle"
+
+# functional ECO on release 1.0's final database
+# The placement check counts no fill, so the fillers that new cells replace
+# need no exception.
+[frozen]
+start = "build/vti/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# the ECO's own targets, set from the synthesized patch before the first run
+# The patch copies 1,723 gates and 17 registers from the patched netlist and
+# leaves 1,486 gates of release 1.0's netlist without a load (eco/cones.py on
+# the two netlists). The ceilings are twice those figures, and twice the
+# 2,865 nets that the copied cells, the cones' edges and the joined pins
+# touch.
+[[goal]]
+figure = "cells_added"
+max = 3480
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 2972
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5730
