@@ -32,7 +32,7 @@ mutants: $(PLATFORM_DIR)/.done
 early: $(BUILD)/global_place.odb
 	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/global_place.odb --out build/signoff/early
 
-ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails
+ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails eco-test eco-bench
 
 # full sign-off on release 1.0 and on the ECO of release 1.1
 # Release 1.0's sign-off run goes on in the background while the ECO stage

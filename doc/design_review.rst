@@ -197,3 +197,41 @@ the plan, which now carries the fix below.
      - Responses leave their node with hop count 0, and every node that
        forwards a response increments the count.
      - test=ring (``ring_hop_count``)
+
+Release 1.1 adds the per-select feedback enable as an ECO. The change (the
+interface specification, the plan and the RTL patch) was reviewed against the
+requirements and the plan alone, with a directed bench of the reviewer's own
+on the patched RTL. Its cases of limits, resets and frame clears found no
+fault in the RTL; the row gives the serious finding, and the fix lists the
+minor ones that were fixed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - With the enable applied to the RTL alone, all 11 bench runs failed at
+       their first register read: the bench still expected ``ID``
+       0x56544901 and read 0x004 as an unlisted register. No run wrote
+       ``FEEDBACK_ENABLE``, and the reference model made every mip miss a
+       candidate, so a select disabled at a frame clear was never checked.
+       Minor findings: the plan and the reset and frame clear text did not
+       name the enable, a write to a read-only register had no stated
+       outcome, an access after a ring reset during a frame clear is made
+       after the clear rather than retried, and the staged enable had an
+       enable but no clock gate.
+     - The bench, the reference model and its tests change with the RTL in
+       the same patch. The plan and the interface specification name the
+       enable in the register block, the E7 candidate rule, the core reset
+       and the frame clear, state the read-only write and the ring reset
+       case, and the staged enable is clocked through its own gate.
+     - test=feedback_enable (steps ``start``, ``staging``, ``suppress``,
+       ``sets_untouched``, ``reenable``, ``clear_retry``, ``clear_drain``,
+       ``write_before_clear``, ``selects``, ``resets``), test=random with an
+       enable staged in mid-traffic, the model's tests (``make eco-test``)

@@ -188,3 +188,47 @@ Weaknesses
   this way, not an answer with error 2 during a core reset.
 * The random runs use bases with bits ``[4:0]`` zero. Only the 32 quads of the
   ring run's descriptor case read lines with those bits set.
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 changes the bench and the reference model in the same
+patch as the RTL (``eco/feedback_enable.patch``), so the bench of release 1.0
+stays as described above. In the patched bench the register model holds both
+copies of ``FEEDBACK_ENABLE``, a core reset sets them to 0xFF, a frame clear
+copies the staged one, and the scoreboard expects a feedback candidate only
+where bit *s* of the working copy is set. ``ID`` is 0x56544902, and the ring
+run's unlisted register is 0x006. The random runs stage a random enable in
+mid-traffic, with the bits of the selects that they use during the clear
+held at 1. The reference model's tests of the change are in the patched copy
+(``tests/test_feedback_enable.py``), and ``make eco-test`` runs them with
+``tests/test_model.py`` on the patched model.
+
+The new run ``test=feedback_enable`` has ten steps: reset values and ``ID``;
+the staged against the working copy and read-back with bits ``[31:8]`` at 0;
+disabled against enabled selects on the same miss pattern, with counters
+0x085 and 0x086; disabled keys never entering the recent-miss or hash set;
+a select switched on again at the next frame clear; writes to 0x004 during a
+frame clear answered with retry; quads accepted before a clear keeping the
+old enable; a write just before the ``CONTROL`` write; every select one-hot
+and walking zero; and a ring reset and a core reset. Each of 19 faults
+planted in a copy of the patched RTL (among them the enable ignored, the
+working copy following every write, reset values of 0, the wrong key bits,
+the copy made before the drain, and suppression only at the FIFO push) made
+the run fail, and every step failed under at least one of them.
+
+On the patched copy (``make eco-bench``, ``make eco-mutants`` and
+``--only coverage`` of ``signoff/vti_feedback_enable.toml``), the 12 runs
+pass, 29 of 30 mutants and 20 of 20 in control logic are caught, and line and
+branch coverage are 99.7% (1,213 of 1,217) and 99.5% (410 of 412). The
+survivor is the ``fdd.sv:61`` mutant above. Two further mutant draws (seeds
+2 and 3) caught every mutant in the new logic and left survivors in release
+1.0 logic only, among them ``fdd_hash.sv:114`` (the hash set's replacement
+pointer not cleared at a frame clear), which shows that no run checks that
+pointer after a clear.
+
+The working copy's reset value is checked only by reads of 0x005, since
+after a core reset every descriptor is 0 and no page table can make a
+candidate before a frame clear, which copies the staged 0xFF anyway. The
+case of a ring reset during a frame clear followed by a write to 0x004 is
+stated in the interface specification but has no directed test.

@@ -3,7 +3,7 @@ ECO_STAMPS := $(ECO)/stamps
 ECO_PATCH := $(VTI_ROOT)/eco/feedback_enable.patch
 ECO_CONFIG := signoff/vti_feedback_enable.toml
 
-.PHONY: eco-src eco-synth eco-bench eco-mutants
+.PHONY: eco-src eco-synth eco-bench eco-mutants eco-test
 
 # patched copy of the RTL, bench and reference model
 $(ECO_STAMPS)/src: stamp-always
@@ -21,6 +21,11 @@ eco-src: $(ECO)/src/.done
 eco-bench: $(ECO)/src/.done $(PLATFORM_DIR)/.done
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco_bench
 
+# the reference model's own tests, with the patched model
+eco-test: $(ECO)/src/.done
+	cp $(VTI_ROOT)/tests/test_model.py $(ECO)/src/tests/
+	cd $(ECO)/src && $(PYTHON) -m pytest -q -p no:cacheprovider tests
+
 eco-mutants: $(ECO)/src/.done $(PLATFORM_DIR)/.done
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/eco_mutants
 
@@ -29,7 +34,7 @@ ECO_RTL = $(ECO)/src/rtl/vti_pkg.sv $(filter-out %/vti_pkg.sv,$(sort $(wildcard 
 ECO_ORFS_RESULT := $(ECO)/orfs/results/asap7/vti/base/1_2_yosys.v
 
 $(ECO_STAMPS)/synth: $(ECO)/src/.done $(PLATFORM_DIR)/.done stamp-always
-	$(call content_stamp,$(ECO)/src/.done $(PLATFORM_DIR)/.done $(VTI_ROOT)/flow/config.mk)
+	$(call content_stamp,$(ECO_RTL) $(PLATFORM_DIR)/.done $(VTI_ROOT)/flow/config.mk)
 
 $(ECO)/patched_synth.v: $(ECO_STAMPS)/synth
 	rm -rf $(ECO)/orfs
@@ -45,7 +50,7 @@ RELEASE := $(VTI_ROOT)/build/vti
 ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(ECO) RELEASE_BUILD=$(RELEASE) DONT_USE="$(DONT_USE)"
 ECO_SINKS := 'u_regs.u_crossing.cross_ack_data*' 'u_agu.cand_valid*'
 
-.PHONY: eco-patch eco-edit eco-route eco-fill eco-except
+.PHONY: eco-patch eco-edit eco-route eco-fix eco-fill eco-except
 
 # the patch as cells, nets and sinks, from the two netlists
 $(ECO_STAMPS)/patch: $(ECO)/patched_synth.v $(RELEASE)/synth.v $(RELEASE)/final.odb stamp-always
@@ -61,24 +66,54 @@ $(ECO_STAMPS)/edit: $(ECO)/patch.tcl $(RELEASE)/final.odb stamp-always
 	$(call content_stamp,$(ECO)/patch.tcl $(RELEASE)/final.odb $(RELEASE)/final.spef $(RELEASE)/scan_chains.txt \
 		$(VTI_ROOT)/eco/feedback_enable.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
+# The router stops at pins without access point on nets that the ECO did not
+# touch (DRT-1231), as in release 1.0's ECO rounds. The nets that earlier
+# attempts on this database named are taken off before the first attempt;
+# the list is committed, and a new name still gets another attempt.
 $(ECO)/feedback_enable_edit.odb: $(ECO_STAMPS)/edit
-	rm -f $(ECO)/feedback_enable_taken_off.txt
+	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable.tcl > $(ECO)/feedback_enable.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable.log; exit 1)
 	grep "^eco:" $(ECO)/feedback_enable.log
 
 # routing, with the same router attempts as release 1.0's ECO rounds
-$(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_edit.odb
+# eco_attempts STAGE: the router attempts of one round
+define eco_attempts
 	@for attempt in 1 2 3 4 5; do \
-		echo "feedback_enable: router attempt $$attempt"; \
-		$(ECO_ENV) ECO_STAGE=feedback_enable ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl \
-			> $(ECO)/feedback_enable_route_$$attempt.log 2>&1 && exit 0; \
-		grep -q "stopped at pins without access point" $(ECO)/feedback_enable_route_$$attempt.log \
-			|| { tail -40 $(ECO)/feedback_enable_route_$$attempt.log; exit 1; }; \
-	done; echo "feedback_enable: the router stopped at pins without access point five times"; exit 1
+		echo "$(1): router attempt $$attempt"; \
+		$(ECO_ENV) ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl \
+			> $(ECO)/$(1)_route_$$attempt.log 2>&1 && exit 0; \
+		grep -q "stopped at pins without access point" $(ECO)/$(1)_route_$$attempt.log \
+			|| { tail -40 $(ECO)/$(1)_route_$$attempt.log; exit 1; }; \
+	done; echo "$(1): the router stopped at pins without access point five times"; exit 1
+endef
+
+$(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_edit.odb
+	$(call eco_attempts,feedback_enable)
+
+# second round: the changed paths again, on the routed block's extraction
+$(ECO_STAMPS)/extract: $(ECO)/feedback_enable.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable.odb $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/extract.tcl)
+
+$(ECO)/feedback_enable.spef: $(ECO_STAMPS)/extract
+	$(ECO_ENV) EXTRACT_STAGE=feedback_enable $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(ECO)/extract.log 2>&1 \
+		|| (tail -40 $(ECO)/extract.log; exit 1)
+
+$(ECO_STAMPS)/fix: $(ECO)/feedback_enable.spef stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable.odb $(ECO)/feedback_enable.spef $(ECO)/feedback_enable_added.txt \
+		$(VTI_ROOT)/eco/feedback_enable_fix.tcl $(VTI_ROOT)/eco/feedback_enable_procs.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
+
+$(ECO)/feedback_enable_fix_edit.odb: $(ECO_STAMPS)/fix
+	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
+	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fix.tcl > $(ECO)/feedback_enable_fix.log 2>&1 \
+		|| (tail -40 $(ECO)/feedback_enable_fix.log; exit 1)
+	grep "^eco_fix:" $(ECO)/feedback_enable_fix.log
+
+$(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_edit.odb
+	$(call eco_attempts,feedback_enable_fix)
 
 # release 1.0's fillers back where no new cell stands, new ones in the gaps
-$(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable.odb $(VTI_ROOT)/eco/feedback_enable_fill.tcl
+$(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable_fix.odb $(VTI_ROOT)/eco/feedback_enable_fill.tcl
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fill.tcl > $(ECO)/feedback_enable_fill.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_fill.log; exit 1)
 	grep "^fill:" $(ECO)/feedback_enable_fill.log
@@ -86,6 +121,7 @@ $(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable.odb $(VTI_ROOT)/eco/feed
 eco-patch: $(ECO)/patch.tcl
 eco-edit: $(ECO)/feedback_enable_edit.odb
 eco-route: $(ECO)/feedback_enable.odb
+eco-fix: $(ECO)/feedback_enable_fix.odb
 eco-fill: $(ECO)/feedback_enable_fill.odb
 
 # The frozen check's exceptions are the cells that the ECO stage added to the
@@ -114,7 +150,10 @@ $(ECO)/feedback_enable_chains.txt: $(ECO)/feedback_enable_edit.odb
 
 .PHONY: eco-final eco-checks eco-xprop eco-formal
 
+# The platform's stamp is copied with its date, so that the sub-make reads
+# the platform as made and never writes it again while other runs read it.
 eco-final: $(ECO)/feedback_enable_fill.odb $(ECO)/feedback_enable_chains.txt
+	cp -p $(STAMPS)/platform $(ECO_STAMPS)/platform
 	$(ECO_SUB) final gds layout-final
 
 # own checks on release 1.1, each even when one before it fails

@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow corners.tcl]
 set flow [file join [file dirname [file normalize [info script]]] .. flow]
 source $flow/eco_procs.tcl
+source [file join [file dirname [file normalize [info script]]] feedback_enable_procs.tcl]
 
 # functional ECO on release 1.0's final database
 # The cones of the changed registers come from the patched netlist
@@ -499,28 +500,6 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RELEASE_BUILD)/final.spef
 }
-# hold left by the repair on the changed nets, as in the routed block's ECO
-proc patch_delay_cells {prefix} {
-  set added 0
-  for { set round 0 } { $round < 2 } { incr round } {
-    set pins {}
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-      set pin [get_property $end endpoint]
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      if { [get_property $pin direction] == "input" && ![$net isDoNotTouch] && [get_property $pin slack_max] > 150 } {
-        lappend pins $pin
-      }
-    }
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name ${prefix}_$added \
-        -net_name ${prefix}_net_$added -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      incr added
-    }
-  }
-  return $added
-}
-
 set held 0
 foreach name $old_insts {
   set inst [$block findInst $name]
@@ -539,6 +518,13 @@ puts "eco: $held release 1.0 cells held"
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design -slew_margin 15 -cap_margin 15
+
+# setup and hold of the changed paths
+# Release 1.0's own worst paths are held below the margin, and repair stops
+# at them once every worse path is mended. The nets of the new cones are
+# timed on placement estimates here, which a first run found up to 19 ps
+# short at SS once routed, so the second round repairs them again on the
+# routed block's extraction.
 repair_timing -setup -setup_margin 15 -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 6 -max_iterations 200 -verbose
 puts "eco: [patch_delay_cells ${prefix}_hold] delay cells in front of hold endpoints"

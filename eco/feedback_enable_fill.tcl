@@ -4,13 +4,16 @@ source [file join [file dirname [file normalize [info script]]] .. flow corners.
 # Each filler that the edit stage took out goes back to its own site unless
 # a new cell stands there. The gaps left by those that stay out get new
 # fillers, named with the ECO's prefix.
-read_db $build/feedback_enable.odb
+read_db $build/feedback_enable_fix.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set stream [open $build/feedback_enable_added.txt]
-set added [read -nonewline $stream]
-close $stream
+set added {}
+foreach list {feedback_enable_added feedback_enable_fix_added} {
+  set stream [open $build/$list.txt]
+  set added [concat $added [split [read -nonewline $stream] \n]]
+  close $stream
+}
 set taken {}
 foreach name $added {
   set inst [$block findInst $name]
