@@ -6,10 +6,10 @@ ECO_CONFIG := signoff/vti_feedback_enable.toml
 .PHONY: eco-src eco-synth eco-bench eco-mutants eco-test
 
 # patched copy of the RTL, bench and reference model
-$(ECO_STAMPS)/src: stamp-always
+$(ECO_STAMPS)/patched_src: stamp-always
 	$(call content_stamp,$(ECO_PATCH) $(sort $(wildcard $(VTI_ROOT)/rtl/*.sv $(VTI_ROOT)/tb/*.sv $(VTI_ROOT)/tb/models/*.sv $(VTI_ROOT)/model/*.py)))
 
-$(ECO)/src/.done: $(ECO_STAMPS)/src
+$(ECO)/src/.done: $(ECO_STAMPS)/patched_src
 	rm -rf $(ECO)/src
 	mkdir -p $(ECO)/src
 	cp -r $(VTI_ROOT)/rtl $(VTI_ROOT)/tb $(VTI_ROOT)/model $(ECO)/src/
@@ -33,14 +33,14 @@ eco-mutants: $(ECO)/src/.done $(PLATFORM_DIR)/.done
 ECO_RTL = $(ECO)/src/rtl/vti_pkg.sv $(filter-out %/vti_pkg.sv,$(sort $(wildcard $(ECO)/src/rtl/*.sv)))
 ECO_ORFS_RESULT := $(ECO)/orfs/results/asap7/vti/base/1_2_yosys.v
 
-$(ECO_STAMPS)/synth: $(ECO)/src/.done $(PLATFORM_DIR)/.done stamp-always
+$(ECO_STAMPS)/patched_synth: $(ECO)/src/.done $(PLATFORM_DIR)/.done stamp-always
 	$(call content_stamp,$(ECO_RTL) $(PLATFORM_DIR)/.done $(VTI_ROOT)/flow/config.mk)
 
-$(ECO)/patched_synth.v: $(ECO_STAMPS)/synth
+$(ECO)/patched_synth.v: $(ECO_STAMPS)/patched_synth
 	rm -rf $(ECO)/orfs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(VTI_ROOT)/flow/config.mk WORK_HOME=$(ECO)/orfs \
 		NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(ECO_RTL)" $(ECO_ORFS_RESULT) \
-		> $(ECO)/synth.log 2>&1 || (tail -40 $(ECO)/synth.log; exit 1)
+		> $(ECO)/patched_synth.log 2>&1 || (tail -40 $(ECO)/patched_synth.log; exit 1)
 	cp $(ECO_ORFS_RESULT) $@
 
 eco-synth: $(ECO)/patched_synth.v
@@ -53,16 +53,16 @@ ECO_SINKS := 'u_regs.u_crossing.cross_ack_data*' 'u_agu.cand_valid*'
 .PHONY: eco-patch eco-edit eco-route eco-fix eco-fill eco-except
 
 # the patch as cells, nets and sinks, from the two netlists
-$(ECO_STAMPS)/patch: $(ECO)/patched_synth.v $(RELEASE)/synth.v $(RELEASE)/final.odb stamp-always
+$(ECO_STAMPS)/patched_patch: $(ECO)/patched_synth.v $(RELEASE)/synth.v $(RELEASE)/final.odb stamp-always
 	$(call content_stamp,$(ECO)/patched_synth.v $(RELEASE)/synth.v $(RELEASE)/final.v $(VTI_ROOT)/eco/cones.py)
 
-$(ECO)/patch.tcl: $(ECO_STAMPS)/patch
+$(ECO)/patch.tcl: $(ECO_STAMPS)/patched_patch
 	python3 $(VTI_ROOT)/eco/cones.py $(RELEASE)/synth.v $(ECO)/patched_synth.v $(RELEASE)/final.v $(PLATFORM_DIR)/lef $@ \
 		$(ECO)/patch_report.txt $(ECO_SINKS)
 	grep -v "^  " $(ECO)/patch_report.txt
 
 # edits, placement, clock and scan hook-up and repair on release 1.0's database
-$(ECO_STAMPS)/edit: $(ECO)/patch.tcl $(RELEASE)/final.odb stamp-always
+$(ECO_STAMPS)/patched_edit: $(ECO)/patch.tcl $(RELEASE)/final.odb stamp-always
 	$(call content_stamp,$(ECO)/patch.tcl $(RELEASE)/final.odb $(RELEASE)/final.spef $(RELEASE)/scan_chains.txt \
 		$(VTI_ROOT)/eco/feedback_enable.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
@@ -70,7 +70,7 @@ $(ECO_STAMPS)/edit: $(ECO)/patch.tcl $(RELEASE)/final.odb stamp-always
 # touch (DRT-1231), as in release 1.0's ECO rounds. The nets that earlier
 # attempts on this database named are taken off before the first attempt;
 # the list is committed, and a new name still gets another attempt.
-$(ECO)/feedback_enable_edit.odb: $(ECO_STAMPS)/edit
+$(ECO)/feedback_enable_edit.odb: $(ECO_STAMPS)/patched_edit
 	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable.tcl > $(ECO)/feedback_enable.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable.log; exit 1)
@@ -92,18 +92,18 @@ $(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_edit.odb
 	$(call eco_attempts,feedback_enable)
 
 # second round: the changed paths again, on the routed block's extraction
-$(ECO_STAMPS)/extract: $(ECO)/feedback_enable.odb stamp-always
+$(ECO_STAMPS)/patched_extract: $(ECO)/feedback_enable.odb stamp-always
 	$(call content_stamp,$(ECO)/feedback_enable.odb $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/extract.tcl)
 
-$(ECO)/feedback_enable.spef: $(ECO_STAMPS)/extract
-	$(ECO_ENV) EXTRACT_STAGE=feedback_enable $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(ECO)/extract.log 2>&1 \
-		|| (tail -40 $(ECO)/extract.log; exit 1)
+$(ECO)/feedback_enable.spef: $(ECO_STAMPS)/patched_extract
+	$(ECO_ENV) EXTRACT_STAGE=feedback_enable $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(ECO)/feedback_enable_extract.log 2>&1 \
+		|| (tail -40 $(ECO)/feedback_enable_extract.log; exit 1)
 
-$(ECO_STAMPS)/fix: $(ECO)/feedback_enable.spef stamp-always
+$(ECO_STAMPS)/patched_fix: $(ECO)/feedback_enable.spef stamp-always
 	$(call content_stamp,$(ECO)/feedback_enable.odb $(ECO)/feedback_enable.spef $(ECO)/feedback_enable_added.txt \
 		$(VTI_ROOT)/eco/feedback_enable_fix.tcl $(VTI_ROOT)/eco/feedback_enable_procs.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
-$(ECO)/feedback_enable_fix_edit.odb: $(ECO_STAMPS)/fix
+$(ECO)/feedback_enable_fix_edit.odb: $(ECO_STAMPS)/patched_fix
 	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fix.tcl > $(ECO)/feedback_enable_fix.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_fix.log; exit 1)
