@@ -448,6 +448,42 @@ derived technology LEF, because the rules' tables are indexed by the layer
 count. The physical design notes give the comparison on a test design that
 shows the error of mixing them.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the per-select feedback enable of the interface
+specification as a functional ECO on release 1.0's final database. For
+integration it changes the register map and nothing at the block's edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` (0x000)
+     - 0x56544901
+     - 0x56544902
+   * - 0x004, 0x005
+     - not listed, read 0
+     - ``FEEDBACK_ENABLE``, staged and working, 0xFF after a core reset
+   * - feedback requests
+     - every lookup that meets the mip condition is a candidate
+     - only lookups whose page-table select is enabled in the working copy
+   * - ports, pin places, outline, clocks, modes, budgets, latency, throughput
+     - as above
+     - unchanged
+
+A driver that never writes 0x004 sees release 1.0's behaviour except for the
+``ID`` value. Every release 1.0 cell keeps its place and the clock tree its
+cells, so the abstract's pins and obstructions are those of release 1.0.
+
+``make signoff`` builds release 1.1 after release 1.0 and writes its views
+from ``build/eco/final.odb`` into ``build/eco/views/`` with the same scripts
+and names as above (``vti.gds``, ``vti.lef``, ``vti.v``, ``vti_SS.lib`` and
+the rest). Integration takes the views of the release that it builds with.
+
 Open items
 ----------
 

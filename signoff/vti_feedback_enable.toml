@@ -188,3 +188,13 @@ max = 2972
 [[goal]]
 figure = "nets_rerouted"
 max = 5730
+
+# release 1.0's thinnest margins, which the ECO must not take lower: clock
+# pin slew at TT and hold at FF of release 1.0's recorded sign-off run
+[[goal]]
+figure = "clock_slew_ps"
+max = 57.281
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00441
