@@ -765,6 +765,53 @@ layout and stay empty cells.
      -
      - each check on its bad case, which it must refuse
 
+Functional ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is made from release 1.0's final database by the scripts in
+``eco/``, in ``build/eco/``. ``eco/cones.py`` reads release 1.0's and the
+patched netlist and lists the cells, nets and pins of the changed registers'
+cones. ``eco/feedback_enable.tcl`` brings them in with every release 1.0 cell
+held: it removes the fillers, creates the new cells, sweeps the cells of the
+old cones that no longer drive anything, places the new cells by their
+neighbours and legalizes them with every release 1.0 cell locked, hangs new
+clock pins on existing leaves of their own gate's tree, stitches the new
+flip-flops into the chain of a neighbour, and repairs the changed nets on
+placement estimates. ``eco/feedback_enable_fix.tcl`` repairs the paths
+through the ECO's cells again on the routed block's extraction. Both route
+with ``flow/eco_route.tcl``; ``eco/feedback_enable_fill.tcl`` puts release
+1.0's fillers back where no new cell stands and fills the gaps, and release
+1.0's final stage, GDS and view rules then run on ``build/eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Target
+     - Database
+     - Work
+   * - ``eco-src``, ``eco-synth``
+     - ``patched_synth.v``
+     - patched copy, synthesis with release 1.0's settings
+   * - ``eco-patch``
+     - ``patch.tcl``
+     - changed sinks, cones, nets taken from the database
+   * - ``eco-edit``
+     - ``feedback_enable_edit.odb``
+     - first round: edits, sweep, placement, clock and scan hook-up, repair
+   * - ``eco-route``
+     - ``feedback_enable.odb``
+     - the first round's routing in up to five sessions
+   * - ``eco-fix``
+     - ``feedback_enable_fix.odb``
+     - second round: extraction, repair of the ECO's paths, routing
+   * - ``eco-fill``
+     - ``feedback_enable_fill.odb``
+     - release 1.0's fillers back in place, new fillers in the gaps
+   * - ``eco-final``
+     - ``final.odb``, ``final.gds``
+     - release 1.0's final stage and GDS on the ECO's folder
+
 Stack checks
 ------------
 

@@ -217,10 +217,10 @@ working copy following every write, reset values of 0, the wrong key bits,
 the copy made before the drain, and suppression only at the FIFO push) made
 the run fail, and every step failed under at least one of them.
 
-On the patched copy (``make eco-bench``, ``make eco-mutants`` and
-``--only coverage`` of ``signoff/vti_feedback_enable.toml``), the 12 runs
-pass, 29 of 30 mutants and 20 of 20 in control logic are caught, and line and
-branch coverage are 99.7% (1,213 of 1,217) and 99.5% (410 of 412). The
+In the sign-off run of ``signoff/vti_feedback_enable.toml`` in the clean
+``make signoff`` of release 1.1, the 12 runs pass, also on the final
+netlist, 29 of 30 mutants and 20 of 20 in control logic are caught, and line
+and branch coverage are 99.7% (1,213 of 1,217) and 99.5% (410 of 412). The
 survivor is the ``fdd.sv:61`` mutant above. Two further mutant draws (seeds
 2 and 3) caught every mutant in the new logic and left survivors in release
 1.0 logic only, among them ``fdd_hash.sv:114`` (the hash set's replacement

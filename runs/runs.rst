@@ -285,6 +285,46 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers, DRC and LVS clean
      - 23,624
+   * - Release 1.1 ECO, first round only (cones, placement, repair on estimates), final stage, own extraction
+     - routed, final
+     - -6.3 (SS)
+     - -9.3
+     - +9.0 (SS), +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 23,658
+   * - Same, first round's new cones repaired at a 40 ps margin on estimates, the rest out of timing
+     - routed, final
+     - -32.5 (SS)
+     - -446.0
+     - +8.6 (SS), +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 23,658
+   * - Same, new cones at a 40 ps margin with the rest out of timing, then every path at 15 ps, on estimates
+     - routed, final
+     - -16.2 (SS)
+     - -32.0
+     - +9.0 (SS), +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 23,658
+   * - Release 1.1 ECO, both rounds, final stage, own extraction
+     - routed, final
+     - +12.6 (SS)
+     - 0
+     - +9.0 (SS), +4.0 (FF)
+     - 0
+     - 0 router markers
+     - 23,658
+   * - Same, sign-off run of the ECO's configuration, development build
+     - sign-off (29 checks passed, the record without a row)
+     - +12.6 (SS)
+     - 0
+     - +9.0 (SS), +4.0 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -302,7 +342,8 @@ router's own end, ECO stage on the routed database and Static drop at the
 deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
-stage's attempts and its second round.
+stage's attempts and its second round. Feedback enable ECO (release 1.1)
+describes the last five rows.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and

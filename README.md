@@ -5,93 +5,109 @@ It takes one 2x2 pixel quad per cycle, looks up each pixel's virtual page in an
 eight-bank indirection cache, reads missing page-table lines from L2, and gives
 the texture filter physical texel coordinates, falling back to the resident mip
 where the requested one is not resident. Pages that are missing are reported to
-the page streaming engine, once per frame. The block is one flat level on ASAP7
+the page streaming engine, once per frame and, from release 1.1, only for the
+page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 
-![routed layout](runs/layout_final.png)
+![routed layout of release 1.1](runs/layout_final_1.1.png)
+
+## Releases
+
+| Release | Commit | What it is | Verdict |
+|---|---|---|---|
+| 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`) |
+| 1.1 | the commit that carries the clean run's record (see below) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open |
+
+Release 1.0's RTL and scripts are unchanged, and `make` still builds its
+database. Release 1.1's RTL, bench and reference model change is the patch
+`eco/feedback_enable.patch`, which make applies to a copy under `build/eco/`;
+the ECO stage (`eco/`) is a script on release 1.0's final database, and
+`signoff/vti_feedback_enable.toml` is its sign-off configuration, with the
+same locked limits, a `[frozen]` table and its own goals. The stage is
+described in the run record "Feedback enable ECO (release 1.1)" in `runs/`.
+
+One `make signoff SIGNOFF_ARGS=--record` from a fresh clone, with an empty
+build folder, built release 1.0, then release 1.1, and ran both
+configurations and every own check on both databases; its figures are in
+`runs/signoff.csv`. Its release 1.0 database is identical to the one of the
+release 1.0 run (same `final.def`). Figures of release 1.0 below come from
+release 1.0's recorded run (layout of 1eb2c23), those of release 1.1 from
+the clean run. Timing, power and static drop of the paths and supplies that
+touch the macros rest on their typical-only views, so they are estimates.
 
 ## Targets and results
 
-The design is signed off. The third full pass took the frozen RTL through
-the tree stage, global and detailed route on M2 to M7 on the fixed outline,
-and the two rounds of the ECO stage on the routed database, to a GDS and the
-hand-off views. The whole sign-off run in both modes (func and shift) at SS,
-TT and FF gave SIGNOFF PASS, 28 checks passed and none open, and so did the
-release run (see Release 1.0)
-(`make signoff SIGNOFF_ARGS=--record` on the layout of commit 1eb2c23,
-summary in `runs/signoff_third_pass_eco_fix.txt`, figures in
-`runs/signoff.csv`), and every own check of the same `make signoff` passed
-and refused its bad case (`runs/stack_checks_third_pass_eco_fix.txt`).
-`signoff/pending` is empty. The build reused the stages up to detailed
-routing from the third pass's build folder, whose content stamps match the
-committed scripts; `make eco` and `make eco_fix` then ran both ECO rounds,
-and that `make signoff` ran the final stage, the views and every check. A
-rebuild from an empty build folder was not run after the second ECO round
-was added. The table gives each figure with its run; the
-runs are described in `runs/runs.rst`. Timing, power and static drop of the
-paths and supplies that touch the macros rest on their typical-only views,
-so they are estimates.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s) | release 1.0 build (layout of 1eb2c23), `make signoff`, test=workload |
-| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision) | release 1.0 build (layout of 1eb2c23), `make signoff`, test=latency |
-| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Clock pin slew at TT | at most 60 ps | 57.3 ps, none of 23,218 register clock pins over | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF; no pin over | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Shapes on M8, M9 and their vias | none | none | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-layers` |
-| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-straps` |
-| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-floorplan`, `scan-shift` |
-| Signal routing layers | M2 to M7 | M2 to M7 | `check-floorplan` |
-| SLVT share of cells | at most 32% | 5.26% | release 1.0 build (layout of 1eb2c23), `make signoff`, `check-slvt` |
-| Utilization over the L | 52% at the start | 52.0% placed, 57.3% after the tree, repair and ECO | `make flow-place`; release 1.0 build, `check-floorplan` |
-| Cells | about 50,000 (estimate) | 87,914 at synthesis (80,625 buffers and ties aside, against sign-off's ceiling of 150,000) | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | ORFS synthesis at 24 and 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | release 1.0 build (layout of 1eb2c23), `make signoff` |
-| Power on the workload | none set | 147.3 mW (TT) | release 1.0 build (layout of 1eb2c23), `make signoff` |
+| Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s), test=workload | 4000, test=workload |
+| Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision), test=latency | 11 |
+| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | +12.6 ps, same path |
+| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | +4.0 ps (FF, same path), +7.7 ps at TT, +9.0 ps at SS (scan input of a new flip-flop) |
+| Clock pin slew at TT | at most 60 ps | 57.3 ps, none of 23,218 register clock pins over | 57.7 ps on the same pin, none of 23,234 over |
+| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.7 ps at SS, 24.0 ps at TT, 23.0 ps at FF |
+| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 314.1 ps at SS (`u_agu.cand_mip[10]/D`), 13.8 fF (a new cell); no pin over |
+| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean; DRC on ten draws of windows, see below |
+| Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place |
+| Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% |
+| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops (`check-floorplan`, `scan-shift`) | the same chains with 16 flops more, 23,234 flops |
+| Signal routing layers | M2 to M7 | M2 to M7 | M2 to M7 |
+| SLVT share of cells | at most 32% | 5.26% (`check-slvt`) | see `runs/stack_checks_release_1.1.txt` |
+| Utilization over the L | 52% at the start | 52.0% placed, 57.3% after the tree, repair and ECO | release 1.0's cells and 1,757 more |
+| Cells | about 50,000 (estimate) | 87,914 at synthesis (80,625 buffers and ties aside, against sign-off's ceiling of 150,000) | 88,284 at synthesis (80,937) |
+| `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | 16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | 99.7% and 99.5% |
+| Power on the workload | none set | 147.3 mW (TT) | 147.4 mW (TT) |
+
+The ECO's own goals were set before its first run from the synthesized
+patch (`eco/cones.py`: 1,740 cells to copy or create, 1,486 gates of release
+1.0's netlist left without a load, about 2,865 nets touched), each at twice
+the estimate, and two more hold release 1.0's thinnest margins:
+
+| ECO figure | Goal | Release 1.1 |
+|---|---|---|
+| cells added | at most 3,480 | 1,757 |
+| cells moved | 0 | 0 |
+| cells removed | at most 2,972 | 1,369 |
+| nets rerouted | at most 5,730 | 4,912 |
+| worst setup, before and after | none set | +12.8 ps before, +12.6 ps after (SS, release 1.0's own path) |
+| worst hold, before and after | at least +4.41 ps | +4.41 ps before, +4.02 ps after (FF): open |
+| clock pin slew at TT | at most 57.281 ps | 57.665 ps: open |
+
+Both open items are in `signoff/pending` with their cause: the ECO's router
+reroutes release 1.0 nets beside the changed ones, and one of them now runs
+beside the worst leaf, whose coupling rose by 0.12 fF; the tag macro's clock
+on the hold path arrives 0.4 ps later for the same kind of reason. Two ways
+were tried (one ECO round, two rounds), and a third, which holds release
+1.0's wires as special wiring while the changed nets route, was not made.
+The release run of release 1.1 (`--release`) therefore cannot pass.
+
+DRC draws 115 of the die's 575 windows in a run. Beside the clean run's own
+draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N` ran
+for N = 2 to 10 on a build of release 1.1 from the same scripts (identical
+final database); the result of each run and the number of windows drawn at
+least once are in `runs/drc_seeds_release_1.1.txt`.
 
 The design is off the size estimate: about twice the planned 50,000 cells at
 every `MQ_ENTRIES` in the allowed range (127,069 cells at synthesis with 24
 entries, 87,914 with 16). `MQ_ENTRIES` is 16, the value nearest the
 estimate, and neither the function is cut nor the netlist padded. The
 estimate is not a limit; sign-off's size check holds the synthesised cells
-to 1.5 times its setting of 100,000 and passes. `signoff/pending` listed the
-size as an open item until this run; it is stated here instead, since no run
-can close it.
+to 1.5 times its setting of 100,000 and passes.
 
-## Release 1.0
+What stays open besides: the tree stage's trace of port registers leaves the
+scan ports out, so release 1.0's ECO balances the chains' last flops; the
+router loses the access point of one untouched pin per attempt in each ECO
+round (cause not found), which costs attempts but not the result; and the
+abstract has not been read by a chip-level tool.
 
-Release 1.0 is commit 9ed8582: the layout of commit 1eb2c23 (the flow and
-RTL are the same in both) with the recorded figures. `signoff run
-signoff/vti.toml --release` on that build gave SIGNOFF PASS, 29 checks
-passed, the record check among them, and nothing open
-(`runs/signoff_release_1.0.txt`). The own checks of the same build, among
-them the strap share of M6 and M7 and the layers found in the GDS, are in
-`runs/stack_checks_third_pass_eco_fix.txt`. Later commits change only
-documents. The hand-off views and how to rebuild them are described in
-`doc/integration.rst`.
-
-What is closed: every limit of the specification in both modes at SS, TT and
-FF, and every own check. What is left open, none of it a miss of a limit:
-the size estimate above; the tree stage's trace of port registers leaves the
-scan ports out, so the ECO stage balances the chains' last flops; the router
-loses the access point of one untouched pin per attempt in each ECO round
-(cause not found), which costs router attempts but not the result; and the
-thinnest margins are clock pin slew (57.3 ps against 60 ps) and hold at FF
-(+4.4 ps).
-
-The routed wires are in `runs/layout_routed.png`. The earlier sign-off runs
-are in `runs/signoff_first_pass.txt` (eight failing checks),
-`runs/signoff_second_pass.txt`, `runs/signoff_third_pass.txt` (the routed
-database without the ECO stage: setup, port register skew and clock pin slew
-open) and `runs/signoff_third_pass_eco.txt` (the ECO stage's first round
-alone: hold, slew and capacitance open).
+The earlier sign-off runs of release 1.0 are in `runs/signoff_first_pass.txt`,
+`runs/signoff_second_pass.txt`, `runs/signoff_third_pass.txt`,
+`runs/signoff_third_pass_eco.txt` and `runs/signoff_third_pass_eco_fix.txt`,
+and the routed wires in `runs/layout_routed.png` and
+`runs/layout_routed_1.1.png`.
 
 ## RTL freeze
 
@@ -133,25 +149,32 @@ for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | model tests, bench, mutants, flow through placement and chain stitching, early sign-off and floorplan check |
+| `make ci` | model tests, bench, mutants, flow through placement and chain stitching, early sign-off and floorplan check; the patched model's tests and bench of release 1.1 |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | synthesis through placed timing |
-| `make signoff` | back end to the GDS, the own checks below, the hand-off views, then `signoff run signoff/vti.toml` in both modes |
+| `make signoff` | release 1.0 to the GDS, then release 1.1 by the ECO stage, the own checks below on both databases, the hand-off views of both, and `signoff run` of both configurations in both modes |
+| `make eco-src`, `eco-synth`, `eco-patch` | the patched copy, its synthesis with release 1.0's settings, and the cells, nets and pins of the patch |
+| `make eco-edit`, `eco-route`, `eco-fix`, `eco-fill`, `eco-final` | the ECO stage's rounds on release 1.0's final database, fill, and release 1.1's final database, GDS and pictures in `build/eco/` |
+| `make eco-test`, `eco-bench`, `eco-mutants` | the patched model's tests, and the bench and mutants of the patched RTL |
+| `make eco-except` | writes the frozen check's exceptions (`signoff/vti_feedback_enable_except.toml`) from the ECO stage's lists |
 | `make views` | hand-off views from the final database into `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode), then `check-views`; see `doc/integration.rst` |
 | `make model` | Murphi models of the fill protocol (outside CI) |
 | `make formal` | SBY proofs on the RTL, and the same proofs on copies with faults, which must fail (outside CI) |
 
 `build/` is not committed. Stages are redone when the content of their inputs
-changes. `make signoff` runs every own check even when one before it fails,
-then the whole sign-off run, and fails at the end if any of them failed. The
-sign-off run writes its reports to `build/signoff/vti/`.
+changes. `make signoff` starts release 1.0's sign-off run beside the ECO
+stage once release 1.0's final database exists, runs every own check even
+when one before it fails, and fails at the end if any of them failed. The
+sign-off runs write their reports to `build/signoff/vti/` and
+`build/signoff/vti_feedback_enable/`.
 
 ## Own checks
 
 The sign-off command judges function, logic, layout, decks and timing. The
 project's own scripts cover what it does not measure. Each is run by
-`make signoff`, and each has a bad case that it must refuse, in `tests/cases/`
-unless the table says otherwise.
+`make signoff` on release 1.0 and again on release 1.1 (`make eco-checks`,
+on the patched RTL for `check-xprop` and `formal`), and each has a bad case
+that it must refuse, in `tests/cases/` unless the table says otherwise.
 
 | Target | Judges | Bad case |
 |---|---|---|
