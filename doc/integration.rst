@@ -493,6 +493,14 @@ ECO round's database) gave SIGNOFF PASS with every check in both modes and at
 every corner passed. The views of that build are the ones described above,
 and they are the views of release 1.0.
 
+Release 1.1 is not signed off. Its configuration passes every check, but two
+goals that hold release 1.0's thinnest margins stay open in
+``signoff/pending``: clock pin slew at TT is 57.665 ps against release 1.0's
+57.281 ps, and hold at FF +4.02 ps against +4.41 ps, both within the limits.
+DRC runs with other draws of windows found one V1 spacing marker (V1.S.2 at
+121.23, 67.33 um) that both releases carry and that the recorded runs did
+not draw; it is not fixed.
+
 Two items of the hand-off are open beside that file. The M7 stripes run to
 the die's edge since the second full pass, but the abstract of that layout
 has not been read by a chip-level tool, so how the chip's straps join them is

@@ -15,7 +15,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
-| 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`) |
+| 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`); later DRC draws found one V1 spacing marker outside the windows of its runs (below) |
 | 1.1 | the commit that carries the clean run's record (see below) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open |
 
 Release 1.0's RTL and scripts are unchanged, and `make` still builds its
@@ -26,11 +26,19 @@ the ECO stage (`eco/`) is a script on release 1.0's final database, and
 same locked limits, a `[frozen]` table and its own goals. The stage is
 described in the run record "Feedback enable ECO (release 1.1)" in `runs/`.
 
-One `make signoff SIGNOFF_ARGS=--record` from a fresh clone, with an empty
-build folder, built release 1.0, then release 1.1, and ran both
-configurations and every own check on both databases; its figures are in
-`runs/signoff.csv`. Its release 1.0 database is identical to the one of the
-release 1.0 run (same `final.def`). Figures of release 1.0 below come from
+The project's own clean run started from a fresh clone with an empty build
+folder. `make gds layout-final views` built release 1.0 (at commit 7886cb9,
+whose flow is release 1.0's); it was stopped once, by a command of ours that
+ended its router, and started again. At commit 2743e06, `make signoff
+SIGNOFF_ARGS=--record` then built release 1.1 and ran both configurations and
+every own check on both databases. The out-of-memory killer ended that
+run's first ECO routing while other runs of ours were using the memory; the
+same command was started again, reused the stages already built, and ran to
+the end. Its figures are in `runs/signoff.csv`, its summaries in
+`runs/signoff_clean_run_1.1.txt` and release 1.1's own checks in
+`runs/stack_checks_release_1.1.txt`. Its release 1.0 database is identical to
+the one of the release 1.0 run (same `final.def`), and release 1.0's
+sign-off gave SIGNOFF PASS again with the same figures. Figures of release 1.0 below come from
 release 1.0's recorded run (layout of 1eb2c23), those of release 1.1 from
 the clean run. Timing, power and static drop of the paths and supplies that
 touch the macros rest on their typical-only views, so they are estimates.
@@ -53,8 +61,8 @@ touch the macros rest on their typical-only views, so they are estimates.
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% |
 | Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,218 flops (`check-floorplan`, `scan-shift`) | the same chains with 16 flops more, 23,234 flops |
 | Signal routing layers | M2 to M7 | M2 to M7 | M2 to M7 |
-| SLVT share of cells | at most 32% | 5.26% (`check-slvt`) | see `runs/stack_checks_release_1.1.txt` |
-| Utilization over the L | 52% at the start | 52.0% placed, 57.3% after the tree, repair and ECO | release 1.0's cells and 1,757 more |
+| SLVT share of cells | at most 32% | 5.26% (`check-slvt`) | 5.35% |
+| Utilization over the L | 52% at the start | 52.0% placed, 57.3% after the tree, repair and ECO | 57.4% |
 | Cells | about 50,000 (estimate) | 87,914 at synthesis (80,625 buffers and ties aside, against sign-off's ceiling of 150,000) | 88,284 at synthesis (80,937) |
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | 16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
@@ -82,13 +90,21 @@ beside the worst leaf, whose coupling rose by 0.12 fF; the tag macro's clock
 on the hold path arrives 0.4 ps later for the same kind of reason. Two ways
 were tried (one ECO round, two rounds), and a third, which holds release
 1.0's wires as special wiring while the changed nets route, was not made.
-The release run of release 1.1 (`--release`) therefore cannot pass.
+The release run of release 1.1 (`--release`) fails on any open item, so it
+was not run.
 
 DRC draws 115 of the die's 575 windows in a run. Beside the clean run's own
-draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N` ran
-for N = 2 to 10 on a build of release 1.1 from the same scripts (identical
-final database); the result of each run and the number of windows drawn at
-least once are in `runs/drc_seeds_release_1.1.txt`.
+draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N`
+ran with further seeds on the development build of release 1.1, whose final
+database is identical to the clean run's (same `final.def`); each run's
+result and the number of windows drawn at least once are in
+`runs/drc_seeds_release_1.1.txt`. Seeds 3 and 4 drew a window with one
+marker of rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
+end-caps, 23 nm) at (121.23, 67.33), where a V1 of the clock leaf
+`clknet_leaf_635_core_clk` meets a second cut that no net of the DEF places
+(not traced further). The shapes there are the same in release 1.0's GDS, so
+both releases carry it; the recorded runs of both drew other windows and
+passed. It is not fixed.
 
 The design is off the size estimate: about twice the planned 50,000 cells at
 every `MQ_ENTRIES` in the allowed range (127,069 cells at synthesis with 24
