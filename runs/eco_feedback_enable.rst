@@ -138,14 +138,19 @@ The fill stage puts back 519,721 of release 1.0's fillers where they stood;
 Result
 ------
 
-Sign-off of the ECO's configuration (``signoff/vti_feedback_enable.toml``) on
-the final database of a build of these scripts (``make eco-final``, build
-folder of the development runs) passed every check but the record, which
-had no row yet: setup +12.6 ps at SS, hold +4.02 ps at FF, clock pin slew
+Sign-off of the ECO's configuration (``signoff/vti_feedback_enable.toml``)
+on the development build passed every check but the record, which had no
+row yet. The goals that hold release 1.0's thinnest margins were added to
+the configuration after that run, from release 1.0's recorded figures. The
+clean ``make signoff SIGNOFF_ARGS=--record`` built the same final database
+(same ``final.def``) and gave SIGNOFF OPEN, 28 checks passed with only those
+two goals open: setup +12.6 ps at SS, hold +4.02 ps at FF, clock pin slew
 57.665 ps at TT, port register skew 29.7 ps, 0 router and DRC markers, LVS
-and equivalence with the patched netlist passed, mutants 29 of 30 and 20 of
-20 in control logic, coverage 99.7% and 99.5%. The frozen check passed with
-its exceptions, and the ECO's own figures are:
+and equivalence with the patched netlist passed, gate-level simulation of
+all 12 runs passed, mutants 29 of 30 and 20 of 20 in control logic, coverage
+99.7% and 99.5%. Every own check passed on the ECO's database and the
+patched RTL. The frozen check passed with its exceptions, and the ECO's own
+figures are:
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`); later DRC draws found one V1 spacing marker outside the windows of its runs (below) |
-| 1.1 | the commit that carries the clean run's record (see below) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open |
+| 1.1 | 39829d0, the commit that carries the clean run's record (layout of 2743e06) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open |
 
 Release 1.0's RTL and scripts are unchanged, and `make` still builds its
 database. Release 1.1's RTL, bench and reference model change is the patch
@@ -95,11 +95,12 @@ was not run.
 
 DRC draws 115 of the die's 575 windows in a run. Beside the clean run's own
 draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N`
-ran with further seeds on the development build of release 1.1, whose final
-database is identical to the clean run's (same `final.def`); each run's
-result and the number of windows drawn at least once are in
-`runs/drc_seeds_release_1.1.txt`. Seeds 3 and 4 drew a window with one
-marker of rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
+ran for N = 2 to 8 on the development build of release 1.1, whose final
+database is identical to the clean run's (same `final.def`); seeds 9 and 10
+were started and stopped unfinished for lack of time. Over these eight runs
+338 windows were drawn at least once. Seeds 2, 5, 6 and 8 passed, and
+seeds 3, 4 and 7 failed, each on the same single marker
+(`runs/drc_seeds_release_1.1.txt`): a window with one marker of rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
 end-caps, 23 nm) at (121.23, 67.33), where a V1 of the clock leaf
 `clknet_leaf_635_core_clk` meets a second cut that no net of the DEF places
 (not traced further). The shapes there are the same in release 1.0's GDS, so
