@@ -72,7 +72,8 @@ touch the macros rest on their typical-only views, so they are estimates.
 The ECO's own goals were set before its first run from the synthesized
 patch (`eco/cones.py`: 1,740 cells to copy or create, 1,486 gates of release
 1.0's netlist left without a load, about 2,865 nets touched), each at twice
-the estimate, and two more hold release 1.0's thinnest margins:
+the estimate. Two more, added before the clean run from release 1.0's
+recorded figures, hold its thinnest margins:
 
 | ECO figure | Goal | Release 1.1 |
 |---|---|---|
