@@ -779,7 +779,10 @@ clock pins on existing leaves of their own gate's tree, stitches the new
 flip-flops into the chain of a neighbour, and repairs the changed nets on
 placement estimates. ``eco/feedback_enable_fix.tcl`` repairs the paths
 through the ECO's cells again on the routed block's extraction. Both route
-with ``flow/eco_route.tcl``; ``eco/feedback_enable_fill.tcl`` puts release
+with ``flow/eco_route.tcl``. A router session that held release 1.0's wires
+as special wiring (``eco/feedback_enable_route.tcl``, not in the flow) was
+tried and gave a database with shorts and spacing markers (run record
+Feedback enable ECO (release 1.1)). ``eco/feedback_enable_fill.tcl`` puts release
 1.0's fillers back where no new cell stands and fills the gaps, and release
 1.0's final stage, GDS and view rules then run on ``build/eco/``.
 

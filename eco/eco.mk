@@ -66,35 +66,29 @@ $(ECO_STAMPS)/patched_edit: $(ECO)/patch.tcl $(RELEASE)/final.odb stamp-always
 	$(call content_stamp,$(ECO)/patch.tcl $(RELEASE)/final.odb $(RELEASE)/final.spef $(RELEASE)/scan_chains.txt \
 		$(VTI_ROOT)/eco/feedback_enable.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
+# The router stops at pins without access point on nets that the ECO did not
+# touch (DRT-1231), as in release 1.0's ECO rounds. The nets that earlier
+# attempts on this database named are taken off before the first attempt;
+# the list is committed, and a new name still gets another attempt.
 $(ECO)/feedback_enable_edit.odb: $(ECO_STAMPS)/patched_edit
+	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable.tcl > $(ECO)/feedback_enable.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable.log; exit 1)
 	grep "^eco:" $(ECO)/feedback_enable.log
 
-# routing, with release 1.0's wires held and the same router attempts as
-# release 1.0's ECO rounds
-# An attempt stops at a pin without access point (DRT-1231) or with markers
-# left after its capped passes, and lists the held nets to release in the
-# next one (eco/feedback_enable_route.tcl). The nets that earlier attempts on
-# this database listed are committed and taken off before the first attempt;
-# a new name still gets another attempt.
+# routing, with the same router attempts as release 1.0's ECO rounds
 # eco_attempts STAGE: the router attempts of one round
 define eco_attempts
 	@for attempt in 1 2 3 4 5; do \
 		echo "$(1): router attempt $$attempt"; \
-		$(ECO_ENV) ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_route.tcl \
+		$(ECO_ENV) ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl \
 			> $(ECO)/$(1)_route_$$attempt.log 2>&1 && exit 0; \
-		grep -q "stopped at pins without access point\|stopped with markers" $(ECO)/$(1)_route_$$attempt.log \
+		grep -q "stopped at pins without access point" $(ECO)/$(1)_route_$$attempt.log \
 			|| { tail -40 $(ECO)/$(1)_route_$$attempt.log; exit 1; }; \
-	done; echo "$(1): five router attempts stopped at pins without access point or with markers"; exit 1
+	done; echo "$(1): the router stopped at pins without access point five times"; exit 1
 endef
 
-$(ECO_STAMPS)/patched_route: $(ECO)/feedback_enable_edit.odb stamp-always
-	$(call content_stamp,$(ECO)/feedback_enable_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl \
-		$(VTI_ROOT)/eco/feedback_enable_taken_off.txt)
-
-$(ECO)/feedback_enable.odb: $(ECO_STAMPS)/patched_route
-	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
+$(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_edit.odb
 	$(call eco_attempts,feedback_enable)
 
 # second round: the changed paths again, on the routed block's extraction
@@ -110,16 +104,12 @@ $(ECO_STAMPS)/patched_fix: $(ECO)/feedback_enable.spef stamp-always
 		$(VTI_ROOT)/eco/feedback_enable_fix.tcl $(VTI_ROOT)/eco/feedback_enable_procs.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
 $(ECO)/feedback_enable_fix_edit.odb: $(ECO_STAMPS)/patched_fix
+	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fix.tcl > $(ECO)/feedback_enable_fix.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_fix.log; exit 1)
 	grep "^eco_fix:" $(ECO)/feedback_enable_fix.log
 
-$(ECO_STAMPS)/patched_fix_route: $(ECO)/feedback_enable_fix_edit.odb stamp-always
-	$(call content_stamp,$(ECO)/feedback_enable_fix_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl \
-		$(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt)
-
-$(ECO)/feedback_enable_fix.odb: $(ECO_STAMPS)/patched_fix_route
-	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
+$(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_edit.odb
 	$(call eco_attempts,feedback_enable_fix)
 
 # release 1.0's fillers back where no new cell stands, new ones in the gaps

@@ -1,5 +1,18 @@
 source [file join [file dirname [file normalize [info script]]] .. flow corners.tcl]
 
+# NOT IN THE FLOW. This script was the third attempt at release 1.1's open
+# margins, and make ran it at commit 40e3254 only. The database it gave
+# routed with no router marker, but sign-off found three shorts (LVS) and
+# M3, M4 and M5 spacing markers (DRC): the router does not judge a held
+# shape against a new cell's layout (release 1.0 clock wires on M2 crossed
+# two new flip-flops), and its new wires stood too close to some held ones.
+# eco/eco.mk routes with release 1.0's router script again; the run record
+# Feedback enable ECO (release 1.1) describes the attempt. Run by hand:
+#   PLATFORM_DIR=... BUILD=build/eco ECO_STAGE=feedback_enable ECO_ATTEMPT=1 \
+#     openroad -no_init -no_splash -exit eco/feedback_enable_route.tcl
+# with the list of nets to take off in BUILD/ECO_STAGE_taken_off.txt (the
+# one of commit 40e3254 held 246 nets).
+
 # routing of one round of the functional ECO, with release 1.0's wires held
 # ECO_STAGE names the round (feedback_enable or feedback_enable_fix). The
 # round's edit session took the wires off every net whose pins changed or
