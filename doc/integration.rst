@@ -497,6 +497,9 @@ Release 1.1 is not signed off. Its configuration passes every check, but two
 goals that hold release 1.0's thinnest margins stay open in
 ``signoff/pending``: clock pin slew at TT is 57.665 ps against release 1.0's
 57.281 ps, and hold at FF +4.02 ps against +4.41 ps, both within the limits.
+A third attempt, which routed the ECO with release 1.0's wires held (commit
+40e3254), failed LVS and DRC and was set aside; the views of release 1.1
+are those of the database of commit 2743e06, which ``make signoff`` builds.
 DRC runs with other draws of windows found one V1 spacing marker (V1.S.2 at
 121.23, 67.33 um) that both releases carry and that the recorded runs did
 not draw; it is not fixed.

@@ -175,10 +175,147 @@ Two of release 1.0's margins moved the wrong way by under half a
 picosecond, and both are open items of release 1.1: clock pin slew at TT
 57.665 ps against 57.281 ps, on the same pin, and hold at FF +4.02 ps against
 +4.41 ps, on the same path. The pin's leaf has the same wire as in release
-1.0, but its coupling to ``_018526_``, a release 1.0 net that the router
-moved beside it, rose from 0.009 fF to 0.131 fF (the sign-off extraction of
-the first round's database). The hold path's capture clock, the tag macro's,
-arrives 0.4 ps later for the same kind of reason. The router reroutes
-release 1.0 nets near the changed ones, 4,912 nets in all for about 2,950
-that the ECO changed. Holding release 1.0's wires as special wiring while
-the changed nets route, and splicing the result back, was not tried.
+1.0, but its coupling to ``_018526_`` rose from 0.009 fF to 0.131 fF (the
+sign-off extraction of the first round's database). That net was first
+taken for a neighbour that the router moved; the third attempt showed it to
+be a net that the ECO changes (it gains the input of a new cell), so it is
+routed anew in any case. The hold path's capture clock, the tag macro's,
+arrives 0.4 ps later; with every untouched wire held (third attempt) hold
+was +4.90 ps, so that loss comes from the router's reroutes of untouched
+nets, 4,912 nets rerouted in all for about 2,950 that the ECO changed.
+
+Third attempt: release 1.0's wires held
+---------------------------------------
+
+The clean run of commit 2743e06 routed both rounds with release 1.0's router
+script, which takes the wires off the changed nets and lets the router
+reroute whatever it needs. It rerouted 4,912 nets for about 2,950 that the
+ECO changed, and two of release 1.0's thinnest margins moved the wrong way:
+clock pin slew at TT rose from 57.281 ps to 57.665 ps on the same pin,
+whose leaf had the same wire but a rerouted release 1.0 net beside it
+(``_018526_``, coupling from 0.009 fF to 0.131 fF in the sign-off extraction
+of that build), and hold at FF fell from +4.41 ps to +4.02 ps on the same
+path, whose capture clock (the tag macro's) arrived 0.4 ps later.
+
+At commit 40e3254 both rounds routed with ``eco/feedback_enable_route.tcl``
+(the third of the attempts that the open items call for). Its session
+reads the round's edited database, in which every net whose pins changed or
+moved has no wire. Every other routed signal net is made a special net for
+the session, with each shape of its wire as a special wire, and its wire
+object is detached and kept. The router then sees those shapes as fixed and
+routes only the nets without wires. Afterwards each held net loses its
+special wires, is a regular net again and gets its own wire object back,
+with its guides, so its wiring is release 1.0's to the last shape. Three
+problems were met, and each got its own step in the script:
+
+* The router reads the guides of special nets and stops on them
+  (DRT-0218, "Guide is not connected to design"): a held net's guides are
+  kept and put back after the router.
+* With every untouched wire held (development run), the router met the new
+  cells' pins under release 1.0's M1 and M2 wires that cross the sites where
+  the cells now stand; after 14 passes 388 markers were left, most of them M2
+  shorts, falling by a few a pass, and the run was stopped. Held nets that
+  are no clock nets and have an M1, V1 or M2 shape over a cell of the ECO
+  that has a pin on a net to route (36 nm around the cell) are released
+  before routing: 1,097 nets over 1,757 cells in the first round.
+* With those released, the router went from 6,258 markers to 4 in nine
+  passes and then crashed while it wrote its access points back (signal 11
+  in ``dbITerm::setAccessPoint``), with release 1.0's stored access points
+  beside none for the new cells. The script removes the stored access points
+  before the router, which then finds them for every cell; no shape moves.
+
+The router's passes were capped at 16. An attempt that ended with markers
+listed the held nets to release in the next one: those that a marker names,
+and those with a shape on M1 to M3 within 1 um of it, clock nets aside. A
+clock net that a marker names is released where the marker is a short or
+where no other held net is near. In the development runs both attempts on
+the first round ended with 4 markers: two corner spacings between routed
+nets, which moved from one attempt to the next, and two M2 shorts where a
+new net's pin lies under a clock leaf's wire
+(``u_cq.g_slot[20].payload_clock_13`` and
+``u_icache.u_return.g_stage[1].stage_clk_22``). The first attempt listed 164
+nets, the second 80 more and the second clock leaf. The rule for shorts was
+written after the second attempt, and the first clock leaf was added to the
+list by hand, as that rule does; a third development attempt was stopped in
+favour of the clean run. ``eco/feedback_enable_taken_off.txt`` of that commit held that list (246 nets,
+with ``issue_payload[32]`` of the pin without access point from the earlier
+router), and an attempt started by taking those nets' wires off.
+
+In the run of ``make signoff`` at commit 40e3254 the first round took four attempts
+(about 17 minutes each beside other runs): 7, 1, 1 and 0 markers after
+their passes, the list growing from 246 to 410, 452 and 478 nets, and 4,355
+to 4,587 nets routed, of about 98,600 signal nets. The two clock leaves
+above routed clean in the first attempt. The markers left by attempts 2 and
+3 were single corner spacings between two routed nets, a few um apart from
+one attempt to the next. A try beside the run that released 3 um around the
+third attempt's marker on M1 to M4 (143 nets more) ended with 2 markers,
+while the run's own fourth attempt, 1 um around, reached 0. The second round
+changed 17 nets; its first attempt released 503 nets over the 100 ECO cells
+that they touch, routed 580 and ended with 232 markers on M2 to M7, and its
+second attempt, with 1,436 nets near them and one clock net
+(``u_regs.g_staged[7].staged_clk_6``, named in a marker that was a short
+or had no other held net near; the marker report was overwritten by the
+next attempt) released, routed 3,091 nets to 0 markers.
+
+Sign-off of that database (``runs/signoff_held_route_1.1.txt``; release
+1.0's configuration passed again in the same run, 28 checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1, release 1.0's router (2743e06)
+     - Release 1.1, wires held (40e3254)
+   * - setup at SS
+     - +12.781 ps
+     - +12.6 ps
+     - +14.0 ps
+   * - hold at FF
+     - +4.41 ps
+     - +4.02 ps
+     - +4.90 ps
+   * - clock pin slew at TT
+     - 57.281 ps
+     - 57.665 ps
+     - 57.67 ps
+   * - nets rerouted (goal at most 5,730)
+     - 
+     - 4,912
+     - 5,897
+   * - router markers, DRC, LVS
+     - none, clean, clean
+     - none, clean, clean
+     - 248 in sign-off's router check, 50 DRC markers (M3.S.6, M4.S.2, M5.S.2), 3 shorts
+
+The hold goal was met, but the attempt failed routing, DRC and LVS, the
+nets-rerouted goal and, as before, the clock slew goal; so ``eco/eco.mk``
+routes with release 1.0's router script again (commit 5f39d8d), with the
+one-net list, and ``make signoff`` builds the database of 2743e06. The
+script stays in ``eco/`` outside the flow. What the run showed:
+
+* The router does not judge a held shape against a new cell's layout: both
+  are fixed for it. Release 1.0 clock wires on M2
+  (``u_icache.u_return.g_stage[0].stage_clk_11`` and
+  ``u_icache.u_return.g_stage[2].stage_clk_22``) cross the new flip-flops
+  ``u_regs.feedback_enable[3]`` and ``u_regs.staged_feedback_enable[1]``,
+  which the ECO placed under them; sign-off's LVS traced the shorts through
+  them (read in the routed database). Release 1.0's router had moved such
+  wires.
+* Its new wires also stood too close to held ones in places (sign-off's
+  router check: corner spacing and end-of-line keep-out on M2 to M4, often
+  beside clock nets; the deck: M3 corner spacing, M4 and M5 spacing). Why
+  the router let them stand was not traced.
+* The clock slew goal is not a matter of rerouted neighbours. The net beside
+  the worst leaf, ``_018526_``, is one that the ECO changes: it gains a load,
+  the input of a new cell (``eco_fe_143737_``), so it loses its wire in
+  every attempt, and each new route ran beside the leaf again (57.67 ps with
+  every other wire held).
+* The second round's held routing took two attempts and 3,091 routed nets,
+  against one attempt with release 1.0's router, and took the nets rerouted
+  over their goal.
+
+A next attempt would place the new cells off release 1.0's M1 and M2 wires,
+route a net that only gains loads as a branch from its kept wire, and keep
+the clock leaves' neighbours' spacing; none of these was tried.
+

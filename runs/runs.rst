@@ -325,6 +325,46 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers, DRC and LVS clean
      - 23,658
+   * - Release 1.1 ECO, first round routed with every routed net held (development, 2743e06 edits)
+     - detailed route, stopped by hand after 14 passes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 388 markers, falling by a few a pass
+     - 23,658
+   * - Same, 1,097 non-clock nets over the ECO's cells released
+     - detailed route, crashed on writing access points
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 4 markers from the ninth pass on
+     - 23,658
+   * - Same, stored access points removed; attempts 1 and 2 with the nets near markers released
+     - detailed route, 16 passes each
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 4 markers each (two shorts under clock leaves)
+     - 23,658
+   * - Same, fourth attempt with nets within 3 um on M1 to M4 of the third attempt's marker released (clean run's edits, beside it)
+     - detailed route, 16 passes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 markers (the clean run's fourth attempt, 1 um, reached 0)
+     - 23,658
+   * - Release 1.1 ECO, both rounds routed with release 1.0's wires held (four and two attempts), sign-off run, 40e3254
+     - sign-off (25 checks passed; routing, DRC, LVS and goals failed)
+     - +14.0 (SS)
+     - 0
+     - +7.2 (SS), +4.9 (FF)
+     - 0
+     - 248 router-check markers, 50 DRC markers, 3 shorts; clock pin slew 57.67 ps, 5,897 nets rerouted
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -343,7 +383,7 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the last five rows.
+describes the last ten rows.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and

@@ -16,7 +16,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`); later DRC draws found one V1 spacing marker outside the windows of its runs (below) |
-| 1.1 | 39829d0, the commit that carries the clean run's record (layout of 2743e06) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open |
+| 1.1 | 39829d0, the commit that carries the clean run's record (layout of 2743e06; the flow builds the same database again from 5f39d8d on) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open after three attempts |
 
 Release 1.0's RTL and scripts are unchanged, and `make` still builds its
 database. Release 1.1's RTL, bench and reference model change is the patch
@@ -40,7 +40,15 @@ the end. Its figures are in `runs/signoff.csv`, its summaries in
 the one of the release 1.0 run (same `final.def`), and release 1.0's
 sign-off gave SIGNOFF PASS again with the same figures. Figures of release 1.0 below come from
 release 1.0's recorded run (layout of 1eb2c23), those of release 1.1 from
-the clean run. Timing, power and static drop of the paths and supplies that
+the clean run. The third attempt at release 1.1's open items ran as `make
+signoff SIGNOFF_ARGS=--record` at commit 40e3254 in the same clone, with
+that run's build folder: the content stamps of release 1.0's stages and of
+the ECO's stages up to its edits matched, so those were reused, and the
+ECO's routing and everything after it were built again (14:19 to 17:08
+UTC). Release 1.0's sign-off gave SIGNOFF PASS again (28 checks); the
+ECO's figures from that run are in `runs/signoff_held_route_1.1.txt` and
+were not copied into `runs/signoff.csv`, since the flow went back to the
+database of 2743e06. Timing, power and static drop of the paths and supplies that
 touch the macros rest on their typical-only views, so they are estimates.
 
 ## Targets and results
@@ -85,14 +93,23 @@ recorded figures, hold its thinnest margins:
 | worst hold, before and after | at least +4.41 ps | +4.41 ps before, +4.02 ps after (FF): open |
 | clock pin slew at TT | at most 57.281 ps | 57.665 ps: open |
 
-Both open items are in `signoff/pending` with their cause: the ECO's router
-reroutes release 1.0 nets beside the changed ones, and one of them now runs
-beside the worst leaf, whose coupling rose by 0.12 fF; the tag macro's clock
-on the hold path arrives 0.4 ps later for the same kind of reason. Two ways
-were tried (one ECO round, two rounds), and a third, which holds release
-1.0's wires as special wiring while the changed nets route, was not made.
-The release run of release 1.1 (`--release`) fails on any open item, so it
-was not run.
+Both open items are in `signoff/pending` with their cause. The worst leaf
+keeps its wire, but a net that the ECO changes (`_018526_`, which gains the
+input of a new cell) is routed anew beside it, and its coupling rose by
+0.12 fF; the tag macro's clock on the hold path arrives 0.4 ps later, from
+the router's reroutes of untouched nets beside its clock wires. Three ways
+were tried: one ECO round, two rounds, and, at commit 40e3254, routing with
+every untouched wire of release 1.0 held as special wiring
+(`eco/feedback_enable_route.tcl`). The third met the hold goal (+4.90 ps)
+but not the slew goal (57.67 ps), took 5,897 nets rerouted against a goal of
+5,730, and its database failed sign-off's routing, DRC and LVS checks: the
+router does not judge held wires against new cells' layouts, and release 1.0
+clock wires on M2 crossed two new flip-flops (`runs/signoff_held_route_1.1.txt`,
+run record "Feedback enable ECO (release 1.1)"). The flow therefore routes
+with release 1.0's router script again (commit 5f39d8d), and `make signoff`
+builds the database of commit 2743e06, whose figures are those in the
+tables. The release run of release 1.1 (`--release`) fails on any open
+item, so it was not run.
 
 DRC draws 115 of the die's 575 windows in a run. Beside the clean run's own
 draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N`
@@ -103,10 +120,18 @@ were started and stopped unfinished for lack of time. Over these eight runs
 seeds 3, 4 and 7 failed, each on the same single marker
 (`runs/drc_seeds_release_1.1.txt`): a window with one marker of rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
 end-caps, 23 nm) at (121.23, 67.33), where a V1 of the clock leaf
-`clknet_leaf_635_core_clk` meets a second cut that no net of the DEF places
-(not traced further). The shapes there are the same in release 1.0's GDS, so
+`clknet_leaf_635_core_clk` stands corner to corner with a V1 cut inside the
+layout of the kit's `ICGx8DC_ASAP7_75t_L` cell beside it (about 21 nm apart;
+read from release 1.0's GDS with KLayout). The cell's LEF abstract, which
+the router reads, does not show that cut, so the router could not keep its
+via away from it. The shapes there are the same in release 1.0's GDS, so
 both releases carry it; the recorded runs of both drew other windows and
-passed. It is not fixed.
+passed. It is not fixed: it lies in release 1.0's wiring, which the ECO
+leaves as it is, and other instances of that cell may have the same
+neighbour in windows that no draw reached. Seeds 2 and 3 were also drawn on
+the third attempt's database, and both failed on that database's own M3,
+M4 and M5 markers (seed 3 on the V1.S.2 marker as well); seeds 4 and 5 on
+it were stopped unfinished once it was set aside.
 
 The design is off the size estimate: about twice the planned 50,000 cells at
 every `MQ_ENTRIES` in the allowed range (127,069 cells at synthesis with 24
