@@ -113,11 +113,10 @@ item, so it was not run.
 
 DRC draws 115 of the die's 575 windows in a run. Beside the clean run's own
 draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N`
-ran for N = 2 to 8 on the development build of release 1.1, whose final
-database is identical to the clean run's (same `final.def`); seeds 9 and 10
-were started and stopped unfinished for lack of time. Over these eight runs
-338 windows were drawn at least once. Seeds 2, 5, 6 and 8 passed, and
-seeds 3, 4 and 7 failed, each on the same single marker
+ran for N = 2 to 10 on the development build of release 1.1, whose final
+database is identical to the clean run's (same `final.def`). Over these ten
+runs 350 windows were drawn at least once. Seeds 2, 5, 6, 8 and 10 passed,
+and seeds 3, 4, 7 and 9 failed, each on the same single marker
 (`runs/drc_seeds_release_1.1.txt`): a window with one marker of rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
 end-caps, 23 nm) at (121.23, 67.33), where a V1 of the clock leaf
 `clknet_leaf_635_core_clk` stands corner to corner with a V1 cut inside the
