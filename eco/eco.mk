@@ -66,30 +66,37 @@ $(ECO_STAMPS)/patched_edit: $(ECO)/patch.tcl $(RELEASE)/final.odb stamp-always
 	$(call content_stamp,$(ECO)/patch.tcl $(RELEASE)/final.odb $(RELEASE)/final.spef $(RELEASE)/scan_chains.txt \
 		$(VTI_ROOT)/eco/feedback_enable.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
-# The router stops at pins without access point on nets that the ECO did not
-# touch (DRT-1231), as in release 1.0's ECO rounds. The nets that earlier
-# attempts on this database named are taken off before the first attempt;
-# the list is committed, and a new name still gets another attempt.
 $(ECO)/feedback_enable_edit.odb: $(ECO_STAMPS)/patched_edit
-	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable.tcl > $(ECO)/feedback_enable.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable.log; exit 1)
 	grep "^eco:" $(ECO)/feedback_enable.log
 
-# routing, with the same router attempts as release 1.0's ECO rounds
-# eco_attempts STAGE: the router attempts of one round
+# routing of a round: the changed nets against release 1.0's wires held
+# (eco/feedback_enable_route.tcl), then a plain router session that repairs
+# what the held session could not judge (eco/feedback_enable_repair.tcl).
+# Either session that stops at a pin without access point (DRT-1231) lists
+# the pin's net, and the next attempt, in a new session, takes its wire off.
+# The nets that earlier attempts on this database named are taken off before
+# the first held attempt; that list is committed.
+# eco_attempts STAGE SCRIPT LOG: the attempts of one session kind
 define eco_attempts
 	@for attempt in 1 2 3 4 5; do \
-		echo "$(1): router attempt $$attempt"; \
-		$(ECO_ENV) ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl \
-			> $(ECO)/$(1)_route_$$attempt.log 2>&1 && exit 0; \
-		grep -q "stopped at pins without access point" $(ECO)/$(1)_route_$$attempt.log \
-			|| { tail -40 $(ECO)/$(1)_route_$$attempt.log; exit 1; }; \
-	done; echo "$(1): the router stopped at pins without access point five times"; exit 1
+		echo "$(1): $(3) attempt $$attempt"; \
+		$(ECO_ENV) ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/eco/$(2) \
+			> $(ECO)/$(1)_$(3)_$$attempt.log 2>&1 && exit 0; \
+		grep -q "stopped at pins without access point" $(ECO)/$(1)_$(3)_$$attempt.log \
+			|| { tail -40 $(ECO)/$(1)_$(3)_$$attempt.log; exit 1; }; \
+	done; echo "$(1): the $(3) session stopped at pins without access point five times"; exit 1
 endef
 
-$(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_edit.odb
-	$(call eco_attempts,feedback_enable)
+$(ECO)/feedback_enable_held.odb: $(ECO)/feedback_enable_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl \
+		$(VTI_ROOT)/eco/feedback_enable_taken_off.txt
+	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
+	$(call eco_attempts,feedback_enable,feedback_enable_route.tcl,route)
+
+$(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_held.odb $(VTI_ROOT)/eco/feedback_enable_repair.tcl
+	rm -f $(ECO)/feedback_enable_repair_taken_off.txt
+	$(call eco_attempts,feedback_enable,feedback_enable_repair.tcl,repair)
 
 # second round: the changed paths again, on the routed block's extraction
 $(ECO_STAMPS)/patched_extract: $(ECO)/feedback_enable.odb stamp-always
@@ -104,13 +111,18 @@ $(ECO_STAMPS)/patched_fix: $(ECO)/feedback_enable.spef stamp-always
 		$(VTI_ROOT)/eco/feedback_enable_fix.tcl $(VTI_ROOT)/eco/feedback_enable_procs.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(BACKEND_SCRIPTS))
 
 $(ECO)/feedback_enable_fix_edit.odb: $(ECO_STAMPS)/patched_fix
-	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fix.tcl > $(ECO)/feedback_enable_fix.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_fix.log; exit 1)
 	grep "^eco_fix:" $(ECO)/feedback_enable_fix.log
 
-$(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_edit.odb
-	$(call eco_attempts,feedback_enable_fix)
+$(ECO)/feedback_enable_fix_held.odb: $(ECO)/feedback_enable_fix_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl \
+		$(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt
+	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
+	$(call eco_attempts,feedback_enable_fix,feedback_enable_route.tcl,route)
+
+$(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_held.odb $(VTI_ROOT)/eco/feedback_enable_repair.tcl
+	rm -f $(ECO)/feedback_enable_fix_repair_taken_off.txt
+	$(call eco_attempts,feedback_enable_fix,feedback_enable_repair.tcl,repair)
 
 # release 1.0's fillers back where no new cell stands, new ones in the gaps
 $(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable_fix.odb $(VTI_ROOT)/eco/feedback_enable_fill.tcl

@@ -1,25 +1,25 @@
 source [file join [file dirname [file normalize [info script]]] .. flow corners.tcl]
 
-# NOT IN THE FLOW. This script was the third attempt at release 1.1's open
-# margins, and make ran it at commit 40e3254 only. The database it gave
-# routed with no router marker, but sign-off found three shorts (LVS) and
-# M3, M4 and M5 spacing markers (DRC): the router does not judge a held
-# shape against a new cell's layout (release 1.0 clock wires on M2 crossed
-# two new flip-flops), and its new wires stood too close to some held ones.
-# eco/eco.mk routes with release 1.0's router script again; the run record
-# Feedback enable ECO (release 1.1) describes the attempt. Run by hand:
-#   PLATFORM_DIR=... BUILD=build/eco ECO_STAGE=feedback_enable ECO_ATTEMPT=1 \
-#     openroad -no_init -no_splash -exit eco/feedback_enable_route.tcl
-# with the list of nets to take off in BUILD/ECO_STAGE_taken_off.txt (the
-# one of commit 40e3254 held 246 nets).
+# History: make ran an earlier form of this script at commit 40e3254 (third
+# attempt at release 1.1's open margins). Its database routed with no router
+# marker, but sign-off found three shorts (LVS) and M3, M4 and M5 spacing
+# markers (DRC): the router does not judge a held shape against a new cell's
+# layout (release 1.0 clock wires on M2 crossed two new flip-flops), nor the
+# end-of-line and corner rules of a held wire's edges, and its new wires
+# stood too close to some held ones. This form (fourth attempt) leaves what
+# markers its capped passes don't clear to a plain router session on the
+# restored database (eco/feedback_enable_repair.tcl), keeps the tracks beside
+# held clock wires free while it routes, and in the second round releases
+# only the nets over cells that the round resized or moved. The run record
+# Feedback enable ECO (release 1.1) describes the attempts.
 
 # routing of one round of the functional ECO, with release 1.0's wires held
 # ECO_STAGE names the round (feedback_enable or feedback_enable_fix). The
 # round's edit session took the wires off every net whose pins changed or
 # moved. Routed as release 1.0's ECO rounds are, the router also rerouted
-# about 2,000 untouched nets beside the changed ones, and two of them ran
-# beside a clock leaf and the tag macro's clock wires (release 1.1's first
-# clean run). Here every net that still has its wires is made special for
+# about 2,000 untouched nets beside the changed ones, some of them beside the
+# tag macro's clock wires, whose hold margin fell (release 1.1's first clean
+# run). Here every net that still has its wires is made special for
 # the router's session, with its wires' shapes as special wires, so that the
 # router sees them as fixed shapes and routes only the nets without wires.
 # Afterwards each held net gets its own wire back, unchanged, and is a
@@ -133,15 +133,20 @@ proc route_wire_hits {wire bins layers {all 0}} {
 # release 1.0's M1 and M2 wires that cross the sites where the cells now
 # stand, and after 13 passes still had 390 markers, most of them M2 shorts
 # (development run of this stage). A held net that is no clock net and has
-# an M1, V1 or M2 shape over a cell of the ECO (of this round, or of the
-# first, whose cells the second may resize) with a pin on a net to route,
+# an M1, V1 or M2 shape over a cell of the ECO with a pin on a net to route,
 # 36 nm around it, loses its wire and is routed with the changed nets.
 # Clock nets are not released here: their coupling is what the stage must not
-# change.
+# change. In the second round only the cells that it resized or moved count:
+# the others stand where the first round's router already routed round them
+# (at commit 40e3254 the second round released 503 nets over 100 unchanged
+# cells, and then 1,436 more near its markers).
 set cells {}
 set lists [list $build/feedback_enable_added.txt]
 if { $stage == "feedback_enable_fix" } {
   lappend lists $build/feedback_enable_fix_added.txt
+  set first [odb::dbDatabase_create]
+  odb::read_db $first $build/feedback_enable.odb
+  set first_block [[$first getChip] getBlock]
 }
 foreach list $lists {
   set stream [open $list]
@@ -149,6 +154,13 @@ foreach list $lists {
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       continue
+    }
+    if { $stage == "feedback_enable_fix" } {
+      set before [$first_block findInst $name]
+      if { $before != "NULL" && [[$before getMaster] getName] == [[$inst getMaster] getName]
+           && [$before getLocation] == [$inst getLocation] } {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -159,6 +171,9 @@ foreach list $lists {
     }
   }
   close $stream
+}
+if { $stage == "feedback_enable_fix" } {
+  odb::dbDatabase_destroy $first
 }
 set boxes {}
 foreach inst [dict values $cells] {
@@ -256,9 +271,165 @@ foreach ap $stale {
 }
 puts "$stage: stored access points of [dict size $masters] masters in $slots slots removed, [llength $stale] of the block's"
 
-# The router's passes are capped: markers left after them name the nets to
-# release in the next attempt.
+# tracks beside release 1.0's clock wires kept free
+# In the earlier attempts the worst clock pin's leaf kept its wire, but a
+# net that the ECO changes (_018526_, which gains the input of a new cell
+# 10 um away) was routed anew on the M2 tracks on both sides of the leaf's
+# wire, and the pin's slew rose from 57.281 to 57.665 ps at TT. Beside every
+# straight segment of a held clock net's wire on M2 to M7 that is at least
+# 0.2 um long, the track on either side gets a routing obstruction for this
+# session, as wide as the layer's wire and one minimum spacing from the
+# clock wire, so that no route of this session runs directly beside it.
+# Held shapes under an obstruction are fixed like it, and the router judges
+# neither against the other. An obstruction leaves a gap of one pitch round
+# each pin of a net to route (on M2 and M3, the layers of the cells' pin
+# access), and none is made within 1 um of a macro.
+set pins {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] != "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+  }
+}
+set pin_bins [route_bins $pins]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+  }
+}
+# route_cut LO HI CUTS: the parts of the interval LO..HI outside CUTS
+proc route_cut {lo hi cuts} {
+  set parts [list [list $lo $hi]]
+  foreach cut $cuts {
+    lassign $cut c0 c1
+    set next {}
+    foreach part $parts {
+      lassign $part p0 p1
+      if { $c1 <= $p0 || $c0 >= $p1 } {
+        lappend next $part
+        continue
+      }
+      if { $c0 > $p0 } {
+        lappend next [list $p0 $c0]
+      }
+      if { $c1 < $p1 } {
+        lappend next [list $c1 $p1]
+      }
+    }
+    set parts $next
+  }
+  return $parts
+}
+set obstructions {}
+set guarded 0
+foreach {net wire guides} $held {
+  if { ![route_is_clock $net] } {
+    continue
+  }
+  incr guarded
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] } {
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      set lname [$layer getName]
+      if { $lname ni {M2 M3 M4 M5 M6 M7} } {
+        continue
+      }
+      set w [$layer getWidth]
+      set pitch [$layer getPitch]
+      set space [expr {$pitch - $w}]
+      set x0 [$sbox xMin]
+      set y0 [$sbox yMin]
+      set x1 [$sbox xMax]
+      set y1 [$sbox yMax]
+      set horizontal [expr {[$layer getDirection] == "HORIZONTAL"}]
+      if { $horizontal } {
+        if { $x1 - $x0 < 200 || $x1 - $x0 <= $y1 - $y0 } {
+          continue
+        }
+        set sides [list [list [expr {$y1 + $space}] [expr {$y1 + $space + $w}]] [list [expr {$y0 - $space - $w}] [expr {$y0 - $space}]]]
+      } else {
+        if { $y1 - $y0 < 200 || $y1 - $y0 <= $x1 - $x0 } {
+          continue
+        }
+        set sides [list [list [expr {$x1 + $space}] [expr {$x1 + $space + $w}]] [list [expr {$x0 - $space - $w}] [expr {$x0 - $space}]]]
+      }
+      foreach side $sides {
+        lassign $side a0 a1
+        if { $horizontal } {
+          set box [list $x0 $a0 $x1 $a1]
+        } else {
+          set box [list $a0 $y0 $a1 $y1]
+        }
+        lassign $box b0 b1 b2 b3
+        set near_macro 0
+        foreach macro $macros {
+          lassign $macro m0 m1 m2 m3
+          if { $b0 < $m2 && $b2 > $m0 && $b1 < $m3 && $b3 > $m1 } {
+            set near_macro 1
+            break
+          }
+        }
+        if { $near_macro } {
+          continue
+        }
+        set cuts {}
+        if { $lname in {M2 M3} } {
+          for { set bx [expr {$b0 / 1000}] } { $bx <= $b2 / 1000 } { incr bx } {
+            for { set by [expr {$b1 / 270}] } { $by <= $b3 / 270 } { incr by } {
+              if { ![dict exists $pin_bins $bx,$by] } {
+                continue
+              }
+              foreach pin [dict get $pin_bins $bx,$by] {
+                lassign $pin p0 p1 p2 p3
+                if { $p0 - $pitch < $b2 && $p2 + $pitch > $b0 && $p1 - $pitch < $b3 && $p3 + $pitch > $b1 } {
+                  if { $horizontal } {
+                    lappend cuts [list [expr {$p0 - $pitch}] [expr {$p2 + $pitch}]]
+                  } else {
+                    lappend cuts [list [expr {$p1 - $pitch}] [expr {$p3 + $pitch}]]
+                  }
+                }
+              }
+            }
+          }
+        }
+        if { $horizontal } {
+          set parts [route_cut $b0 $b2 $cuts]
+        } else {
+          set parts [route_cut $b1 $b3 $cuts]
+        }
+        foreach part $parts {
+          lassign $part c0 c1
+          if { $c1 - $c0 < 2 * $w } {
+            continue
+          }
+          if { $horizontal } {
+            lappend obstructions [odb::dbObstruction_create $block $layer $c0 $b1 $c1 $b3]
+          } else {
+            lappend obstructions [odb::dbObstruction_create $block $layer $b0 $c0 $b2 $c1]
+          }
+        }
+      }
+    }
+  }
+}
+puts "$stage: [llength $obstructions] obstructions beside the wires of $guarded held clock nets"
+
+# The router's passes are capped. Markers left after them are repaired by a
+# plain router session on the restored database (eco/feedback_enable_repair.tcl),
+# where every net is a regular net again.
 set failed [catch {detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 16} message]
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # the held nets get their own wires back
 set restored 0
@@ -296,74 +467,12 @@ if { $failed } {
   close $stream
   error "$stage: attempt $attempt stopped at pins without access point"
 }
-# markers left: held nets named in them are released in the next attempt
+# markers left go to the repair session
 set stream [open $build/${stage}_drc.rpt]
-set text [read $stream]
+set markers [regexp -all {violation type:} [read $stream]]
 close $stream
-set markers [regexp -all {violation type:} $text]
-# A marker releases the held nets that are no clock nets and that it names
-# or that have a shape on M1 to M3 within 1 um of it, so that the routed net
-# can go round. A held clock net that a marker names is released where the
-# marker is a short or where no other held net is near: two shorts of new
-# nets with clock wires over their pins stood through 16 passes in each of
-# two attempts, with 164 and then 80 nets around them released (development
-# runs of this stage).
-if { $markers > 0 } {
-  set before [llength [lsort -unique $taken_off]]
-  set boxes {}
-  set id 0
-  foreach {- type names x0 y0 x1 y1} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [list [expr {round($x0 * 1000) - 1000}] [expr {round($y0 * 1000) - 1000}] \
-      [expr {round($x1 * 1000) + 1000}] [expr {round($y1 * 1000) + 1000}] $id]
-    set found($id) 0
-    set clocks($id) {}
-    set short($id) [expr {[string trim $type] == "Short"}]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $names] {
-      if { [dict exists $heldnames $name] } {
-        if { ![route_is_clock [$block findNet $name]] } {
-          lappend taken_off $name
-          incr found($id)
-        } else {
-          lappend clocks($id) $name
-        }
-      }
-    }
-    incr id
-  }
-  set bins [route_bins $boxes]
-  foreach name [dict keys $heldnames] {
-    set net [$block findNet $name]
-    if { [route_is_clock $net] } {
-      continue
-    }
-    set hits [route_wire_hits [$net getWire] $bins {M1 V1 M2 V2 M3} 1]
-    if { [llength $hits] > 0 } {
-      lappend taken_off $name
-      foreach hit $hits {
-        incr found($hit)
-      }
-    }
-  }
-  for { set marker 0 } { $marker < $id } { incr marker } {
-    if { ($found($marker) == 0 || $short($marker)) && [llength $clocks($marker)] > 0 } {
-      lappend taken_off {*}$clocks($marker)
-      puts "$stage: clock nets released at marker [expr {$marker + 1}]: $clocks($marker)"
-    }
-  }
-  set taken_off [lsort -unique $taken_off]
-  set stream [open $build/${stage}_taken_off.txt w]
-  puts $stream $taken_off
-  close $stream
-  puts "$stage: attempt $attempt left $markers markers; [expr {[llength $taken_off] - $before}] held nets named in them or near them go on the list"
-  if { [llength $taken_off] == $before } {
-    error "$stage: attempt $attempt left $markers markers that name no held net"
-  }
-  error "$stage: attempt $attempt stopped with markers"
-}
+puts "$stage: attempt $attempt left $markers markers for the repair session"
 if { ![design_is_routed -verbose] } {
-  error "$stage: the design has unrouted nets"
+  puts "$stage: the design has unrouted nets, left to the repair session"
 }
-report_design_area
-
-write_db $build/$stage.odb
+write_db $build/${stage}_held.odb
