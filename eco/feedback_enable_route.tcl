@@ -133,14 +133,17 @@ proc route_wire_hits {wire bins layers {all 0}} {
 # release 1.0's M1 and M2 wires that cross the sites where the cells now
 # stand, and after 13 passes still had 390 markers, most of them M2 shorts
 # (development run of this stage). A held net that is no clock net and has
-# an M1, V1 or M2 shape over a cell of the ECO with a pin on a net to route,
-# 36 nm around it, loses its wire and is routed with the changed nets.
+# an M1, V1 or M2 shape over a pin of a cell of the ECO on a net to route,
+# 18 nm around the pin, loses its wire and is routed with the changed nets
+# (809 nets in the first round; the rule of commit 40e3254, the whole cell
+# 36 nm around, released 1,097 and took the nets rerouted near their goal).
 # Clock nets are not released here: their coupling is what the stage must not
 # change. In the second round only the cells that it resized or moved count:
 # the others stand where the first round's router already routed round them
 # (at commit 40e3254 the second round released 503 nets over 100 unchanged
 # cells, and then 1,436 more near its markers).
 set cells {}
+set boxes {}
 set lists [list $build/feedback_enable_added.txt]
 if { $stage == "feedback_enable_fix" } {
   lappend lists $build/feedback_enable_fix_added.txt
@@ -166,7 +169,8 @@ foreach list $lists {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] && [$net getWire] == "NULL" } {
         dict set cells $name $inst
-        break
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - 18}] [expr {[$box yMin] - 18}] [expr {[$box xMax] + 18}] [expr {[$box yMax] + 18}] 0]
       }
     }
   }
@@ -174,11 +178,6 @@ foreach list $lists {
 }
 if { $stage == "feedback_enable_fix" } {
   odb::dbDatabase_destroy $first
-}
-set boxes {}
-foreach inst [dict values $cells] {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - 36}] [expr {[$box yMin] - 36}] [expr {[$box xMax] + 36}] [expr {[$box yMax] + 36}] 0]
 }
 set bins [route_bins $boxes]
 set released {}
@@ -191,7 +190,7 @@ foreach net [$block getNets] {
 foreach net $released {
   odb::dbWire_destroy [$net getWire]
 }
-puts "$stage: [llength $released] nets over [dict size $cells] cells of the ECO released"
+puts "$stage: [llength $released] nets over the pins of [dict size $cells] cells of the ECO released"
 
 # every routed signal net held as special wiring
 set held {}
