@@ -33,6 +33,28 @@ foreach corner {slow fast} {
 report_corner_slack
 eco_snapshot
 
+# the new clock gate's drive
+# Release 1.0's tree stage makes every clock gate ICGx4 ahead of the tree,
+# since a gate's drive is not repaired later (flow/cts.tcl). The first round
+# keeps the patched netlist's ICGx1 for the staged enable's new gate, and
+# with the fourth attempt's held routing its eight registers' clock pins had
+# the block's worst slew (88.9 ps at SS on the flow's own extraction of the
+# first round, against 85.5 ps in the database of 2743e06, whose sign-off
+# read 55.6 ps for them at TT, and release 1.0's worst of 65.2 ps at SS).
+# The gate is made ICGx4 here, as the tree stage makes every gate, before
+# the repair, so that its nets route again in this round.
+set gate [$block findInst u_regs.u_enable_gate.u_icg]
+if { $gate == "NULL" } {
+  error "eco_fix: the new clock gate u_regs.u_enable_gate.u_icg is not in the database"
+}
+if { [string match ICGx1_* [[$gate getMaster] getName]] } {
+  replace_cell u_regs.u_enable_gate.u_icg ICGx4_ASAP7_75t_L
+  if { [[$gate getMaster] getName] != "ICGx4_ASAP7_75t_L" } {
+    error "eco_fix: the new clock gate was not made ICGx4"
+  }
+  puts "eco_fix: u_regs.u_enable_gate.u_icg made ICGx4, as release 1.0's tree stage makes every gate"
+}
+
 # release 1.0's cells and every net that one of them drives are held
 # A first try held only the nets that touch no ECO cell, and repair_design
 # stopped (RSZ-3006) when it tried to split the loads of a release 1.0 net
