@@ -26,11 +26,6 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # not follow.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/feedback_enable.spef
-}
-report_corner_slack
 eco_snapshot
 
 # the new clock gate's drive
@@ -42,7 +37,9 @@ eco_snapshot
 # first round, against 85.5 ps in the database of 2743e06, whose sign-off
 # read 55.6 ps for them at TT, and release 1.0's worst of 65.2 ps at SS).
 # The gate is made ICGx4 here, as the tree stage makes every gate, before
-# the repair, so that its nets route again in this round.
+# the repair, so that its nets route again in this round. It is swapped
+# before any parasitics are read: swapped after them, the repair stopped
+# (EST-0104, inconsistent parasitics state).
 set gate [$block findInst u_regs.u_enable_gate.u_icg]
 if { $gate == "NULL" } {
   error "eco_fix: the new clock gate u_regs.u_enable_gate.u_icg is not in the database"
@@ -54,6 +51,12 @@ if { [string match ICGx1_* [[$gate getMaster] getName]] } {
   }
   puts "eco_fix: u_regs.u_enable_gate.u_icg made ICGx4, as release 1.0's tree stage makes every gate"
 }
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/feedback_enable.spef
+}
+report_corner_slack
 
 # release 1.0's cells and every net that one of them drives are held
 # A first try held only the nets that touch no ECO cell, and repair_design
