@@ -493,16 +493,16 @@ ECO round's database) gave SIGNOFF PASS with every check in both modes and at
 every corner passed. The views of that build are the ones described above,
 and they are the views of release 1.0.
 
-Release 1.1 is not signed off. Its configuration passes every check, but two
-goals that hold release 1.0's thinnest margins stay open in
-``signoff/pending``: clock pin slew at TT is 57.665 ps against release 1.0's
-57.281 ps, and hold at FF +4.02 ps against +4.41 ps, both within the limits.
-A third attempt, which routed the ECO with release 1.0's wires held (commit
-40e3254), failed LVS and DRC and was set aside; the views of release 1.1
-are those of the database of commit 2743e06, which ``make signoff`` builds.
-DRC runs with other draws of windows found one V1 spacing marker (V1.S.2 at
-121.23, 67.33 um) that both releases carry and that the recorded runs did
-not draw; it is not fixed.
+Release 1.1 is not signed off. Its configuration passes every check and
+every goal but one, which stays open in ``signoff/pending``: clock pin slew
+at TT is 57.284 ps against release 1.0's 57.281 ps, within the limit of
+60 ps. Hold at FF is +4.477 ps against release 1.0's +4.41 ps. The views
+of release 1.1 are those of the database that ``make signoff`` builds from
+commit 2859135 on (the fourth attempt of the run record Feedback enable ECO
+(release 1.1)); the ECO's clock gate for the staged enable is an ICGx4,
+like every clock gate of release 1.0. DRC runs with other draws of windows
+found one V1 spacing marker (V1.S.2 at 121.23, 67.33 um) that both releases
+carry and that the recorded runs did not draw; it is not fixed.
 
 Two items of the hand-off are open beside that file. The M7 stripes run to
 the die's edge since the second full pass, but the abstract of that layout

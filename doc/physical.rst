@@ -777,12 +777,21 @@ old cones that no longer drive anything, places the new cells by their
 neighbours and legalizes them with every release 1.0 cell locked, hangs new
 clock pins on existing leaves of their own gate's tree, stitches the new
 flip-flops into the chain of a neighbour, and repairs the changed nets on
-placement estimates. ``eco/feedback_enable_fix.tcl`` repairs the paths
-through the ECO's cells again on the routed block's extraction. Both route
-with ``flow/eco_route.tcl``. A router session that held release 1.0's wires
-as special wiring (``eco/feedback_enable_route.tcl``, not in the flow) was
-tried and gave a database with shorts and spacing markers (run record
-Feedback enable ECO (release 1.1)). ``eco/feedback_enable_fill.tcl`` puts release
+placement estimates. ``eco/feedback_enable_fix.tcl`` makes the new clock
+gate ICGx4, as release 1.0's tree stage makes every gate, and repairs the
+paths through the ECO's cells again on the routed block's extraction. Each
+round routes in two sessions. ``eco/feedback_enable_route.tcl`` holds every
+routed net of release 1.0 as special wiring, releases the non-clock nets
+over the pins of the round's new or changed cells, keeps the track on
+either side of each held clock wire free with routing obstructions, and
+routes the changed nets with its passes capped (``-droute_end_iter 12``); each held net then gets its
+own wire back. ``eco/feedback_enable_repair.tcl`` then runs the router on
+that database with every net regular, so that it repairs what it could not
+judge against held wires (end-of-line and corner rules of a held edge, a
+held wire over a new cell's layout), rerouting only the nets at its
+markers. Release 1.0's ECO script ``flow/eco_route.tcl`` routed release
+1.1 until commit 2743e06; the run record Feedback enable ECO (release 1.1)
+gives the four ways tried. ``eco/feedback_enable_fill.tcl`` puts release
 1.0's fillers back where no new cell stands and fills the gaps, and release
 1.0's final stage, GDS and view rules then run on ``build/eco/``.
 
@@ -803,11 +812,11 @@ Feedback enable ECO (release 1.1)). ``eco/feedback_enable_fill.tcl`` puts releas
      - ``feedback_enable_edit.odb``
      - first round: edits, sweep, placement, clock and scan hook-up, repair
    * - ``eco-route``
-     - ``feedback_enable.odb``
-     - the first round's routing in up to five sessions
+     - ``feedback_enable_held.odb``, ``feedback_enable.odb``
+     - the first round's routing: held session, then repair session, each in up to five attempts
    * - ``eco-fix``
-     - ``feedback_enable_fix.odb``
-     - second round: extraction, repair of the ECO's paths, routing
+     - ``feedback_enable_fix_held.odb``, ``feedback_enable_fix.odb``
+     - second round: extraction, clock gate size, repair of the ECO's paths, routing as in the first
    * - ``eco-fill``
      - ``feedback_enable_fill.odb``
      - release 1.0's fillers back in place, new fillers in the gaps

@@ -423,10 +423,11 @@ puts "$stage: [llength $obstructions] obstructions beside the wires of $guarded 
 
 # The router's passes are capped. Markers left after them are repaired by a
 # plain router session on the restored database (eco/feedback_enable_repair.tcl),
-# where every net is a regular net again. The cap is 12 passes: the router's
-# first "stubborn tiles" pass came 13th or 16th in the trials, took it from
-# 14 GB to 25 and 30 GB, and met the out-of-memory killer beside release
-# 1.0's sign-off run, while it cleared at most a few dozen markers.
+# where every net is a regular net again. The router stops after its pass
+# numbered 12 (13 passes from 0): its first "stubborn tiles" pass came as
+# pass 13 or 16 in the trials, took it from 14 GB to 25 and 30 GB, and met
+# the out-of-memory killer beside release 1.0's sign-off run, while it
+# cleared at most a few dozen markers.
 set failed [catch {detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 12} message]
 
 foreach obstruction $obstructions {

@@ -5,8 +5,10 @@ Release 1.1 adds the per-select feedback enable (registers 0x004 and 0x005
 of the interface specification) to release 1.0's final database as a
 functional ECO. Release 1.0's RTL and scripts are unchanged, so ``make``
 still builds release 1.0's database, and the ECO is a script on that
-database. This record describes the stage as ``make signoff`` runs it and
-the tries that shaped it.
+database. This record describes the stage and the tries that shaped it; the
+sections up to Result of the first clean run describe it as commit 2743e06
+ran it, and the section Fourth attempt what changed since (routing, and the
+second round's clock gate).
 
 Patch and cones
 ---------------
@@ -126,8 +128,9 @@ timing and every release 1.0 net held; it resized cells and changed 17 nets.
 A try that left release 1.0 paths in timing stopped (RSZ-0074) on a held
 release net whose global routes the repair could not follow.
 
-Both rounds route with release 1.0's router script. In the first run of the
-first round the router stopped once at a pin without access point on a net
+Up to commit 2743e06 both rounds routed with release 1.0's router script
+(from commit 7d99ebc on they route as the section Fourth attempt below
+describes). In the first run of the first round the router stopped once at a pin without access point on a net
 that the ECO did not touch (DRT-1231, ``issue_payload[32]``); that net is on
 ``eco/feedback_enable_taken_off.txt``, whose nets lose their wires before the
 first attempt, so the round now routes in one attempt (iterations from 7,773
@@ -135,8 +138,8 @@ markers to 0). The second round routed in one attempt (196 markers to 0).
 The fill stage puts back 519,721 of release 1.0's fillers where they stood;
 5,553 lay under new cells, and 4,784 new fillers close the gaps.
 
-Result
-------
+Result of the first clean run (2743e06)
+---------------------------------------
 
 Sign-off of the ECO's configuration (``signoff/vti_feedback_enable.toml``)
 on the development build passed every check but the record, which had no
@@ -317,5 +320,170 @@ script stays in ``eco/`` outside the flow. What the run showed:
 
 A next attempt would place the new cells off release 1.0's M1 and M2 wires,
 route a net that only gains loads as a branch from its kept wire, and keep
-the clock leaves' neighbours' spacing; none of these was tried.
+the clock leaves' neighbours' spacing; the fourth attempt took up the last
+of these, and a repair session in place of placing the cells elsewhere.
 
+
+Fourth attempt: clock tracks kept free, then a repair session
+--------------------------------------------------------------
+
+The fourth attempt (commits d1e6cd0 to 2859135) keeps the held routing of
+the third and adds what its run showed was missing.
+
+* A repair session. ``eco/feedback_enable_route.tcl`` now writes the held
+  session's database with every held net's wire back
+  (``*_held.odb``), whatever markers its passes left, and
+  ``eco/feedback_enable_repair.tcl`` runs the router on it with every net
+  regular. The router's first pass then finds what the held session could
+  not judge, and it reroutes only the nets at its markers. A trial beside
+  the run, on the third attempt's first-round database, went from 324
+  markers at the first pass (corner spacing, end-of-line, metal spacing and
+  five M2 shorts) to 0 in about 11 minutes of routing, with 541 nets
+  changed.
+* The tracks beside the clock wires kept free. In the databases of release
+  1.0, of 2743e06 and of 40e3254 (shapes read with OpenROAD), ``_018526_``
+  ran two tracks from the worst leaf's M2 wire in release 1.0 and, after the
+  ECO, on the M2 tracks on both sides of it (135.7 to 136.6 um at y = 79.0
+  um), since the new cell that it gains stands 10 um away. The held session
+  now puts a routing obstruction on the track on either side of each
+  straight segment of a held clock wire on M2 to M7 (at least 0.2 um long),
+  as wide as the layer's wire and one minimum spacing away, with a gap of
+  one pitch round each pin of a net to route on M2 and M3 and none within
+  1 um of a macro, and removes them before it writes the database: 126,369
+  obstructions beside 4,130 held clock nets in the first round.
+* Fewer nets released. A held non-clock net is released where its M1, V1
+  or M2 shapes lie over a pin on a net to route of a new or changed cell
+  (18 nm around the pin), not over the whole cell: 809 nets in the first
+  round against 1,097. The second round counts only the cells that it
+  resized or moved: 11 nets over 8 cells, against 503 over 100 at 40e3254.
+* At most 13 router passes in the held session (``-droute_end_iter 12``).
+  The first ``make signoff`` at commit e5b5b7b met the out-of-memory killer
+  in the held session's pass 16, the router's first "stubborn tiles" pass,
+  at 30 GB beside release 1.0's sign-off run.
+* The new clock gate made ICGx4. Release 1.0's tree stage makes every clock
+  gate ICGx4, since a gate's drive is not repaired later, but the ECO kept
+  the patched netlist's ICGx1 for the staged enable's gate. With the held
+  routing its eight registers' clock pins had the block's worst slew after
+  the first round. The second round now swaps the gate before it reads any
+  parasitics (swapped after them, the repair stopped with EST-0104 at
+  commit 27a6e8c).
+
+The flow's own extraction and timing (``report_slews`` and the worst slack
+at the flow's two corners) gave, beside the runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS
+     - Hold at FF
+     - Worst leaf's pin, rise slew at SS
+     - Staged enable registers' clock pins at SS
+     - Nets with another wire, new, gone (own count)
+   * - release 1.0
+     - +12.8 ps
+     - +4.4 ps
+     - 65.20 ps
+     - 
+     - 
+   * - 2743e06, final
+     - +12.6 ps
+     - +4.0 ps
+     - 65.60 ps
+     - 85.55 ps (55.57 ps at TT in its sign-off)
+     - 1,662, 1,757, 1,369 (sign-off: 4,912 rerouted)
+   * - fourth attempt's first round, whole-cell release (development, beside the run)
+     - -9.6 ps
+     - +3.6 ps (scan input of a new flip-flop)
+     - 65.20 ps
+     - 85.97 ps
+     - 2,332, 1,757, 1,369
+   * - fourth attempt's first round, pin release (clean run)
+     - -9.4 ps
+     - +3.6 ps (the same)
+     - 65.20 ps
+     - 88.97 ps
+     - 2,150, 1,757, 1,369
+   * - fourth attempt, final (clean run, ICGx4 gate)
+     - +10.9 ps
+     - +4.5 ps
+     - 65.20 ps
+     - not among the ten worst (at most 63.6 ps)
+     - 2,147, 1,757, 1,369
+
+The own count compares each net's wire length and shape count with release
+1.0's, so it misses a net rerouted to the same length; sign-off counted
+about 125 to 180 more in the two runs where both exist.
+
+``make signoff SIGNOFF_ARGS=--record`` ran five times in the clone of the
+earlier clean runs, each start reusing by their content stamps and dates the
+stages that the one before had built: at d1e6cd0 (18:34 UTC, stopped by
+hand to release fewer nets), at e5b5b7b (18:51, the held session met the
+out-of-memory killer), at 7d99ebc (19:20; the first round routed, and the
+run was stopped by hand when the flow's own timing of that round showed
+the staged enable registers' slew), at 27a6e8c (20:14, the second round
+stopped with EST-0104) and at 2859135 (20:33 to 21:53), whose record is in
+``runs/signoff.csv`` (commit c912fa6) and whose summaries are in
+``runs/signoff_fourth_attempt_1.1.txt`` and
+``runs/stack_checks_release_1.1.txt``. Release 1.0's sign-off gave SIGNOFF
+PASS again, 28 checks, with its recorded figures. Release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - 2743e06 (release 1.0's router)
+     - 40e3254 (wires held)
+     - 2859135 (fourth attempt)
+   * - setup at SS
+     - +12.781 ps
+     - +12.6 ps
+     - +14.0 ps
+     - +10.9 ps (release 1.0's path from the core reset synchronizer to a payload gate's enable)
+   * - hold at FF (goal at least +4.41 ps)
+     - +4.41 ps
+     - +4.02 ps
+     - +4.90 ps
+     - +4.477 ps, the same path
+   * - clock pin slew at TT (goal at most 57.281 ps)
+     - 57.281 ps
+     - 57.665 ps
+     - 57.67 ps
+     - 57.284 ps, the same pin
+   * - nets rerouted (goal at most 5,730)
+     - 
+     - 4,912
+     - 5,897
+     - 5,400
+   * - router markers, DRC, LVS
+     - none, clean, clean
+     - none, clean, clean
+     - 248, 50 markers, 3 shorts
+     - none, clean, clean
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (two goals)
+     - SIGNOFF FAIL
+     - SIGNOFF FAIL (the slew goal, and the hold row still in the pending list while hold passed)
+
+Every other check of the ECO's configuration passed: frozen (0 cells moved,
+1,757 added, 1,369 removed), equivalence with the patched netlist,
+gate-level simulation of all 12 runs, mutants 29 of 30 and 20 of 20,
+coverage 99.7% and 99.5%, port register skew 29.8 ps at SS, signal slew
+302.1 ps and capacitance 14.3 fF, static drop 1.39% and 1.11%, power 147.33
+mW, and every own check with its bad case.
+
+The clock slew goal was missed by 0.003 ps. The worst pin is the same, and
+its leaf keeps release 1.0's wire; its capacitance at TT in sign-off's
+extraction rose by 0.002 fF (15.538 to 15.540 fF). ``_018526_``, the
+changed net, now couples 0.027 fF to the leaf (0.009 fF in release 1.0,
+0.131 fF at 2743e06): the obstructions leave a gap of one pitch round each
+pin of a net to route, and that net's pins stand within a pitch of the
+leaf's M2 wire. Part of it is offset by ``_082614_``, whose coupling fell
+from 0.034 to 0.002 fF. The hold row left ``signoff/pending`` with this
+record, and the slew row gives the new figure. With that list, sign-off of
+the same database gives SIGNOFF OPEN (see below). A fifth attempt would
+obstruct the leaf's tracks without gaps for the nets that only gain loads,
+or route such a net as a branch from its kept wire; neither was tried, since
+a new clean run did not fit in the session.

@@ -365,6 +365,46 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 248 router-check markers, 50 DRC markers, 3 shorts; clock pin slew 57.67 ps, 5,897 nets rerouted
      - 23,658
+   * - Release 1.1 ECO, fourth attempt: repair session alone on the third attempt's first-round database (development)
+     - detailed route, to the router's end
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 324 markers at the first pass, 0 at the end; 541 nets changed
+     - 23,658
+   * - Fourth attempt's first round: held with the tracks beside clock wires obstructed, whole-cell release, then repair (development, 2743e06 edits)
+     - routed, first round, own extraction
+     - -9.6 (SS)
+     - -10.4
+     - +5.4 (SS), +3.6 (FF)
+     - 0
+     - 37 held markers, 0 after repair; worst leaf's pin 65.20 ps at SS (release 1.0's)
+     - 23,658
+   * - Same, release over the pins only, ``make signoff`` at e5b5b7b
+     - held session, pass 16
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - ended by the out-of-memory killer at 30 GB
+     - 23,658
+   * - Same, passes capped at 12, ``make signoff`` at 7d99ebc
+     - routed, first round, own extraction
+     - -9.4 (SS)
+     - -9.4
+     - +4.9 (SS), +3.6 (FF)
+     - 0
+     - 62 held markers, 0 after repair; staged enable clock pins 88.97 ps at SS; stopped by hand
+     - 23,658
+   * - Fourth attempt, both rounds, new clock gate ICGx4, sign-off run, 2859135 (recorded)
+     - sign-off (28 checks passed; goals failed: clock pin slew 57.284 ps)
+     - +10.9 (SS)
+     - 0
+     - +20.8 (SS), +4.48 (FF)
+     - 0
+     - none, DRC and LVS clean; 5,400 nets rerouted
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -383,7 +423,7 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the last ten rows.
+describes the last fifteen rows.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and

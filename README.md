@@ -16,7 +16,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`); later DRC draws found one V1 spacing marker outside the windows of its runs (below) |
-| 1.1 | 39829d0, the commit that carries the clean run's record (layout of 2743e06; the flow builds the same database again from 5f39d8d on) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes, but two of release 1.0's margins moved by under half a picosecond and stay open after three attempts |
+| 1.1 | c912fa6, the commit that carries the fourth attempt's clean run record (flow and layout of 2859135) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes and so do its goals but one: clock pin slew at TT is 57.284 ps against release 1.0's 57.281 ps, after four attempts |
 
 Release 1.0's RTL and scripts are unchanged, and `make` still builds its
 database. Release 1.1's RTL, bench and reference model change is the patch
@@ -31,24 +31,23 @@ folder. `make gds layout-final views` built release 1.0 (at commit 7886cb9,
 whose flow is release 1.0's); it was stopped once, by a command of ours that
 ended its router, and started again. At commit 2743e06, `make signoff
 SIGNOFF_ARGS=--record` then built release 1.1 and ran both configurations and
-every own check on both databases. The out-of-memory killer ended that
-run's first ECO routing while other runs of ours were using the memory; the
-same command was started again, reused the stages already built, and ran to
-the end. Its figures are in `runs/signoff.csv`, its summaries in
-`runs/signoff_clean_run_1.1.txt` and release 1.1's own checks in
-`runs/stack_checks_release_1.1.txt`. Its release 1.0 database is identical to
-the one of the release 1.0 run (same `final.def`), and release 1.0's
-sign-off gave SIGNOFF PASS again with the same figures. Figures of release 1.0 below come from
-release 1.0's recorded run (layout of 1eb2c23), those of release 1.1 from
-the clean run. The third attempt at release 1.1's open items ran as `make
-signoff SIGNOFF_ARGS=--record` at commit 40e3254 in the same clone, with
-that run's build folder: the content stamps of release 1.0's stages and of
-the ECO's stages up to its edits matched, so those were reused, and the
-ECO's routing and everything after it were built again (14:19 to 17:08
-UTC). Release 1.0's sign-off gave SIGNOFF PASS again (28 checks); the
-ECO's figures from that run are in `runs/signoff_held_route_1.1.txt` and
-were not copied into `runs/signoff.csv`, since the flow went back to the
-database of 2743e06. Timing, power and static drop of the paths and supplies that
+every own check on both databases (`runs/signoff_clean_run_1.1.txt`). Its
+release 1.0 database is identical to the one of the release 1.0 run (same
+`final.def`). Two later attempts at release 1.1's open margins ran the
+same command in the same clone with that run's build folder: release 1.0's
+stages, and the ECO's stages up to its edits, matched by their content
+stamps and were reused, and the ECO's routing and everything after it were
+built again. The third ran at commit 40e3254
+(`runs/signoff_held_route_1.1.txt`; set aside), the fourth at commit
+2859135 (20:33 to 21:53 UTC, after four starts of the same command that were
+stopped or failed, each described in the run record "Feedback enable ECO
+(release 1.1)"). The fourth is the recorded one: its figures are in
+`runs/signoff.csv` (commit c912fa6), its summaries in
+`runs/signoff_fourth_attempt_1.1.txt` and release 1.1's own checks in
+`runs/stack_checks_release_1.1.txt`. Release 1.0's sign-off gave SIGNOFF
+PASS with the same figures in each of these runs. Figures of release 1.0
+below come from release 1.0's recorded run (layout of 1eb2c23), those of
+release 1.1 from the fourth attempt's run. Timing, power and static drop of the paths and supplies that
 touch the macros rest on their typical-only views, so they are estimates.
 
 ## Targets and results
@@ -57,13 +56,13 @@ touch the macros rest on their typical-only views, so they are estimates.
 |---|---|---|---|
 | Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s), test=workload | 4000, test=workload |
 | Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision), test=latency | 11 |
-| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | +12.6 ps, same path |
-| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | +4.0 ps (FF, same path), +7.7 ps at TT, +9.0 ps at SS (scan input of a new flip-flop) |
-| Clock pin slew at TT | at most 60 ps | 57.3 ps, none of 23,218 register clock pins over | 57.7 ps on the same pin, none of 23,234 over |
-| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.7 ps at SS, 24.0 ps at TT, 23.0 ps at FF |
-| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 314.1 ps at SS (`u_agu.cand_mip[10]/D`), 13.8 fF (a new cell); no pin over |
+| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | +10.9 ps (`u_core_reset_sync.rst` to a payload gate's enable, a release 1.0 path) |
+| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | +4.48 ps (FF, same path), +13.2 ps at TT, +20.8 ps at SS |
+| Clock pin slew at TT | at most 60 ps | 57.3 ps, none of 23,218 register clock pins over | 57.284 ps on the same pin, none of 23,234 over |
+| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 23.9 ps at TT, 22.8 ps at FF |
+| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell); no pin over |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean; DRC on ten draws of windows, see below |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean; DRC on further draws of windows, see below |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place |
 | Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% |
@@ -75,7 +74,7 @@ touch the macros rest on their typical-only views, so they are estimates.
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | 16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | 99.7% and 99.5% |
-| Power on the workload | none set | 147.3 mW (TT) | 147.4 mW (TT) |
+| Power on the workload | none set | 147.3 mW (TT) | 147.3 mW (TT) |
 
 The ECO's own goals were set before its first run from the synthesized
 patch (`eco/cones.py`: 1,740 cells to copy or create, 1,486 gates of release
@@ -88,49 +87,56 @@ recorded figures, hold its thinnest margins:
 | cells added | at most 3,480 | 1,757 |
 | cells moved | 0 | 0 |
 | cells removed | at most 2,972 | 1,369 |
-| nets rerouted | at most 5,730 | 4,912 |
-| worst setup, before and after | none set | +12.8 ps before, +12.6 ps after (SS, release 1.0's own path) |
-| worst hold, before and after | at least +4.41 ps | +4.41 ps before, +4.02 ps after (FF): open |
-| clock pin slew at TT | at most 57.281 ps | 57.665 ps: open |
+| nets rerouted | at most 5,730 | 5,400 |
+| worst setup, before and after | none set | +12.8 ps before, +10.9 ps after (SS, release 1.0's paths) |
+| worst hold, before and after | at least +4.41 ps | +4.41 ps before, +4.477 ps after (FF, the same path) |
+| clock pin slew at TT | at most 57.281 ps | 57.284 ps, the same pin: open |
 
-Both open items are in `signoff/pending` with their cause. The worst leaf
-keeps its wire, but a net that the ECO changes (`_018526_`, which gains the
-input of a new cell) is routed anew beside it, and its coupling rose by
-0.12 fF; the tag macro's clock on the hold path arrives 0.4 ps later, from
-the router's reroutes of untouched nets beside its clock wires. Three ways
-were tried: one ECO round, two rounds, and, at commit 40e3254, routing with
-every untouched wire of release 1.0 held as special wiring
-(`eco/feedback_enable_route.tcl`). The third met the hold goal (+4.90 ps)
-but not the slew goal (57.67 ps), took 5,897 nets rerouted against a goal of
-5,730, and its database failed sign-off's routing, DRC and LVS checks: the
-router does not judge held wires against new cells' layouts, and release 1.0
-clock wires on M2 crossed two new flip-flops (`runs/signoff_held_route_1.1.txt`,
-run record "Feedback enable ECO (release 1.1)"). The flow therefore routes
-with release 1.0's router script again (commit 5f39d8d), and `make signoff`
-builds the database of commit 2743e06, whose figures are those in the
-tables. The release run of release 1.1 (`--release`) fails on any open
-item, so it was not run.
+The open item is in `signoff/pending` with its cause. Four ways were tried,
+each on the whole ECO (run record "Feedback enable ECO (release 1.1)"): one
+ECO round and two rounds with release 1.0's router script (slew 57.665 ps,
+hold +4.02 ps, commit 2743e06); routing with every untouched wire of
+release 1.0 held as special wiring (hold met, slew 57.67 ps, 5,897 nets
+rerouted, and the database failed sign-off's routing, DRC and LVS checks,
+commit 40e3254); and, the flow since, that held routing with the tracks
+beside held clock wires obstructed, fewer nets released, a plain router
+session after it that repairs what the held session cannot judge, and the
+new clock gate made ICGx4 as release 1.0's tree stage makes every gate
+(commit 2859135). The fourth met the hold goal (+4.477 ps) and the
+nets-rerouted goal, and every check of the configuration passed, but clock
+pin slew on the same pin is 57.284 ps, 0.003 ps over release 1.0's: its
+leaf keeps release 1.0's wire, and its capacitance rose by 0.002 fF, mostly
+from `_018526_`, a net that the ECO changes, whose pins stand within a pitch
+of the leaf's wire where the obstructions leave a gap. Setup at SS fell from
++12.8 to +10.9 ps on a release 1.0 path; it has no goal. The recorded run's
+verdict was SIGNOFF FAIL, since the hold row was still in the pending list
+while hold passed; with the row removed (commit c912fa6) the same database
+gives SIGNOFF_OPEN_PLACEHOLDER. The release run of release 1.1 (`--release`)
+fails on any open item, so it was not run.
 
-DRC draws 115 of the die's 575 windows in a run. Beside the clean run's own
+DRC draws 115 of the die's 575 windows in a run. On the database of commit
+2743e06 (release 1.1 until the fourth attempt), beside the clean run's own
 draw, `signoff run signoff/vti_feedback_enable.toml --only drc --seed N`
-ran for N = 2 to 10 on the development build of release 1.1, whose final
-database is identical to the clean run's (same `final.def`). Over these ten
-runs 350 windows were drawn at least once. Seeds 2, 5, 6, 8 and 10 passed,
-and seeds 3, 4, 7 and 9 failed, each on the same single marker
-(`runs/drc_seeds_release_1.1.txt`): a window with one marker of rule V1.S.2 (corner-to-corner spacing of two V1 cuts with M2
-end-caps, 23 nm) at (121.23, 67.33), where a V1 of the clock leaf
-`clknet_leaf_635_core_clk` stands corner to corner with a V1 cut inside the
-layout of the kit's `ICGx8DC_ASAP7_75t_L` cell beside it (about 21 nm apart;
-read from release 1.0's GDS with KLayout). The cell's LEF abstract, which
-the router reads, does not show that cut, so the router could not keep its
-via away from it. The shapes there are the same in release 1.0's GDS, so
-both releases carry it; the recorded runs of both drew other windows and
-passed. It is not fixed: it lies in release 1.0's wiring, which the ECO
-leaves as it is, and other instances of that cell may have the same
-neighbour in windows that no draw reached. Seeds 2 and 3 were also drawn on
-the third attempt's database, and both failed on that database's own M3,
-M4 and M5 markers (seed 3 on the V1.S.2 marker as well); seeds 4 and 5 on
-it were stopped unfinished once it was set aside.
+ran for N = 2 to 10 on the development build, whose final database was
+identical to the clean run's (same `final.def`). Over these ten runs 350
+windows were drawn at least once. Seeds 2, 5, 6, 8 and 10 passed, and seeds
+3, 4, 7 and 9 failed, each on the same single marker
+(`runs/drc_seeds_release_1.1.txt`): a window with one marker of rule V1.S.2
+(corner-to-corner spacing of two V1 cuts with M2 end-caps, 23 nm) at
+(121.23, 67.33), where a V1 of the clock leaf `clknet_leaf_635_core_clk`
+stands corner to corner with a V1 cut inside the layout of the kit's
+`ICGx8DC_ASAP7_75t_L` cell beside it (about 21 nm apart; read from release
+1.0's GDS with KLayout). The cell's LEF abstract, which the router reads,
+does not show that cut, so the router could not keep its via away from it.
+The shapes there are the same in release 1.0's GDS, so both releases carry
+it; the recorded runs of both drew other windows and passed. It is not
+fixed: it lies in release 1.0's wiring, which the ECO leaves as it is, and
+other instances of that cell may have the same neighbour in windows that no
+draw reached. On the fourth attempt's database (the clean run's build, in
+its clone) the same nine seeds were started in two lanes beside the runs;
+DRC_SEEDS_PLACEHOLDER Seeds 2 and 3 were also drawn on the third attempt's
+database, and both failed on that database's own M3, M4 and M5 markers
+(seed 3 on the V1.S.2 marker as well).
 
 The design is off the size estimate: about twice the planned 50,000 cells at
 every `MQ_ENTRIES` in the allowed range (127,069 cells at synthesis with 24
