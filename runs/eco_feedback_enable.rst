@@ -483,7 +483,8 @@ pin of a net to route, and that net's pins stand within a pitch of the
 leaf's M2 wire. Part of it is offset by ``_082614_``, whose coupling fell
 from 0.034 to 0.002 fF. The hold row left ``signoff/pending`` with this
 record, and the slew row gives the new figure. With that list, sign-off of
-the same database gives SIGNOFF OPEN (see below). A fifth attempt would
+the same build (``signoff run signoff/vti_feedback_enable.toml``, without
+``--record``) gave SIGNOFF OPEN, 29 checks passed with the record within its
+tolerance, only the slew goal open. A fifth attempt would
 obstruct the leaf's tracks without gaps for the nets that only gain loads,
-or route such a net as a branch from its kept wire; neither was tried, since
-a new clean run did not fit in the session.
+or route such a net as a branch from its kept wire; neither was tried.

@@ -111,7 +111,9 @@ of the leaf's wire where the obstructions leave a gap. Setup at SS fell from
 +12.8 to +10.9 ps on a release 1.0 path; it has no goal. The recorded run's
 verdict was SIGNOFF FAIL, since the hold row was still in the pending list
 while hold passed; with the row removed (commit c912fa6) the same database
-gives SIGNOFF_OPEN_PLACEHOLDER. The release run of release 1.1 (`--release`)
+gives SIGNOFF OPEN, 29 checks passed with the record within its tolerance
+and only the slew goal open (`signoff run`, without `--record`, on the same
+build; `runs/signoff_fourth_attempt_1.1.txt`). The release run of release 1.1 (`--release`)
 fails on any open item, so it was not run.
 
 DRC draws 115 of the die's 575 windows in a run. On the database of commit
