@@ -357,9 +357,10 @@ the third and adds what its run showed was missing.
   round against 1,097. The second round counts only the cells that it
   resized or moved: 11 nets over 8 cells, against 503 over 100 at 40e3254.
 * At most 13 router passes in the held session (``-droute_end_iter 12``).
-  The first ``make signoff`` at commit e5b5b7b met the out-of-memory killer
-  in the held session's pass 16, the router's first "stubborn tiles" pass,
-  at 30 GB beside release 1.0's sign-off run.
+  The ``make signoff`` at commit e5b5b7b met the out-of-memory killer in
+  the held session's pass 16, beside release 1.0's sign-off run; its first
+  "stubborn tiles" pass (pass 13) had taken it from 14 GB to 30 GB, and
+  cleared no marker (31 before and after).
 * The new clock gate made ICGx4. Release 1.0's tree stage makes every clock
   gate ICGx4, since a gate's drive is not repaired later, but the ECO kept
   the patched netlist's ICGx1 for the staged enable's gate. With the held

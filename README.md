@@ -135,8 +135,11 @@ it; the recorded runs of both drew other windows and passed. It is not
 fixed: it lies in release 1.0's wiring, which the ECO leaves as it is, and
 other instances of that cell may have the same neighbour in windows that no
 draw reached. On the fourth attempt's database (the clean run's build, in
-its clone) the same nine seeds were started in two lanes beside the runs;
-DRC_SEEDS_PLACEHOLDER Seeds 2 and 3 were also drawn on the third attempt's
+its clone) the same nine seeds ran in lanes beside the runs
+(`runs/drc_seeds_release_1.1.txt`): with the clean run's own draw, 351
+windows were drawn at least once over the ten runs; the default draw and
+seeds 2, 5, 6, 8 and 10 passed, and seeds 3, 4, 7 and 9 failed on the same
+single V1.S.2 marker and nothing else. Seeds 2 and 3 were also drawn on the third attempt's
 database, and both failed on that database's own M3, M4 and M5 markers
 (seed 3 on the V1.S.2 marker as well).
 
