@@ -50,7 +50,7 @@ RELEASE := $(VTI_ROOT)/build/vti
 ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(ECO) RELEASE_BUILD=$(RELEASE) DONT_USE="$(DONT_USE)"
 ECO_SINKS := 'u_regs.u_crossing.cross_ack_data*' 'u_agu.cand_valid*'
 
-.PHONY: eco-patch eco-edit eco-route eco-fix eco-fill eco-except
+.PHONY: eco-patch eco-edit eco-route eco-fix eco-clear eco-fill eco-except
 
 # the patch as cells, nets and sinks, from the two netlists
 $(ECO_STAMPS)/patched_patch: $(ECO)/patched_synth.v $(RELEASE)/synth.v $(RELEASE)/final.odb stamp-always
@@ -124,8 +124,26 @@ $(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_held.odb $(VTI_ROOT)/
 	rm -f $(ECO)/feedback_enable_fix_repair_taken_off.txt
 	$(call eco_attempts,feedback_enable_fix,feedback_enable_repair.tcl,repair)
 
+# third step: the signal nets that run on the tracks directly beside the
+# leaf of release 1.0's worst clock pin lose their wires
+# (eco/feedback_enable_clear.tcl) and are routed again in a held session with
+# the tracks beside every held clock wire obstructed, then repaired as in the
+# rounds; no cell changes
+$(ECO)/feedback_enable_clear_edit.odb: $(ECO)/feedback_enable_fix.odb $(VTI_ROOT)/eco/feedback_enable_clear.tcl
+	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_clear.tcl > $(ECO)/feedback_enable_clear.log 2>&1 \
+		|| (tail -40 $(ECO)/feedback_enable_clear.log; exit 1)
+	grep "^clear:" $(ECO)/feedback_enable_clear.log
+
+$(ECO)/feedback_enable_clear_held.odb: $(ECO)/feedback_enable_clear_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl
+	rm -f $(ECO)/feedback_enable_clear_taken_off.txt
+	$(call eco_attempts,feedback_enable_clear,feedback_enable_route.tcl,route)
+
+$(ECO)/feedback_enable_clear.odb: $(ECO)/feedback_enable_clear_held.odb $(VTI_ROOT)/eco/feedback_enable_repair.tcl
+	rm -f $(ECO)/feedback_enable_clear_repair_taken_off.txt
+	$(call eco_attempts,feedback_enable_clear,feedback_enable_repair.tcl,repair)
+
 # release 1.0's fillers back where no new cell stands, new ones in the gaps
-$(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable_fix.odb $(VTI_ROOT)/eco/feedback_enable_fill.tcl
+$(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable_clear.odb $(VTI_ROOT)/eco/feedback_enable_fill.tcl
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fill.tcl > $(ECO)/feedback_enable_fill.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_fill.log; exit 1)
 	grep "^fill:" $(ECO)/feedback_enable_fill.log
@@ -134,6 +152,7 @@ eco-patch: $(ECO)/patch.tcl
 eco-edit: $(ECO)/feedback_enable_edit.odb
 eco-route: $(ECO)/feedback_enable.odb
 eco-fix: $(ECO)/feedback_enable_fix.odb
+eco-clear: $(ECO)/feedback_enable_clear.odb
 eco-fill: $(ECO)/feedback_enable_fill.odb
 
 # The frozen check's exceptions are the cells that the ECO stage added to the

@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow corners.
 # Each filler that the edit stage took out goes back to its own site unless
 # a new cell stands there. The gaps left by those that stay out get new
 # fillers, named with the ECO's prefix.
-read_db $build/feedback_enable_fix.odb
+read_db $build/feedback_enable_clear.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
