@@ -26,12 +26,12 @@ vti_feedback_enable,core_area_um2,54480.5
 vti_feedback_enable,die_area_um2,54986.3
 vti_feedback_enable,excepted_endpoints,52916
 vti_feedback_enable,exceptions,9
-vti_feedback_enable,hold_slack_ns,0.004477
+vti_feedback_enable,hold_slack_ns,0.00532
 vti_feedback_enable,lookups_g_per_s,4.24178
 vti_feedback_enable,max_delays_ns,4.243
 vti_feedback_enable,period_ns,0.943
 vti_feedback_enable,power_mw,147.328
-vti_feedback_enable,setup_slack_ns,0.010893
+vti_feedback_enable,setup_slack_ns,0.011598
 vti_feedback_enable,synth_cells,88284
 vti_feedback_enable,timed_endpoints,128708
-vti_feedback_enable,wire_length_um,964313
+vti_feedback_enable,wire_length_um,964326
