@@ -791,7 +791,13 @@ judge against held wires (end-of-line and corner rules of a held edge, a
 held wire over a new cell's layout), rerouting only the nets at its
 markers. Release 1.0's ECO script ``flow/eco_route.tcl`` routed release
 1.1 until commit 2743e06; the run record Feedback enable ECO (release 1.1)
-gives the four ways tried. ``eco/feedback_enable_fill.tcl`` puts release
+gives the five ways tried. After the two rounds, a third routing step
+(``eco/feedback_enable_clear.tcl``) takes the wires off the signal nets that
+run at least 2 um on the tracks directly beside the leaf of release 1.0's
+worst clock pin (six nets, more than half of that leaf's coupling) and
+routes them again in the same two sessions, with those tracks obstructed,
+so that the ECO does not raise release 1.0's worst clock pin slew.
+``eco/feedback_enable_fill.tcl`` puts release
 1.0's fillers back where no new cell stands and fills the gaps, and release
 1.0's final stage, GDS and view rules then run on ``build/eco/``.
 
@@ -817,6 +823,9 @@ gives the four ways tried. ``eco/feedback_enable_fill.tcl`` puts release
    * - ``eco-fix``
      - ``feedback_enable_fix_held.odb``, ``feedback_enable_fix.odb``
      - second round: extraction, clock gate size, repair of the ECO's paths, routing as in the first
+   * - ``eco-clear``
+     - ``feedback_enable_clear_edit.odb``, ``feedback_enable_clear_held.odb``, ``feedback_enable_clear.odb``
+     - third routing step: the nets beside the worst clock leaf lose their wires, held session, repair session
    * - ``eco-fill``
      - ``feedback_enable_fill.odb``
      - release 1.0's fillers back in place, new fillers in the gaps

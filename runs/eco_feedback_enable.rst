@@ -7,8 +7,9 @@ functional ECO. Release 1.0's RTL and scripts are unchanged, so ``make``
 still builds release 1.0's database, and the ECO is a script on that
 database. This record describes the stage and the tries that shaped it; the
 sections up to Result of the first clean run describe it as commit 2743e06
-ran it, and the section Fourth attempt what changed since (routing, and the
-second round's clock gate).
+ran it, the section Fourth attempt what changed since (routing, and the
+second round's clock gate), and the section Fifth attempt the third routing
+step that closed the clock slew goal.
 
 Patch and cones
 ---------------
@@ -488,4 +489,132 @@ the same build (``signoff run signoff/vti_feedback_enable.toml``, without
 ``--record``) gave SIGNOFF OPEN, 29 checks passed with the record within its
 tolerance, only the slew goal open. A fifth attempt would
 obstruct the leaf's tracks without gaps for the nets that only gain loads,
-or route such a net as a branch from its kept wire; neither was tried.
+or route such a net as a branch from its kept wire; neither was tried. The
+fifth attempt took another way (next section).
+
+Fifth attempt: the worst leaf's neighbouring tracks cleared
+-----------------------------------------------------------
+
+Sign-off's TT extraction of the fourth attempt's database showed where the
+leaf's capacitance lies (``u_cq.g_slot[9].payload_clock_28``, the leaf of the
+worst pin; coupling summed by net from the run's TT parasitics with a short
+script of ours). Its total rose from 15.538 to 15.540 fF, but not from
+coupling alone: coupling fell from 8.948 to 8.933 fF while the grounded part
+rose from 6.591 to 6.607 fF, so moving the ECO's nets back where release 1.0
+had them would at best have given release 1.0's figure, with no margin. More
+than half of the leaf's coupling came from release 1.0 signal nets that run
+on the track directly beside its wire: ``net14484`` 1.016 fF, ``net15633``
+0.705 fF, ``_019354_`` 0.309 fF, ``_014656_`` 0.286 fF, ``net13511`` 0.234
+fF and ``net13453`` 0.209 fF. The flow's own extraction gave the same leaf
+totals as sign-off's for both databases (15.5382 and 15.5402 fF), so it
+served as the measure in development.
+
+The ECO got a third routing step after its second round, in the same two
+sessions as the rounds (commit a7cf833):
+
+* ``eco/feedback_enable_clear.tcl`` reads the second round's database and
+  takes the wires off every non-clock net that runs at least 2 um in all on
+  the track directly beside a shape of the leaf (within one pitch of the
+  shape's edge, on the same layer), searching the nets with a pin within 10
+  um of the leaf's wire. It found the six nets above: ``net14484`` 9.43 um
+  beside the leaf's M5 wire, ``net15633`` 6.22 um on M6, ``_019354_`` 3.11
+  um, ``_014656_`` 2.79 um, ``net13453`` 2.34 um and ``net13511`` 2.05 um.
+  No cell is added, moved or resized, and no clock net loses its wire.
+* The held session (``eco/feedback_enable_route.tcl`` with stage
+  ``feedback_enable_clear``) holds every other net as special wiring,
+  obstructs the tracks beside the held clock wires as in the rounds (119,625
+  obstructions beside 4,133 clock nets) and routes the nets without wires:
+  0 markers, about 3 minutes.
+* The repair session (``eco/feedback_enable_repair.tcl``) found 25 markers at
+  its first pass and ended with none, in about 20 minutes. Compared with the
+  second round's database by wire length and shape count (our own count),
+  24 nets have another wire: the six, ten signal nets near them, and eight
+  clock nets that the repair rerouted at its markers, among them the core
+  clock's root net ``clknet_0_core_clk``, three of its trunk nets
+  (``clknet_2_0_0``, ``clknet_2_1_0``, ``clknet_2_3_0``), the roots of the
+  register trees of both clocks and one payload leaf. Sign-off's frozen
+  check, which judges the tree's cells, counted no clock tree change; the
+  timing of the rerouted trunks is in the figures below.
+* Fill now reads this step's database.
+
+The flow's own extraction and timing of the filled database (development,
+while the run went on): the leaf 13.99 fF against 15.54 fF, its worst pin
+60.16 ps at SS against 65.20 ps, setup +11.6 ps at SS and hold +5.3 ps at FF.
+
+``make signoff SIGNOFF_ARGS=--record`` was started three times in the clone
+of the earlier runs:
+
+* at a7cf833 (00:09 UTC, 27 December): make began the first round again,
+  since the route script's file was newer than the rounds' databases (commit
+  c471937 had changed only its comments), and was stopped by hand a minute
+  in. The ECO's routing rules compare their scripts by date, not by content
+  as the flow's stages do; this is a weakness of ``eco/eco.mk`` and is not
+  changed here, since changing the rules would rebuild every round. The four
+  round databases were touched in their order so that they stand as built
+  (the rounds' own run had built them from the same content), and the first
+  round's held-session log of that run was lost to the restart.
+* at a7cf833 again (00:11): the third step, fill, final stage, GDS and
+  pictures ran; the run was stopped by hand at 00:41, while release 1.0's
+  own checks ran, because the clock slew row in ``signoff/pending`` would
+  have failed the ECO's sign-off once the goal passed (a row under which
+  nothing fails must go). The row was removed in commit 4646a03.
+* at 4646a03 (00:42 to 01:50): every stage was current, and make ran release
+  1.0's sign-off, every own check on both databases, release 1.1's sign-off
+  and its own checks. Its record is in ``runs/signoff.csv`` (commit 46044e0),
+  its summaries in ``runs/signoff_fifth_attempt_1.1.txt`` and release 1.1's
+  own checks in ``runs/stack_checks_release_1.1.txt``.
+
+Before these starts, a dry run (``make -n signoff``) in the same clone ran
+the sign-off runs of both configurations for real, since the recipe's
+command line holds ``$(MAKE)``; they were ended by their ids after about two
+minutes. They had emptied the fourth attempt's sign-off folders in the
+clone, whose summaries were committed before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - 2859135 (fourth attempt)
+     - 4646a03 (fifth attempt)
+   * - setup at SS
+     - +12.781 ps
+     - +10.9 ps
+     - +11.598 ps (release 1.0's path from the core reset synchronizer to a payload gate's enable)
+   * - hold at FF (goal at least +4.41 ps)
+     - +4.41 ps
+     - +4.477 ps
+     - +5.32 ps, the same path (into a tag macro's write data)
+   * - clock pin slew at TT (goal at most 57.281 ps)
+     - 57.281 ps (``u_cq.g_slot[9].entry_high[59]``)
+     - 57.284 ps, the same pin
+     - 54.587 ps at ``u_cq.g_slot[6].entry_high[55]`` (54.681 ps in release 1.0); the former worst pin 52.693 ps
+   * - port register skew at SS, core clock
+     - 29.6 ps
+     - 29.8 ps
+     - 29.8 ps
+   * - nets rerouted (goal at most 5,730)
+     - 
+     - 5,400
+     - 5,421
+   * - cells added, moved, removed
+     - 
+     - 1,757, 0, 1,369
+     - 1,757, 0, 1,369
+   * - router markers, DRC, LVS
+     - none, clean, clean
+     - none, clean, clean
+     - none, clean, clean
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (the slew goal, and a stale pending row)
+     - SIGNOFF PASS, 29 checks
+
+Release 1.0's sign-off in the same run gave SIGNOFF PASS, 28 checks, with
+its recorded figures. Every other figure of release 1.1 is the fourth
+attempt's or within a rounding of it (wire length 964,330 um against 964,310 um, power 147.33
+mW, static drop 1.39% and 1.11%, signal slew 302.1 ps, mutants 29 of 30 and
+20 of 20, coverage 99.7% and 99.5%). Why hold at FF rose from +4.477 to
++5.32 ps on the same path was not traced; the path's clock comes through the
+register tree whose root the repair rerouted.
+

@@ -405,6 +405,22 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - none, DRC and LVS clean; 5,400 nets rerouted
      - 23,658
+   * - Fifth attempt: the fourth's rounds and a third routing step that reroutes the six signal nets beside the worst leaf, own extraction of its filled database (``make signoff`` at a7cf833, stopped after the step)
+     - routed, own extraction
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.3 (FF)
+     - 0
+     - held session 0 markers, repair 25 to 0; worst leaf 13.99 fF (15.54 fF before), its pin 60.16 ps at SS (65.20 before)
+     - 23,658
+   * - Fifth attempt, sign-off run, 4646a03 (recorded)
+     - sign-off (29 checks passed, SIGNOFF PASS)
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.32 (FF)
+     - 0
+     - none, DRC and LVS clean; clock pin slew 54.587 ps at TT, 5,421 nets rerouted
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -423,7 +439,7 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the last fifteen rows.
+describes the last seventeen rows.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
