@@ -493,16 +493,22 @@ ECO round's database) gave SIGNOFF PASS with every check in both modes and at
 every corner passed. The views of that build are the ones described above,
 and they are the views of release 1.0.
 
-Release 1.1 is not signed off. Its configuration passes every check and
-every goal but one, which stays open in ``signoff/pending``: clock pin slew
-at TT is 57.284 ps against release 1.0's 57.281 ps, within the limit of
-60 ps. Hold at FF is +4.477 ps against release 1.0's +4.41 ps. The views
-of release 1.1 are those of the database that ``make signoff`` builds from
-commit 2859135 on (the fourth attempt of the run record Feedback enable ECO
+Release 1.1 is signed off: ``make signoff SIGNOFF_ARGS=--record`` at commit
+4646a03 gave SIGNOFF PASS on both configurations with every own check passed
+(record in commit 46044e0), and ``signoff run
+signoff/vti_feedback_enable.toml --release`` on that build gave
+SIGNOFF PASS, 30 checks passed with the record within its tolerance, nothing open (``runs/signoff_release_1.1.txt``). Its thinnest margins
+are hold at FF, +5.32 ps against release 1.0's +4.41 ps, and clock pin slew
+at TT, 54.587 ps against release 1.0's 57.281 ps (limit 60 ps). The views of
+release 1.1 are those of the database that ``make signoff`` builds from
+commit 4646a03 on (the fifth attempt of the run record Feedback enable ECO
 (release 1.1)); the ECO's clock gate for the staged enable is an ICGx4,
-like every clock gate of release 1.0. DRC runs with other draws of windows
-found one V1 spacing marker (V1.S.2 at 121.23, 67.33 um) that both releases
-carry and that the recorded runs did not draw; it is not fixed.
+like every clock gate of release 1.0, and the ECO's third routing step
+rerouted six signal nets beside a clock leaf and, at its repair markers,
+eight clock nets, the core clock's root among them, without changing the
+tree's cells. DRC runs with other draws of windows found one V1 spacing
+marker (V1.S.2 at 121.23, 67.33 um) that both releases carry and that the
+recorded runs did not draw; it is not fixed.
 
 Two items of the hand-off are open beside that file. The M7 stripes run to
 the die's edge since the second full pass, but the abstract of that layout

@@ -16,7 +16,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 | Release | Commit | What it is | Verdict |
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | signed off: `signoff run signoff/vti.toml --release` gave SIGNOFF PASS, 29 checks passed, nothing open (`runs/signoff_release_1.0.txt`); later DRC draws found one V1 spacing marker outside the windows of its runs (below) |
-| 1.1 | c912fa6, the commit that carries the fourth attempt's clean run record (flow and layout of 2859135) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | not signed off: every check of its configuration passes and so do its goals but one: clock pin slew at TT is 57.284 ps against release 1.0's 57.281 ps, after four attempts |
+| 1.1 | 46044e0, the commit that carries the fifth attempt's recorded run (flow and layout of 4646a03) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) brought in as a functional ECO | signed off: `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS on both configurations with every own check passed, and `signoff run signoff/vti_feedback_enable.toml --release` on that build gave SIGNOFF PASS, 30 checks passed with the record within its tolerance, nothing open (`runs/signoff_release_1.1.txt`) |
 
 Release 1.0's RTL and scripts are unchanged, and `make` still builds its
 database. Release 1.1's RTL, bench and reference model change is the patch
@@ -39,15 +39,19 @@ stages, and the ECO's stages up to its edits, matched by their content
 stamps and were reused, and the ECO's routing and everything after it were
 built again. The third ran at commit 40e3254
 (`runs/signoff_held_route_1.1.txt`; set aside), the fourth at commit
-2859135 (20:33 to 21:53 UTC, after four starts of the same command that were
-stopped or failed, each described in the run record "Feedback enable ECO
-(release 1.1)"). The fourth is the recorded one: its figures are in
-`runs/signoff.csv` (commit c912fa6), its summaries in
-`runs/signoff_fourth_attempt_1.1.txt` and release 1.1's own checks in
+2859135 (`runs/signoff_fourth_attempt_1.1.txt`; clock slew goal missed by
+0.003 ps), and the fifth at commit 4646a03 (00:42 to 01:50 UTC on 27
+December), which reused the fourth's rounds and built the ECO's third routing
+step and everything after it (two earlier starts of it were stopped by hand;
+the run record "Feedback enable ECO (release 1.1)" says why, and that the
+rounds' databases were touched to stand as built after a comment-only change
+of their script). The fifth is the recorded one: its figures are in
+`runs/signoff.csv` (commit 46044e0), its summaries in
+`runs/signoff_fifth_attempt_1.1.txt` and release 1.1's own checks in
 `runs/stack_checks_release_1.1.txt`. Release 1.0's sign-off gave SIGNOFF
 PASS with the same figures in each of these runs. Figures of release 1.0
 below come from release 1.0's recorded run (layout of 1eb2c23), those of
-release 1.1 from the fourth attempt's run. Timing, power and static drop of the paths and supplies that
+release 1.1 from the fifth attempt's run. Timing, power and static drop of the paths and supplies that
 touch the macros rest on their typical-only views, so they are estimates.
 
 ## Targets and results
@@ -56,10 +60,10 @@ touch the macros rest on their typical-only views, so they are estimates.
 |---|---|---|---|
 | Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s), test=workload | 4000, test=workload |
 | Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision), test=latency | 11 |
-| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | +10.9 ps (`u_core_reset_sync.rst` to a payload gate's enable, a release 1.0 path) |
-| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | +4.48 ps (FF, same path), +13.2 ps at TT, +20.8 ps at SS |
-| Clock pin slew at TT | at most 60 ps | 57.3 ps, none of 23,218 register clock pins over | 57.284 ps on the same pin, none of 23,234 over |
-| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 23.9 ps at TT, 22.8 ps at FF |
+| Setup slack, every mode and corner | at least 0 | +12.8 ps (func, SS; `u_cq.u_server.issue` to `u_fill.stage2_direct_any[1]`) | +11.6 ps (`u_core_reset_sync.rst` to a payload gate's enable, a release 1.0 path) |
+| Hold slack, every mode and corner | at least 0 | +4.4 ps (FF, both modes), +12.9 ps at TT, +20.8 ps at SS | +5.32 ps (FF, same path), +13.2 ps at TT, +20.8 ps at SS |
+| Clock pin slew at TT | at most 60 ps | 57.281 ps (`u_cq.g_slot[9].entry_high[59]`), none of 23,218 register clock pins over | 54.587 ps (`u_cq.g_slot[6].entry_high[55]`; the former worst pin 52.693 ps), none of 23,234 over |
+| Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF |
 | Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell); no pin over |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
 | Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean; DRC on further draws of windows, see below |
@@ -87,34 +91,33 @@ recorded figures, hold its thinnest margins:
 | cells added | at most 3,480 | 1,757 |
 | cells moved | 0 | 0 |
 | cells removed | at most 2,972 | 1,369 |
-| nets rerouted | at most 5,730 | 5,400 |
-| worst setup, before and after | none set | +12.8 ps before, +10.9 ps after (SS, release 1.0's paths) |
-| worst hold, before and after | at least +4.41 ps | +4.41 ps before, +4.477 ps after (FF, the same path) |
-| clock pin slew at TT | at most 57.281 ps | 57.284 ps, the same pin: open |
+| nets rerouted | at most 5,730 | 5,421 |
+| worst setup, before and after | none set | +12.8 ps before, +11.6 ps after (SS, release 1.0's paths) |
+| worst hold, before and after | at least +4.41 ps | +4.41 ps before, +5.32 ps after (FF, the same path) |
+| clock pin slew at TT | at most 57.281 ps | 54.587 ps |
 
-The open item is in `signoff/pending` with its cause. Four ways were tried,
-each on the whole ECO (run record "Feedback enable ECO (release 1.1)"): one
-ECO round and two rounds with release 1.0's router script (slew 57.665 ps,
-hold +4.02 ps, commit 2743e06); routing with every untouched wire of
-release 1.0 held as special wiring (hold met, slew 57.67 ps, 5,897 nets
-rerouted, and the database failed sign-off's routing, DRC and LVS checks,
-commit 40e3254); and, the flow since, that held routing with the tracks
-beside held clock wires obstructed, fewer nets released, a plain router
-session after it that repairs what the held session cannot judge, and the
-new clock gate made ICGx4 as release 1.0's tree stage makes every gate
-(commit 2859135). The fourth met the hold goal (+4.477 ps) and the
-nets-rerouted goal, and every check of the configuration passed, but clock
-pin slew on the same pin is 57.284 ps, 0.003 ps over release 1.0's: its
-leaf keeps release 1.0's wire, and its capacitance rose by 0.002 fF, mostly
-from `_018526_`, a net that the ECO changes, whose pins stand within a pitch
-of the leaf's wire where the obstructions leave a gap. Setup at SS fell from
-+12.8 to +10.9 ps on a release 1.0 path; it has no goal. The recorded run's
-verdict was SIGNOFF FAIL, since the hold row was still in the pending list
-while hold passed; with the row removed (commit c912fa6) the same database
-gives SIGNOFF OPEN, 29 checks passed with the record within its tolerance
-and only the slew goal open (`signoff run`, without `--record`, on the same
-build; `runs/signoff_fourth_attempt_1.1.txt`). The release run of release 1.1 (`--release`)
-fails on any open item, so it was not run.
+`signoff/pending` is empty. The clock slew goal took five attempts, each
+on the whole ECO (run record "Feedback enable ECO (release 1.1)"): one ECO
+round and two rounds with release 1.0's router script (slew 57.665 ps, hold
++4.02 ps, commit 2743e06); routing with every untouched wire of release 1.0
+held as special wiring (hold met, slew 57.67 ps, 5,897 nets rerouted, and
+the database failed sign-off's routing, DRC and LVS checks, commit
+40e3254); that held routing with the tracks beside held clock wires
+obstructed, fewer nets released, a plain router session after it that
+repairs what the held session cannot judge, and the new clock gate made
+ICGx4 as release 1.0's tree stage makes every gate (commit 2859135: hold
++4.477 ps met, slew 57.284 ps, 0.003 ps over); and, the flow since, a third
+routing step after the two rounds (`eco/feedback_enable_clear.tcl`, commit
+a7cf833) that takes the wires off the six release 1.0 signal nets running
+2 um or more on the tracks directly beside the leaf of release 1.0's worst
+clock pin and routes them again, held as the rounds are, with those tracks
+obstructed. That leaf's capacitance at TT fell from 15.54 to 13.99 fF, and
+the block's worst clock pin slew from 57.281 to 54.587 ps, now on another
+leaf. The step's repair session rerouted eight clock nets at its markers,
+the core clock's root and three trunk nets among them; the tree's cells are
+unchanged (frozen check) and every timing check passed. Setup at SS is
++11.6 ps against release 1.0's +12.8 ps, on a release 1.0 path; it has no
+goal.
 
 DRC draws 115 of the die's 575 windows in a run. On the database of commit
 2743e06 (release 1.1 until the fourth attempt), beside the clean run's own
@@ -207,7 +210,7 @@ for `make model`.
 | `make flow-place` | synthesis through placed timing |
 | `make signoff` | release 1.0 to the GDS, then release 1.1 by the ECO stage, the own checks below on both databases, the hand-off views of both, and `signoff run` of both configurations in both modes |
 | `make eco-src`, `eco-synth`, `eco-patch` | the patched copy, its synthesis with release 1.0's settings, and the cells, nets and pins of the patch |
-| `make eco-edit`, `eco-route`, `eco-fix`, `eco-fill`, `eco-final` | the ECO stage's rounds on release 1.0's final database, fill, and release 1.1's final database, GDS and pictures in `build/eco/` |
+| `make eco-edit`, `eco-route`, `eco-fix`, `eco-clear`, `eco-fill`, `eco-final` | the ECO stage's rounds on release 1.0's final database, the third routing step beside the worst clock leaf, fill, and release 1.1's final database, GDS and pictures in `build/eco/` |
 | `make eco-test`, `eco-bench`, `eco-mutants` | the patched model's tests, and the bench and mutants of the patched RTL |
 | `make eco-except` | writes the frozen check's exceptions (`signoff/vti_feedback_enable_except.toml`) from the ECO stage's lists |
 | `make views` | hand-off views from the final database into `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode), then `check-views`; see `doc/integration.rst` |
@@ -215,7 +218,9 @@ for `make model`.
 | `make formal` | SBY proofs on the RTL, and the same proofs on copies with faults, which must fail (outside CI) |
 
 `build/` is not committed. Stages are redone when the content of their inputs
-changes. `make signoff` starts release 1.0's sign-off run beside the ECO
+changes; the ECO's routing rules in `eco/eco.mk` are the exception and
+compare their scripts by date (a known weakness, not changed, since changing
+the rules rebuilds every ECO round). `make signoff` starts release 1.0's sign-off run beside the ECO
 stage once release 1.0's final database exists, runs every own check even
 when one before it fails, and fails at the end if any of them failed. The
 sign-off runs write their reports to `build/signoff/vti/` and
