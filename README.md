@@ -142,7 +142,12 @@ its clone) the same nine seeds ran in lanes beside the runs
 (`runs/drc_seeds_release_1.1.txt`): with the clean run's own draw, 351
 windows were drawn at least once over the ten runs; the default draw and
 seeds 2, 5, 6, 8 and 10 passed, and seeds 3, 4, 7 and 9 failed on the same
-single V1.S.2 marker and nothing else. Seeds 2 and 3 were also drawn on the third attempt's
+single V1.S.2 marker and nothing else. On the fifth attempt's database,
+release 1.1's, the same nine seeds ran again after its release run, each
+with its own `--out` (`runs/drc_seeds_release_1.1.txt`): 351 windows were
+drawn at least once over the ten runs with the recorded run's draw; the
+default draw and seeds 2, 5, 6, 8 and 10 passed, and seeds 3, 4, 7 and 9
+failed on the same single V1.S.2 marker and nothing else. Seeds 2 and 3 were also drawn on the third attempt's
 database, and both failed on that database's own M3, M4 and M5 markers
 (seed 3 on the V1.S.2 marker as well).
 
