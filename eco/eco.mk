@@ -89,12 +89,23 @@ define eco_attempts
 	done; echo "$(1): the $(3) session stopped at pins without access point five times"; exit 1
 endef
 
-$(ECO)/feedback_enable_held.odb: $(ECO)/feedback_enable_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl \
-		$(VTI_ROOT)/eco/feedback_enable_taken_off.txt
+# Each session's rule reads a content stamp of its inputs, so that it is
+# redone when their content changes and not when only their dates do.
+ROUTE_SCRIPTS := $(VTI_ROOT)/eco/feedback_enable_route.tcl $(BACKEND_SCRIPTS)
+REPAIR_SCRIPTS := $(VTI_ROOT)/eco/feedback_enable_repair.tcl $(BACKEND_SCRIPTS)
+
+$(ECO_STAMPS)/patched_held: $(ECO)/feedback_enable_edit.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_edit.odb $(ECO)/feedback_enable_added.txt \
+		$(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ROUTE_SCRIPTS))
+
+$(ECO)/feedback_enable_held.odb: $(ECO_STAMPS)/patched_held
 	cp $(VTI_ROOT)/eco/feedback_enable_taken_off.txt $(ECO)/feedback_enable_taken_off.txt
 	$(call eco_attempts,feedback_enable,feedback_enable_route.tcl,route)
 
-$(ECO)/feedback_enable.odb: $(ECO)/feedback_enable_held.odb $(VTI_ROOT)/eco/feedback_enable_repair.tcl
+$(ECO_STAMPS)/patched_repair: $(ECO)/feedback_enable_held.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_held.odb $(REPAIR_SCRIPTS))
+
+$(ECO)/feedback_enable.odb: $(ECO_STAMPS)/patched_repair
 	rm -f $(ECO)/feedback_enable_repair_taken_off.txt
 	$(call eco_attempts,feedback_enable,feedback_enable_repair.tcl,repair)
 
@@ -115,12 +126,19 @@ $(ECO)/feedback_enable_fix_edit.odb: $(ECO_STAMPS)/patched_fix
 		|| (tail -40 $(ECO)/feedback_enable_fix.log; exit 1)
 	grep "^eco_fix:" $(ECO)/feedback_enable_fix.log
 
-$(ECO)/feedback_enable_fix_held.odb: $(ECO)/feedback_enable_fix_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl \
-		$(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt
+$(ECO_STAMPS)/patched_fix_held: $(ECO)/feedback_enable_fix_edit.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_fix_edit.odb $(ECO)/feedback_enable.odb \
+		$(ECO)/feedback_enable_added.txt $(ECO)/feedback_enable_fix_added.txt \
+		$(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ROUTE_SCRIPTS))
+
+$(ECO)/feedback_enable_fix_held.odb: $(ECO_STAMPS)/patched_fix_held
 	cp $(VTI_ROOT)/eco/feedback_enable_fix_taken_off.txt $(ECO)/feedback_enable_fix_taken_off.txt
 	$(call eco_attempts,feedback_enable_fix,feedback_enable_route.tcl,route)
 
-$(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_held.odb $(VTI_ROOT)/eco/feedback_enable_repair.tcl
+$(ECO_STAMPS)/patched_fix_repair: $(ECO)/feedback_enable_fix_held.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_fix_held.odb $(REPAIR_SCRIPTS))
+
+$(ECO)/feedback_enable_fix.odb: $(ECO_STAMPS)/patched_fix_repair
 	rm -f $(ECO)/feedback_enable_fix_repair_taken_off.txt
 	$(call eco_attempts,feedback_enable_fix,feedback_enable_repair.tcl,repair)
 
@@ -129,21 +147,35 @@ $(ECO)/feedback_enable_fix.odb: $(ECO)/feedback_enable_fix_held.odb $(VTI_ROOT)/
 # (eco/feedback_enable_clear.tcl) and are routed again in a held session with
 # the tracks beside every held clock wire obstructed, then repaired as in the
 # rounds; no cell changes
-$(ECO)/feedback_enable_clear_edit.odb: $(ECO)/feedback_enable_fix.odb $(VTI_ROOT)/eco/feedback_enable_clear.tcl
+$(ECO_STAMPS)/patched_clear: $(ECO)/feedback_enable_fix.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_fix.odb $(VTI_ROOT)/eco/feedback_enable_clear.tcl $(BACKEND_SCRIPTS))
+
+$(ECO)/feedback_enable_clear_edit.odb: $(ECO_STAMPS)/patched_clear
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_clear.tcl > $(ECO)/feedback_enable_clear.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_clear.log; exit 1)
 	grep "^clear:" $(ECO)/feedback_enable_clear.log
 
-$(ECO)/feedback_enable_clear_held.odb: $(ECO)/feedback_enable_clear_edit.odb $(VTI_ROOT)/eco/feedback_enable_route.tcl
+$(ECO_STAMPS)/patched_clear_held: $(ECO)/feedback_enable_clear_edit.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_clear_edit.odb $(ECO)/feedback_enable_added.txt $(ROUTE_SCRIPTS))
+
+$(ECO)/feedback_enable_clear_held.odb: $(ECO_STAMPS)/patched_clear_held
 	rm -f $(ECO)/feedback_enable_clear_taken_off.txt
 	$(call eco_attempts,feedback_enable_clear,feedback_enable_route.tcl,route)
 
-$(ECO)/feedback_enable_clear.odb: $(ECO)/feedback_enable_clear_held.odb $(VTI_ROOT)/eco/feedback_enable_repair.tcl
+$(ECO_STAMPS)/patched_clear_repair: $(ECO)/feedback_enable_clear_held.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_clear_held.odb $(REPAIR_SCRIPTS))
+
+$(ECO)/feedback_enable_clear.odb: $(ECO_STAMPS)/patched_clear_repair
 	rm -f $(ECO)/feedback_enable_clear_repair_taken_off.txt
 	$(call eco_attempts,feedback_enable_clear,feedback_enable_repair.tcl,repair)
 
 # release 1.0's fillers back where no new cell stands, new ones in the gaps
-$(ECO)/feedback_enable_fill.odb: $(ECO)/feedback_enable_clear.odb $(VTI_ROOT)/eco/feedback_enable_fill.tcl
+$(ECO_STAMPS)/patched_fill: $(ECO)/feedback_enable_clear.odb stamp-always
+	$(call content_stamp,$(ECO)/feedback_enable_clear.odb $(ECO)/feedback_enable_added.txt \
+		$(ECO)/feedback_enable_fix_added.txt $(ECO)/feedback_enable_fillers.txt \
+		$(VTI_ROOT)/eco/feedback_enable_fill.tcl $(BACKEND_SCRIPTS))
+
+$(ECO)/feedback_enable_fill.odb: $(ECO_STAMPS)/patched_fill
 	$(ECO_ENV) $(OPENROAD) $(VTI_ROOT)/eco/feedback_enable_fill.tcl > $(ECO)/feedback_enable_fill.log 2>&1 \
 		|| (tail -40 $(ECO)/feedback_enable_fill.log; exit 1)
 	grep "^fill:" $(ECO)/feedback_enable_fill.log
