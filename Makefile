@@ -15,6 +15,7 @@ include flow/views.mk
 include models/model.mk
 include formal/formal.mk
 include eco/eco.mk
+include eco/hidden_cut.mk
 
 # own quick tests
 test:
@@ -34,12 +35,13 @@ early: $(BUILD)/global_place.odb
 
 ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails eco-test eco-bench
 
-# full sign-off on release 1.0 and on the ECO of release 1.1
+# full sign-off on releases 1.0, 1.1 and 1.2
 # Release 1.0's sign-off run goes on in the background while the ECO stage
 # builds release 1.1 from release 1.0's final database and release 1.0's own
-# checks run; then release 1.1's sign-off run goes on while its own checks
-# run. Each check runs even when one before it fails, and the target fails
-# if any of them did.
+# checks run. Release 1.1's run then goes on while its own checks run and
+# the metal-only ECO builds release 1.2 from release 1.1's final database,
+# and release 1.2's run goes on while its own checks run. Each check runs
+# even when one before it fails, and the target fails if any of them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
 	check-floorplan check-floorplan-fails formal views check-views-fails
@@ -53,16 +55,26 @@ signoff: $(BUILD)/final.gds layout-final
 		$(MAKE) --no-print-directory FLOORPLAN_ODB=$(BUILD)/final.odb $$check || failed="$$failed $$check"; \
 	done; \
 	eco_run=""; \
-	if [ -z "$$failed" ] || ! echo "$$failed" | grep -q eco-final; then \
+	hidden_run=""; \
+	if ! echo "$$failed" | grep -q eco-final; then \
 		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/vti_feedback_enable $(SIGNOFF_ARGS) \
 			> build/signoff_vti_feedback_enable.log 2>&1 & eco_run=$$!; \
+		$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+		if $(MAKE) --no-print-directory hidden-cut-final; then \
+			signoff run $(HIDDEN_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/vti_hidden_cut $(SIGNOFF_ARGS) \
+				> build/signoff_vti_hidden_cut.log 2>&1 & hidden_run=$$!; \
+			$(MAKE) --no-print-directory hidden-cut-checks || failed="$$failed hidden-cut-checks"; \
+		else \
+			failed="$$failed hidden-cut-final"; \
+		fi; \
 	fi; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	wait $$run || failed="$$failed signoff"; \
 	if [ -n "$$eco_run" ]; then wait $$eco_run || failed="$$failed signoff-eco"; else failed="$$failed signoff-eco"; fi; \
-	cat build/signoff_vti.log; \
-	if [ -f build/signoff_vti_feedback_enable.log ]; then cat build/signoff_vti_feedback_enable.log; fi; \
+	if [ -n "$$hidden_run" ]; then wait $$hidden_run || failed="$$failed signoff-hidden-cut"; else failed="$$failed signoff-hidden-cut"; fi; \
+	for log in build/signoff_vti.log build/signoff_vti_feedback_enable.log build/signoff_vti_hidden_cut.log; do \
+		if [ -f $$log ]; then cat $$log; fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf build/vti build/orfs build/signoff build/eco
+	rm -rf build/vti build/orfs build/signoff build/eco build/hidden_cut

@@ -5,11 +5,16 @@ Release 1.1 adds the per-select feedback enable (registers 0x004 and 0x005
 of the interface specification) to release 1.0's final database as a
 functional ECO. Release 1.0's RTL and scripts are unchanged, so ``make``
 still builds release 1.0's database, and the ECO is a script on that
-database. This record describes the stage and the tries that shaped it; the
-sections up to Result of the first clean run describe it as commit 2743e06
-ran it, the section Fourth attempt what changed since (routing, and the
-second round's clock gate), and the section Fifth attempt the third routing
-step that closed the clock slew goal.
+database. The stage is described here as commit 2743e06 ran it, and the
+sections Fourth attempt and Fifth attempt give what changed since.
+
+The clock slew goal took five attempts, each on the whole ECO. The first had
+one ECO round and the second two, both routed with release 1.0's router
+script (commit 2743e06). The third routed with release 1.0's wires held
+(commit 40e3254). The fourth kept the tracks beside held clock wires free,
+released fewer nets, added a repair session and made the new clock gate
+ICGx4 (commit 2859135). The fifth added a third routing step beside the
+worst clock leaf (commit 4646a03, release 1.1).
 
 Patch and cones
 ---------------
@@ -43,6 +48,11 @@ checked for the same cell and clock.
    nets reused from the database: 539
    boundary nets: 550
    gates of the old netlist left without a load: 1486
+
+The ECO's goals on cells and nets were set before its first run at twice
+these estimates. With 1,740 cells to copy or create, 1,486 gates of release
+1.0's netlist left without a load and about 2,865 nets touched, the goals are
+at most 3,480 cells added, 2,972 removed and 5,730 nets rerouted.
 
 The 17 new cells are the eight staged enable flip-flops, their clock gate
 ``u_regs.u_enable_gate.u_icg`` (the plan gives every register group with an
@@ -141,6 +151,20 @@ The fill stage puts back 519,721 of release 1.0's fillers where they stood;
 
 Result of the first clean run (2743e06)
 ---------------------------------------
+
+The clean run started from a fresh clone with an empty build folder.
+``make gds layout-final views`` built release 1.0 at commit 7886cb9, whose
+flow is release 1.0's. It was stopped once, by a command of ours that ended
+its router, and started again. At commit 2743e06,
+``make signoff SIGNOFF_ARGS=--record`` then built release 1.1 and ran both
+configurations and every own check on both databases
+(``runs/signoff_clean_run_1.1.txt``). Its release 1.0 database is identical
+to that of release 1.0's recorded run (same ``final.def``), and release
+1.0's sign-off gave SIGNOFF PASS, 28 checks, with the same figures. The
+third, fourth and fifth attempts ran the same command in the same clone with
+this build folder. Release 1.0's stages, and the ECO's stages up to its
+edits, matched by their content stamps and were reused, while the ECO's
+routing and everything after it were built again.
 
 Sign-off of the ECO's configuration (``signoff/vti_feedback_enable.toml``)
 on the development build passed every check but the record, which had no
@@ -547,9 +571,11 @@ of the earlier runs:
 * at a7cf833 (00:09 UTC, 27 December): make began the first round again,
   since the route script's file was newer than the rounds' databases (commit
   c471937 had changed only its comments), and was stopped by hand a minute
-  in. The ECO's routing rules compare their scripts by date, not by content
-  as the flow's stages do; this is a weakness of ``eco/eco.mk`` and is not
-  changed here, since changing the rules would rebuild every round. The four
+  in. The ECO's routing rules then compared their scripts by date, not by
+  content as the flow's stages do. The rules were left as they were for this
+  run, since changing them would have rebuilt every round. Commit 109c716
+  later fixed this weakness of ``eco/eco.mk`` by giving those rules content
+  stamps. The four
   round databases were touched in their order so that they stand as built
   (the rounds' own run had built them from the same content), and the first
   round's held-session log of that run was lost to the restart.
@@ -560,7 +586,8 @@ of the earlier runs:
   nothing fails must go). The row was removed in commit 4646a03.
 * at 4646a03 (00:42 to 01:50): every stage was current, and make ran release
   1.0's sign-off, every own check on both databases, release 1.1's sign-off
-  and its own checks. Its record is in ``runs/signoff.csv`` (commit 46044e0),
+  and its own checks. Every own check passed on both databases. Its record
+  is in ``runs/signoff.csv`` (commit 46044e0),
   its summaries in ``runs/signoff_fifth_attempt_1.1.txt`` and release 1.1's
   own checks in ``runs/stack_checks_release_1.1.txt``.
 
@@ -614,7 +641,107 @@ Release 1.0's sign-off in the same run gave SIGNOFF PASS, 28 checks, with
 its recorded figures. Every other figure of release 1.1 is the fourth
 attempt's or within a rounding of it (wire length 964,330 um against 964,310 um, power 147.33
 mW, static drop 1.39% and 1.11%, signal slew 302.1 ps, mutants 29 of 30 and
-20 of 20, coverage 99.7% and 99.5%). Why hold at FF rose from +4.477 to
-+5.32 ps on the same path was not traced; the path's clock comes through the
-register tree whose root the repair rerouted.
+20 of 20, coverage 99.7% and 99.5%).
+
+Hold at FF rose from +4.477 to +5.32 ps on the same path
+(``u_icache.g_bank[0].u_bank.fill_key_q[4]`` to the tag macro's write data
+``u_tag.u_ram/wd_in[56]``), and the rise was traced later from the clock
+arrivals at the path's two ends. The flow's extraction at FF with sign-off's
+setup (FF Liberty, the functional mode, propagated clocks and the SDC's 5%
+derate) gives exactly 4.477 ps on the second round's database and 5.320 ps on
+the third step's, and sign-off's FF parasitics of the fifth attempt give the
+same path report. Data delay (134.102 ps) and the common-path credit
+(2.467 ps) did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Launch clock
+     - Capture clock
+     - Skew
+     - Hold slack
+   * - second round (fourth attempt)
+     - 177.146 ps
+     - 251.238 ps
+     - 74.092 ps
+     - +4.477 ps
+   * - third step (fifth attempt)
+     - 177.323 ps
+     - 250.572 ps
+     - 73.249 ps
+     - +5.320 ps
+
+Every clock net that differs between the two databases is identical in the
+second round's, the step's edit and its held session's databases, so the
+step's repair session made each change. It rerouted the register tree's root
+net ``clknet_0_core_clk_regs`` 0.19 um shorter, with one VIA34 fewer
+(871.5 against 931.9 ohm to ``clkbuf_1_0_0_core_clk_regs``), so the tag
+macro's clock arrives 0.67 ps earlier: 0.53 ps of wire delay and 0.22 ps of
+that buffer's delay through a sharper input slew (18.58 against 19.84 ps).
+It also rerouted the core trunk nets ``clknet_0_core_clk``,
+``clknet_1_0_0_core_clk`` and ``clknet_2_1_0_core_clk`` and ``net17117`` a
+few ohm longer, which delays the launch clock by 0.18 ps. The 0.84 ps gained
+is a side effect of the repair's rerouting near its markers, not of the six
+cleared nets, and nothing keeps it in a later routing change. The repair's
+marker report was overwritten when the session ended clean, so which marker
+drew in which clock net is not known. A count by wire length per layer finds
+30 nets changed by the step, 17 of them clock nets, where the count above by
+total length and shape count found 24 and 8.
+
+``signoff run signoff/vti_feedback_enable.toml --release`` on the build of
+this run (01:50 to 02:30 UTC) then gave SIGNOFF PASS, 30 checks passed with
+the record within its tolerance and nothing open
+(``runs/signoff_release_1.1.txt``). This build is release 1.1.
+
+Further DRC draws
+-----------------
+
+Sign-off's DRC draws 115 of the die's 575 windows in a run. Beside each
+recorded run's own draw, ``signoff run signoff/vti_feedback_enable.toml
+--only drc --seed N`` ran for N = 2 to 10 on three databases
+(``runs/drc_seeds_release_1.1.txt``). The failing draws all report the same
+single marker:
+
+.. code-block:: text
+
+   seed 3: FAIL  drc          3 of 4 items passed, 2143 s
+       fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (121.23, 67.33) in vti; stock blocks have none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Windows drawn over the ten runs
+     - Passed
+     - Failed
+   * - 2743e06 (release 1.1 until the fourth attempt), seeds on the development build, whose ``final.def`` is the clean run's
+     - 350
+     - default draw, seeds 2, 5, 6, 8 and 10
+     - seeds 3, 4, 7 and 9, on the V1.S.2 marker alone
+   * - 2859135 (fourth attempt), in the clean run's clone, beside the runs
+     - 351
+     - the same
+     - the same
+   * - 4646a03 (fifth attempt, release 1.1), after its release run, each seed with its own ``--out``
+     - 351
+     - the same
+     - the same
+
+Seeds 2 and 3 were also drawn on the third attempt's database, and both
+failed on that database's own M3, M4 and M5 markers (seed 3 on the V1.S.2
+marker as well).
+
+At (121.23, 67.33) a V1 of the clock leaf ``clknet_leaf_635_core_clk``
+stands corner to corner, 20.6 nm apart, with a V1 cut of the kit's
+``ICGx8DC_ASAP7_75t_L`` cell beside it (read from release 1.0's GDS with
+KLayout). The rule asks for 23 nm. This record first gave the cause as a cut
+that the cell's LEF abstract does not show. The survey of release 1.2 (run
+record Hidden cut ECO (release 1.2)) found that cut in the abstract, as a
+port of the cell's CLK pin on the same net: the technology LEF gives V1 a
+cut spacing of 18 nm only, so the router took 20.6 nm as legal. The shapes
+there are the same in release 1.0's GDS, so both releases carry the marker,
+and the recorded runs of both drew other windows and passed. It is not fixed
+in either release, because it lies in release 1.0's wiring, which the ECO
+leaves as it is. Release 1.2 removes it.
 

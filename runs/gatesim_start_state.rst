@@ -46,5 +46,7 @@ port checker still sees every slot.
      - not run
      - 96 of 96
 
-No RTL file changed. The RTL runs from random starts were made with the
-bench's own Verilator build outside the sign-off command.
+No RTL file changed, and the first full pass called for no other RTL
+change. Both bench fixes are in commit ebf52f2. The RTL runs from random
+starts were made with the bench's own Verilator build outside the sign-off
+command.

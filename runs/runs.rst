@@ -448,7 +448,15 @@ first round alone) and ``signoff_third_pass_eco_fix.txt`` (both rounds, the
 recorded run), its figures in ``signoff.csv``, the own checks of that run in
 ``stack_checks_third_pass_eco_fix.txt``, and its routed layout in
 ``layout_final.png``
-(cells) and ``layout_routed.png`` (wires on M3 to M7). In the cell pictures registers are coloured by unit: front end blue,
+(cells) and ``layout_routed.png`` (wires on M3 to M7). Release 1.0's
+release run is in ``signoff_release_1.0.txt``. For release 1.1 the summaries
+are ``signoff_clean_run_1.1.txt`` (2743e06), ``signoff_held_route_1.1.txt``
+(third attempt), ``signoff_fourth_attempt_1.1.txt``,
+``signoff_fifth_attempt_1.1.txt`` (the recorded run) and
+``signoff_release_1.1.txt`` (its release run), the own checks
+``stack_checks_release_1.1.txt``, the further DRC draws
+``drc_seeds_release_1.1.txt``, and the layout ``layout_final_1.1.png`` and
+``layout_routed_1.1.png``. In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.

@@ -1,0 +1,121 @@
+HIDDEN := $(VTI_ROOT)/build/hidden_cut
+HIDDEN_STAMPS := $(HIDDEN)/stamps
+HIDDEN_CONFIG := signoff/vti_hidden_cut.toml
+HIDDEN_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(HIDDEN) RELEASE_BUILD=$(ECO) DONT_USE="$(DONT_USE)"
+
+.PHONY: hidden-cut-survey hidden-cut-query hidden-cut-edit hidden-cut-route hidden-cut hidden-cut-final \
+	hidden-cut-checks hidden-cut-clear-fails
+
+# Release 1.2 starts from release 1.1's final database, which eco-final
+# makes; run hidden-cut-final, or eco-final first.
+
+# cell layout that the abstracts leave out, for every master the block uses
+$(HIDDEN_STAMPS)/survey: $(ECO)/final.odb stamp-always
+	$(call content_stamp,$(ECO)/final.def $(KLAYOUT_LEFS) $(KLAYOUT_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(PLATFORM_DIR)/KLayout/asap7.lyp $(VTI_ROOT)/scripts/hidden_shapes.py)
+
+$(HIDDEN)/hidden_shapes.tsv: $(HIDDEN_STAMPS)/survey
+	python3 $(VTI_ROOT)/scripts/hidden_shapes.py --def $(ECO)/final.def --lef $(KLAYOUT_LEFS) --gds $(KLAYOUT_GDS) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		--out $@ > $(HIDDEN)/survey.log 2>&1 || (tail -20 $(HIDDEN)/survey.log; exit 1)
+	grep -A3 "^masters with hidden" $(HIDDEN)/survey.log
+
+# router shapes too close to those and to the cells' own V1 cuts
+$(HIDDEN_STAMPS)/query: $(HIDDEN)/hidden_shapes.tsv stamp-always
+	$(call content_stamp,$(ECO)/final.odb $(HIDDEN)/hidden_shapes.tsv $(VTI_ROOT)/eco/hidden_cut_query.tcl)
+
+$(HIDDEN)/hidden_cut_query.txt: $(HIDDEN_STAMPS)/query
+	QUERY_DB=$(ECO)/final.odb QUERY_SHAPES=$(HIDDEN)/hidden_shapes.tsv QUERY_OUT=$@ \
+		$(OPENROAD) $(VTI_ROOT)/eco/hidden_cut_query.tcl > $(HIDDEN)/query.log 2>&1 || (tail -20 $(HIDDEN)/query.log; exit 1)
+	grep "^query:" $(HIDDEN)/query.log
+
+# obstructions over the listed cell shapes, listed nets' wires off
+$(HIDDEN_STAMPS)/edit: $(HIDDEN)/hidden_cut_query.txt stamp-always
+	$(call content_stamp,$(ECO)/final.odb $(HIDDEN)/hidden_cut_query.txt $(VTI_ROOT)/eco/hidden_cut.tcl $(BACKEND_SCRIPTS))
+
+$(HIDDEN)/hidden_cut_edit.odb: $(HIDDEN_STAMPS)/edit
+	$(HIDDEN_ENV) $(OPENROAD) $(VTI_ROOT)/eco/hidden_cut.tcl > $(HIDDEN)/hidden_cut.log 2>&1 \
+		|| (tail -40 $(HIDDEN)/hidden_cut.log; exit 1)
+	grep "^hidden_cut:" $(HIDDEN)/hidden_cut.log
+
+# held session of release 1.1's rounds
+# hidden_attempts SCRIPT KIND: the attempts of one session kind, as in
+# eco_attempts
+define hidden_attempts
+	@for attempt in 1 2 3 4 5; do \
+		echo "hidden_cut: $(2) attempt $$attempt"; \
+		$(HIDDEN_ENV) ECO_STAGE=hidden_cut ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/eco/$(1) \
+			> $(HIDDEN)/hidden_cut_$(2)_$$attempt.log 2>&1 && exit 0; \
+		grep -q "stopped at pins without access point" $(HIDDEN)/hidden_cut_$(2)_$$attempt.log \
+			|| { tail -40 $(HIDDEN)/hidden_cut_$(2)_$$attempt.log; exit 1; }; \
+	done; echo "hidden_cut: the $(2) session stopped at pins without access point five times"; exit 1
+endef
+
+# The held session releases the neighbours of the cells that its list of
+# added cells names; this stage adds none, so the list is empty.
+# Release 1.1's plain repair session is not run. On this stage's held
+# database it found the 18 markers that release 1.1's final database already
+# shows to a plain router session, each between a tree net with the double
+# spacing rule and a supply rail on M2 or M1, and rerouted 22 tree and
+# signal nets to clear them, against the goal of two nets rerouted; the
+# deck has no such rule and release 1.1's DRC passes with them (run record
+# Hidden cut ECO (release 1.2)). Sign-off's routing, DRC and LVS checks
+# judge the held session's wires.
+$(HIDDEN_STAMPS)/held: $(HIDDEN)/hidden_cut_edit.odb stamp-always
+	$(call content_stamp,$(HIDDEN)/hidden_cut_edit.odb $(ROUTE_SCRIPTS))
+
+$(HIDDEN)/hidden_cut_held.odb: $(HIDDEN_STAMPS)/held
+	: > $(HIDDEN)/feedback_enable_added.txt
+	rm -f $(HIDDEN)/hidden_cut_taken_off.txt
+	$(call hidden_attempts,feedback_enable_route.tcl,route)
+
+# obstructions off, and no listed shape left
+$(HIDDEN_STAMPS)/open: $(HIDDEN)/hidden_cut_held.odb stamp-always
+	$(call content_stamp,$(HIDDEN)/hidden_cut_held.odb $(HIDDEN)/hidden_cut_obstructions.txt $(HIDDEN)/hidden_shapes.tsv $(VTI_ROOT)/eco/hidden_cut_open.tcl \
+		$(VTI_ROOT)/eco/hidden_cut_query.tcl $(BACKEND_SCRIPTS))
+
+$(HIDDEN)/hidden_cut_open.odb: $(HIDDEN_STAMPS)/open
+	$(HIDDEN_ENV) $(OPENROAD) $(VTI_ROOT)/eco/hidden_cut_open.tcl > $(HIDDEN)/hidden_cut_open.log 2>&1 \
+		|| (tail -40 $(HIDDEN)/hidden_cut_open.log; exit 1)
+	QUERY_CLEAR=1 QUERY_DB=$@ QUERY_SHAPES=$(HIDDEN)/hidden_shapes.tsv \
+		QUERY_OUT=$(HIDDEN)/hidden_cut_query_after.txt $(OPENROAD) $(VTI_ROOT)/eco/hidden_cut_query.tcl \
+		> $(HIDDEN)/query_after.log 2>&1 || (rm -f $@; tail -20 $(HIDDEN)/query_after.log; exit 1)
+	grep "^query:" $(HIDDEN)/query_after.log
+
+# the same query fails on release 1.1's final database
+hidden-cut-clear-fails: $(HIDDEN)/hidden_shapes.tsv
+	@if QUERY_CLEAR=1 QUERY_DB=$(ECO)/final.odb QUERY_SHAPES=$(HIDDEN)/hidden_shapes.tsv \
+		QUERY_OUT=$(HIDDEN)/clear_fails.txt $(OPENROAD) $(VTI_ROOT)/eco/hidden_cut_query.tcl \
+		> $(HIDDEN)/clear_fails.log 2>&1; then \
+		echo "hidden-cut-clear-fails: the query passed release 1.1's final database"; exit 1; \
+	fi; grep "^\[ERROR\|^Error\|query:" $(HIDDEN)/clear_fails.log | tail -2
+
+hidden-cut-survey: $(HIDDEN)/hidden_shapes.tsv
+hidden-cut-query: $(HIDDEN)/hidden_cut_query.txt
+hidden-cut-edit: $(HIDDEN)/hidden_cut_edit.odb
+hidden-cut-route: $(HIDDEN)/hidden_cut_held.odb
+hidden-cut: $(HIDDEN)/hidden_cut_open.odb
+
+# release 1.2's final database, GDS, pictures and views, by release 1.0's
+# rules with this stage's build folder, as for release 1.1
+HIDDEN_SUB := $(MAKE) --no-print-directory BUILD=$(HIDDEN) FINAL_INPUT=hidden_cut_open CHECKS=$(HIDDEN)/checks \
+	SCAN_CHAINS=$(ECO)/feedback_enable_chains.txt FLOORPLAN_ODB=$(HIDDEN)/final.odb FORMAL_BUILD=$(HIDDEN)/formal
+
+hidden-cut-final: eco-final
+	$(MAKE) --no-print-directory $(HIDDEN)/hidden_cut_open.odb
+	cp -p $(STAMPS)/platform $(HIDDEN_STAMPS)/platform
+	$(HIDDEN_SUB) final gds layout-final
+
+# own checks on release 1.2's database, each even when one before it fails
+# The RTL is release 1.1's, so its four-state simulation and proofs are
+# those of eco-checks.
+HIDDEN_OWN_CHECKS := check-layers check-layers-fails check-straps check-straps-fails scan-shift scan-shift-fails \
+	check-slvt check-slvt-fails check-floorplan check-floorplan-fails views check-views-fails
+
+hidden-cut-checks: hidden-cut-final
+	@failed=""; \
+	for check in $(HIDDEN_OWN_CHECKS); do \
+		$(HIDDEN_SUB) $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory hidden-cut-clear-fails || failed="$$failed hidden-cut-clear-fails"; \
+	if [ -n "$$failed" ]; then echo "release 1.2 own checks failed:$$failed"; exit 1; fi
