@@ -484,6 +484,20 @@ from ``build/eco/final.odb`` into ``build/eco/views/`` with the same scripts
 and names as above (``vti.gds``, ``vti.lef``, ``vti.v``, ``vti_SS.lib`` and
 the rest). Integration takes the views of the release that it builds with.
 
+Release 1.2
+-----------
+
+Release 1.2 changes wiring only, on release 1.1's final database. One via of
+the clock leaf ``clknet_leaf_635_core_clk`` stood 20.6 nm corner to corner
+from a V1 cut of an ICGx8DC clock gate's CLK pin, where the deck asks for
+23 nm (V1.S.2), and that leaf is routed again. Ports, pin shapes and places,
+the outline, the netlist, every cell's place, fill and the clock tree's
+cells are those of release 1.1, so the abstract, the netlist, the SDC and the
+register map are unchanged, and timing differs only by that leaf's wire.
+``make signoff`` builds release 1.2 after release 1.1 and writes its views
+from ``build/hidden_cut/final.odb`` into ``build/hidden_cut/views/``, with
+the same names as above.
+
 Open items
 ----------
 

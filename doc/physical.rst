@@ -833,6 +833,64 @@ so that the ECO does not raise release 1.0's worst clock pin slew.
      - ``final.odb``, ``final.gds``
      - release 1.0's final stage and GDS on the ECO's folder
 
+Metal-only ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is made from release 1.1's final database in
+``build/hidden_cut/`` and changes wiring only. The technology LEF gives V1 a
+cut spacing of 18 nm, while the deck asks for 23 nm corner to corner
+between cuts with M2 end caps (V1.S.2), so the router can land a via too
+close to a V1 cut of the cell whose pin it reaches. ``scripts/hidden_shapes.py``
+compares every used master's GDS with its abstract on M1 and up, and
+``eco/hidden_cut_query.tcl`` lists the router shapes too close to a shape
+that the survey finds or to a V1 cut that the abstract shows.
+``eco/hidden_cut.tcl`` puts a routing obstruction over each listed cell
+shape on its layer, grown by the rule's distance less the LEF spacing, and
+takes the listed nets' wires off. Release 1.1's held session routes them
+with every other wire held, ``eco/hidden_cut_open.tcl`` takes the stage's
+obstructions off again, and the query must then list nothing. Release 1.1's
+plain repair session is not run, because it reroutes the clock tree's
+double-spaced nets beside the supply rails (run record Hidden cut ECO
+(release 1.2)). Release 1.0's final stage, GDS and view rules then run on
+the stage's folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Target
+     - Database or list
+     - Work
+   * - ``hidden-cut-survey``
+     - ``hidden_shapes.tsv``
+     - cell layout that the abstracts leave out
+   * - ``hidden-cut-query``
+     - ``hidden_cut_query.txt``
+     - router shapes too close to cell shapes, on release 1.1's final database
+   * - ``hidden-cut-edit``
+     - ``hidden_cut_edit.odb``
+     - obstructions over the listed cell shapes, the listed nets' wires off
+   * - ``hidden-cut-route``
+     - ``hidden_cut_held.odb``
+     - held session in up to five attempts
+   * - ``hidden-cut``
+     - ``hidden_cut_open.odb``
+     - the stage's obstructions off, the query again
+   * - ``hidden-cut-final``
+     - ``final.odb``, ``final.gds``
+     - release 1.0's final stage and GDS on the stage's folder
+
+A new full build of the block can keep clear of the class at its source.
+The run-time copy of the technology LEF that the flow writes under
+``build/platform/`` can give V1 the deck's corner spacing, or the run-time
+copies of the cell LEFs can carry, for each V1 cut of a pin, an obstruction
+grown by 5 nm as this stage places it, so that the router keeps its own vias
+23 nm away from the cells' cuts from the first route on. Neither is done,
+since release 1.0's platform scripts stay as they are, and neither has been
+tried. An obstruction over a pin's own cut also takes away the access points
+beside it, so the pin access of the clock gates and flip-flops would have to
+be checked first.
+
 Stack checks
 ------------
 

@@ -251,5 +251,5 @@ puts "query: [llength $hits] router shapes within range, on [dict size $nets] ne
 
 # after the stage, no routed shape may be left within range
 if { [info exists ::env(QUERY_CLEAR)] && $routed > 0 } {
-  error "query: $routed routed nets still within range of a hidden shape ($out_file)"
+  error "query: $routed routed nets still too close to a cell shape ($out_file)"
 }

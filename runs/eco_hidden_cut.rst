@@ -1,0 +1,230 @@
+Hidden cut ECO (release 1.2)
+============================
+
+Release 1.2 is a metal-only ECO on release 1.1's final database. It removes
+the DRC marker V1.S.2 at (121.23, 67.33) that releases 1.0 and 1.1 carry
+and that their recorded runs did not draw, together with every other router
+shape of the same kind, and its DRC draws cover every window of the die.
+Release 1.0's and release 1.1's RTL, patch and scripts are unchanged. The
+stage is ``make hidden-cut`` (``eco/hidden_cut.mk``), its sign-off
+configuration ``signoff/vti_hidden_cut.toml``.
+
+Survey of the cell abstracts
+----------------------------
+
+The marker was first read as a V1 cut inside the layout of
+``ICGx8DC_ASAP7_75t_L`` that the cell's LEF abstract does not show. The
+survey (``scripts/hidden_shapes.py``) compares, for every master that
+release 1.1's final DEF uses, the kit's GDS with the LEF abstract on M1 and
+every layer above it. It checks that each master's LEF origin and size match
+its GDS boundary, and it fails on a master that is in neither input or on a
+LEF line that it cannot read.
+
+::
+
+   masters used: 207
+   masters surveyed: 204
+   masters without gds cell: 3 (fakeram7_128x64 fakeram7_256x34 fakeram7_64x28)
+   masters with hidden shapes: 0
+   layers with gds shapes: M1 V1 M2
+
+No master has a shape that its pins and obstructions do not cover. The cut
+beside the marker is one of the cell's 19 V1 cuts, and the abstract shows it
+as a port of the CLK pin, on the same net as the router's
+via (``clknet_leaf_635_core_clk``). Placed (orientation FS at 118.908,
+67.23), the cut stands at (121.240, 67.338) to (121.258, 67.356) and the
+router's via cut at (121.212, 67.302) to (121.230, 67.320), 10 nm apart
+across and 18 nm along, 20.6 nm corner to corner. The technology LEF gives
+V1 one cut spacing of 18 nm, which the router met. The deck asks for 23 nm
+corner to corner between two cuts with M2 end caps (V1.S.2), 27 nm where one
+has none (V1.S.4) and 30 nm where neither has (V1.S.3). The class is
+therefore router vias placed too close to cell cuts that the abstracts do
+show, by a rule that the technology LEF leaves out.
+
+Query
+-----
+
+``eco/hidden_cut_query.tcl`` lists every router shape of release 1.1's final
+database that stands closer than the layer's largest spacing to a shape of
+the survey (none), and every router V1 cut that stands closer than 18 nm to
+a cell's V1 cut, or corner to corner, with no common projection, closer than
+23 nm. On release 1.1's final database it lists one shape:
+
+::
+
+   clknet_leaf_635_core_clk  wire  V1  121.212 67.302 121.230 67.320  20.6  V1.S.2
+     u_cq.g_slot\[7\].u_payload_gate.u_icg_26  ICGx8DC_ASAP7_75t_L  shown  121.240 67.338 121.258 67.356
+
+It reads 368,442 cut shapes of 114 masters in 26,297 instances. Of the
+router's V1 cuts within 30 nm of a cell cut, 144 beside SDFHx1 cells and 5
+beside ICGx8DC cells share a projection at exactly 18 nm (V1.S.1 allows it),
+11 beside ICGx4 cells touch one corner's projection at 18 nm, and 4,443
+stand 23 to 27 nm away, where V1.S.4 applies. The draws of releases 1.0 and
+1.1 found none of these, and V1.S.4 markers inside the cells are counted as a
+stock block's (51,406 stock markers in a draw). A one-off check of release
+1.1's final DEF with a short script, not committed, found no pair of router
+V1 cuts and no router cut beside a cut of the supply grid's via arrays
+within those distances (297,569 router cuts, 3,295,771 grid cuts). The
+query takes about 9 minutes.
+
+The stage
+---------
+
+``eco/hidden_cut.tcl`` reads release 1.1's final database and puts a routing
+obstruction on V1 over the listed cut, grown by 5 nm, so that the router,
+which keeps 18 nm from an obstruction, stands at least 23 nm from the cut.
+The floorplan's 31 obstructions over the notch of the L stay, and the
+stage's own are listed for the last step. The listed net loses its wire
+inside ``global_route -start_incremental`` and ``-end_incremental``, and
+release 1.1's held session (``eco/feedback_enable_route.tcl``, stage
+``hidden_cut``) routes it with every other net held as special wiring and
+the tracks beside held clock wires obstructed. The list of added cells,
+whose neighbours that session releases, is empty for this stage.
+``eco/hidden_cut_open.tcl`` takes the stage's obstruction off, and the query
+runs again on that database and fails the step if any routed shape is still
+listed. Fill and filler stay as they are, and release 1.0's rules make the
+final database, GDS and views from it.
+
+::
+
+   hidden_cut: 1 obstructions over cell shapes of 1 instances
+   hidden_cut: 1 nets to route again
+   hidden_cut: attempt 1 holds 98555 nets (2409868 shapes) and routes 61
+   hidden_cut: attempt 1 left 0 markers for the repair session
+   hidden_cut_open: 1 obstructions removed, 31 of the floorplan kept
+   query: 0 router shapes within range, on 0 nets (0 routed, 0 special)
+
+The other 60 nets that the session routes have no wire in release 1.1's
+final database either. The final DEF differs from release 1.1's in the
+wiring of ``clknet_leaf_635_core_clk`` alone (a comparison of every net's
+routing statements of the two files).
+
+Repair session left out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of the stage (development build, 04:43 to 05:13 UTC) followed
+release 1.1's rounds with a plain router session on the held database
+(``eco/feedback_enable_repair.tcl``). It found 18 markers after its first
+pass and rerouted 23 nets to clear them, the listed one and 22 more, among
+them the core clock's root ``clknet_0_core_clk``, ``core_clk_regs``,
+``ring_clk_regs``, five trunk nets and three delay nets of the tree. The
+same kind of session on release 1.1's final database alone, stopped after
+its first pass, lists 18 markers on the same nets:
+
+::
+
+   violation type: Metal Spacing
+        srcs: net:VDD net:clknet_1_0_0_core_clk
+        bbox = (81.1660, 106.1190) - (81.2030, 106.1460) on Layer M2
+   violation type: Metal Spacing
+        srcs: net:VSS net:clknet_1_1_0_core_clk
+        bbox = (138.0820, 93.9690) - (138.1190, 93.9960) on Layer M2
+
+Each is between a supply rail on M2 (one on M1) and a net of the clock
+tree that carries the tree builder's double spacing rule (``CTS_NDR_0`` to
+``CTS_NDR_2``). The deck has no such rule, and release 1.1's DRC and routing
+checks pass with them. The repair session of release 1.1's third routing
+step rerouted the same nets, which is how hold at FF rose there (run record
+Feedback enable ECO (release 1.1)). With a goal of two nets rerouted, the
+stage leaves the repair session out and lets sign-off's routing, DRC and LVS
+checks judge the held session's wires.
+
+Sign-off of the stage
+---------------------
+
+``signoff run signoff/vti_hidden_cut.toml`` on the stage's development build
+(05:47 to 06:54 UTC, 8 threads, without ``--record``) passed all 29 checks
+that ran, and failed only the record check, which has no row for the new
+configuration until a run with ``--record`` writes one
+(``runs/signoff_development_1.2.txt``). Every goal passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.1
+     - Release 1.2 (development build)
+   * - cells added, removed, moved, resized
+     - at most 0 each
+     - 
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 2
+     - 
+     - 1
+   * - clock pin slew at TT
+     - at most 57.281 ps
+     - 54.587 ps
+     - 54.583 ps, the same pin (``u_cq.g_slot[6].entry_high[55]``)
+   * - hold at FF
+     - at least +4.41 ps
+     - +5.32 ps
+     - +5.32 ps, the same path
+   * - setup at SS
+     - none set
+     - +11.598 ps
+     - +11.598 ps, the same path
+   * - port register skew at SS
+     - limit 47.2 ps
+     - 29.8 ps
+     - 28.8 ps, the same register (``u_cq.g_slot[21].entry_high[33]``), behind the rerouted leaf's gate of slot 21
+   * - wire length
+     - 
+     - 964,325.8 um
+     - 964,326.1 um
+   * - router markers, DRC (default draw), LVS
+     - none beyond a stock block's
+     - none, clean, clean
+     - none, clean, clean
+
+The frozen check (ports, pins, pin order, outline, netlist, placement, base
+layers and the clock tree, from release 1.1's final database) counted no
+change. Power (147.33 mW), static drop (1.39% and 1.11%), mutants,
+coverage and the bench are release 1.1's.
+
+The rerouted clock leaf's pins, read with ``eco/hidden_cut_clock.tcl`` on
+each release's final database with sign-off's parasitics of that database,
+one corner a session (late arrival at SS and TT, early at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin of ``clknet_leaf_635_core_clk``
+     - Slew at TT (ps)
+     - Arrival at TT (ps)
+     - Arrival at SS (ps)
+     - Early arrival at FF (ps)
+   * - ``clkbuf_leaf_635_core_clk/Y`` (driver)
+     - 30.955 to 30.943
+     - 245.192 to 245.092
+     - 326.134 to 326.015
+     - 173.217 to 173.158
+   * - ``clkload421/A``
+     - 31.901 to 32.162
+     - 248.392 to 248.663
+     - 329.204 to 329.450
+     - 175.521 to 175.723
+   * - ``u_cq.g_slot[7].u_payload_gate.u_icg_26/CLK``
+     - 39.155 to 39.544
+     - 253.732 to 253.836
+     - 334.652 to 334.740
+     - 179.113 to 179.209
+   * - ``u_cq.g_slot[2].u_payload_gate.u_icg_30/CLK``
+     - 41.221 to 41.192
+     - 254.878 to 254.748
+     - 335.752 to 335.609
+     - 179.913 to 179.840
+   * - ``u_cq.g_slot[16].u_payload_gate.u_icg_30/CLK``
+     - 40.860 to 41.839
+     - 254.680 to 255.094
+     - 335.560 to 335.925
+     - 179.754 to 180.059
+   * - ``u_cq.g_slot[21].u_payload_gate.u_icg_30/CLK``
+     - 32.434 to 31.676
+     - 249.066 to 247.972
+     - 329.869 to 328.770
+     - 175.987 to 175.230
+
+No pin's slew moved by more than 1 ps or its arrival by more than 1.1 ps,
+and the worst clock pin and the worst setup and hold paths are elsewhere.
