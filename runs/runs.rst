@@ -421,6 +421,22 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - none, DRC and LVS clean; clock pin slew 54.587 ps at TT, 5,421 nets rerouted
      - 23,658
+   * - Release 1.2 stage, development build: held session and release 1.1's repair session on the listed clock leaf
+     - repaired database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 18 repair markers (tree nets beside supply rails), 23 nets rerouted against a goal of 2; set aside
+     - 23,658
+   * - Release 1.2 stage without the repair session, sign-off run on the development build, 3297031
+     - sign-off (29 checks passed, record not yet written)
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.32 (FF)
+     - 0
+     - none, DRC and LVS clean; clock pin slew 54.583 ps at TT, 1 net rerouted, no cell changed
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -439,7 +455,8 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the last seventeen rows.
+describes the seventeen rows before the last two, and Hidden cut ECO
+(release 1.2) the last two.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
@@ -456,7 +473,8 @@ are ``signoff_clean_run_1.1.txt`` (2743e06), ``signoff_held_route_1.1.txt``
 ``signoff_release_1.1.txt`` (its release run), the own checks
 ``stack_checks_release_1.1.txt``, the further DRC draws
 ``drc_seeds_release_1.1.txt``, and the layout ``layout_final_1.1.png`` and
-``layout_routed_1.1.png``. In the cell pictures registers are coloured by unit: front end blue,
+``layout_routed_1.1.png``. For release 1.2 the development build's run is
+``signoff_development_1.2.txt`` and its DRC draws ``drc_seeds_release_1.2.txt``. In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.

@@ -118,6 +118,10 @@ draws, and the table of every run is in Runs.
 * The router loses the access point of one untouched pin per attempt in each
   ECO round (cause not found), which costs attempts but not the result.
 * The abstract has not been read by a chip-level tool.
+* The worst setup path at SS (+11.6 ps in releases 1.1 and 1.2) runs from
+  the core reset synchronizer `u_core_reset_sync.rst` to a payload clock
+  gate's enable, a release 1.0 path. Nothing is needed at 1.06 GHz, but it is
+  the first path to work on for a faster speed grade.
 
 ## Layout of the repository
 
