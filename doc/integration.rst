@@ -522,7 +522,12 @@ rerouted six signal nets beside a clock leaf and, at its repair markers,
 eight clock nets, the core clock's root among them, without changing the
 tree's cells. DRC runs with other draws of windows found one V1 spacing
 marker (V1.S.2 at 121.23, 67.33 um) that both releases carry and that the
-recorded runs did not draw; it is not fixed.
+recorded runs did not draw. Release 1.2 removes it.
+
+Release 1.2 is not signed off yet. Its development build passed every
+sign-off check but the record, which needs the recorded ``make signoff``
+from a fresh clone, and its release run and the DRC draws that reach every
+window are still open (run record Hidden cut ECO (release 1.2)).
 
 Two items of the hand-off are open beside that file. The M7 stripes run to
 the die's edge since the second full pass, but the abstract of that layout

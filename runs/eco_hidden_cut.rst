@@ -228,3 +228,28 @@ one corner a session (late arrival at SS and TT, early at FF):
 
 No pin's slew moved by more than 1 ps or its arrival by more than 1.1 ps,
 and the worst clock pin and the worst setup and hold paths are elsewhere.
+
+Own checks
+----------
+
+The own checks ran on the development build's final database, with the
+stage's database and release 1.1's chain file taken as built (``make -o``),
+since that build reads release 1.1's recorded build in place:
+``check-layers``, ``check-straps``, ``scan-shift`` (23,234 flops in 24
+chains), ``check-slvt`` (5.35%), ``check-floorplan`` and ``views`` passed,
+and each one's bad case was refused. ``hidden-cut-clear-fails`` ran the
+query's last step on release 1.1's final database, which it refused
+(``query: 1 routed nets still too close to a cell shape``). The abstract and
+the netlist of release 1.2's views are identical to release 1.1's.
+
+DRC draws
+---------
+
+Sign-off's DRC draws 115 of the die's 575 windows in a run, and ``--seed``
+draws others. On the development build, ``signoff run
+signoff/vti_hidden_cut.toml --only drc --seed N`` ran in lanes of two
+threads beside the other work, each with its own ``--out``, and each draw's
+layout folder and window GDS were deleted once ``scripts/drc_windows.py``
+had listed its windows in the draw's folder. Seeds 3, 4, 7 and 9, which
+drew the V1.S.2 marker on release 1.1, ran first and passed. The results of
+every draw are in ``runs/drc_seeds_release_1.2.txt``.
