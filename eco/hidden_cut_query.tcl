@@ -95,6 +95,7 @@ foreach lib [[ord::get_db] getLibs] {
 puts "query: [dict size $cuts] masters with V1 cuts in their abstract"
 
 set bins {}
+set binned {}
 set placed 0
 set instances 0
 foreach inst [$block getInsts] {
@@ -120,6 +121,7 @@ foreach inst [$block getInsts] {
     set range [expr {[dict get $ranges $layer] * $dbu / 1000}]
     set entry [list $layer $x0 $y0 $x1 $y1 [$inst getName] $master [lindex $item 5]]
     incr placed
+    dict set binned $layer 1
     for { set bx [expr {($x0 - $range) / 1000}] } { $bx <= ($x1 + $range) / 1000 } { incr bx } {
       for { set by [expr {($y0 - $range) / 270}] } { $by <= ($y1 + $range) / 270 } { incr by } {
         dict lappend bins $layer,$bx,$by $entry
@@ -145,8 +147,8 @@ set path [odb::dbWirePath]
 set pshape [odb::dbWirePathShape]
 # query_box NET KIND LAYER BOX: the hidden shapes within range of one box
 proc query_box {net kind layer box} {
-  global bins ranges hits
-  if { ![dict exists $ranges $layer] } {
+  global bins binned ranges hits
+  if { ![dict exists $binned $layer] } {
     return
   }
   lassign $box x0 y0 x1 y1
