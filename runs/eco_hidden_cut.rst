@@ -253,3 +253,21 @@ layout folder and window GDS were deleted once ``scripts/drc_windows.py``
 had listed its windows in the draw's folder. Seeds 3, 4, 7 and 9, which
 drew the V1.S.2 marker on release 1.1, ran first and passed. The results of
 every draw are in ``runs/drc_seeds_release_1.2.txt``.
+
+By the end of the session, the full run's draw, the same default draw again
+in a lane, and seeds 2 to 24 had passed, 25 runs that drew 392 of the 575
+windows at least once. Every draw was clean. The other windows have not been
+drawn yet.
+
+Build from a fresh clone
+------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 04:20 UTC on 27 December
+at commit 109c716, in a fresh clone with an empty build folder. Release 1.0's
+``final.def`` came out at 09:50 byte for byte identical to the one of its
+recorded build. The run had started release 1.0's sign-off run and release
+1.1's synthesis when the session ended, which stopped it. It resumes from
+the stamps at a later commit, which also brings release 1.2's stage.
+Release 1.1's and release 1.2's databases from that build are still to be
+compared with the recorded build of release 1.1 and with the development
+build of release 1.2.

@@ -8,7 +8,9 @@ where the requested one is not resident. Pages that are missing are reported to
 the page streaming engine, once per frame and, from release 1.1, only for the
 page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
-Releases 1.0 and 1.1 are both signed off.
+Releases 1.0 and 1.1 are both signed off. Release 1.2 is built, and its
+development build passes every sign-off check but the record, but it is not
+signed off yet.
 
 ![routed layout of release 1.1](runs/layout_final_1.1.png)
 
@@ -100,6 +102,17 @@ draws, and the table of every run is in Runs.
 ## Open items
 
 `signoff/pending` is empty. These weaknesses remain:
+
+* Release 1.2 is not signed off. The recorded `make signoff` from a fresh
+  clone with an empty build folder was started at commit 109c716. It had
+  built release 1.0, whose `final.def` is identical to the recorded one, and
+  had started release 1.0's sign-off run and release 1.1's synthesis when
+  the session ended; it resumes from the stamps. The release run has not
+  been made, and the DRC draws on the development build have reached 392 of
+  the 575 windows in 25 runs,
+  every one of them clean (`runs/drc_seeds_release_1.2.txt`). Those draws
+  count for release 1.2 only if the recorded build's `final.def` is the
+  development build's.
 
 * Releases 1.0 and 1.1 carry one DRC marker that their recorded runs did not
   draw, V1.S.2 at (121.23, 67.33). A router via of the clock leaf
