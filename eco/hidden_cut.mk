@@ -4,7 +4,7 @@ HIDDEN_CONFIG := signoff/vti_hidden_cut.toml
 HIDDEN_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(HIDDEN) RELEASE_BUILD=$(ECO) DONT_USE="$(DONT_USE)"
 
 .PHONY: hidden-cut-survey hidden-cut-query hidden-cut-edit hidden-cut-route hidden-cut hidden-cut-final \
-	hidden-cut-checks hidden-cut-clear-fails
+	hidden-cut-checks hidden-cut-clear-fails hidden-cut-drc-rest hidden-cut-drc-rest-fails
 
 # Release 1.2 starts from release 1.1's final database, which eco-final
 # makes; run hidden-cut-final, or eco-final first.
@@ -118,4 +118,44 @@ hidden-cut-checks: hidden-cut-final
 		$(HIDDEN_SUB) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory hidden-cut-clear-fails || failed="$$failed hidden-cut-clear-fails"; \
+	$(MAKE) --no-print-directory hidden-cut-drc-rest || failed="$$failed hidden-cut-drc-rest"; \
+	$(MAKE) --no-print-directory hidden-cut-drc-rest-fails || failed="$$failed hidden-cut-drc-rest-fails"; \
 	if [ -n "$$failed" ]; then echo "release 1.2 own checks failed:$$failed"; exit 1; fi
+
+# The windows of the die that sign-off's DRC draws on release 1.2 did not
+# reach (eco/hidden_cut_drc_rest.txt) get the flow's KLayout deck here, one
+# window at a time with the shapes that touch it (and, for the latch-up
+# rule's 30 um reach, a second run with the front-end layers round the
+# windows where it flagged devices); markers of the rules that
+# sign-off's draws list as a stock block's (eco/drc_stock_rules.txt) are
+# counted and not judged, any other fails. This stands in for those windows
+# only, as the pending list says; sign-off's drc check is the DRC sign-off.
+DRC_REST_JOBS ?= 4
+# drc_rest GDS WINDOWS OUT
+define drc_rest
+	rm -rf $(3) && mkdir -p $(3)
+	python3 $(VTI_ROOT)/scripts/drc_rest.py clip $(1) $(2) $(3) > $(3)/clip.log
+	cp $(PLATFORM_DIR)/drc/asap7.lydrc $(3)/deck.lydrc
+	grep -v '^#' $(2) | xargs -P $(DRC_REST_JOBS) -L 1 sh -c 'cd $(3) && klayout -b -r deck.lydrc \
+		-rd in_gds=window_$$0_$$1.gds -rd report_file=window_$$0_$$1.lyrdb > window_$$0_$$1.log 2>&1'
+	python3 $(VTI_ROOT)/scripts/drc_rest.py wide $(1) $(2) $(3) > $(3)/wide.log
+	grep -v '^#' $(3)/wide.txt | xargs -r -P $(DRC_REST_JOBS) -L 1 sh -c 'cd $(3) && klayout -b -r deck.lydrc \
+		-rd in_gds=window_$$0_$$1_wide.gds -rd report_file=window_$$0_$$1_wide.lyrdb > window_$$0_$$1_wide.log 2>&1'
+	python3 $(VTI_ROOT)/scripts/drc_rest.py judge $(2) $(VTI_ROOT)/eco/drc_stock_rules.txt $(3)
+endef
+
+hidden-cut-drc-rest: $(HIDDEN)/final.gds
+	$(call drc_rest,$<,$(VTI_ROOT)/eco/hidden_cut_drc_rest.txt,$(HIDDEN)/drc_rest)
+
+# the same on release 1.1's window with the V1.S.2 marker must fail
+hidden-cut-drc-rest-fails: $(ECO)/final.gds
+	echo "12 6" > $(HIDDEN)/drc_rest_fails.txt
+	@if $(MAKE) --no-print-directory drc-rest-run DRC_REST_GDS=$< \
+		DRC_REST_WINDOWS=$(HIDDEN)/drc_rest_fails.txt DRC_REST_OUT=$(HIDDEN)/drc_rest_fails > $(HIDDEN)/drc_rest_fails.log 2>&1; then \
+		echo "hidden-cut-drc-rest-fails: release 1.1's window 12 6 passed"; exit 1; \
+	fi; grep "judged rule V1.S.2" $(HIDDEN)/drc_rest_fails.log \
+		|| { tail -5 $(HIDDEN)/drc_rest_fails.log; echo "hidden-cut-drc-rest-fails: failed, but not on V1.S.2"; exit 1; }
+
+.PHONY: drc-rest-run
+drc-rest-run:
+	$(call drc_rest,$(DRC_REST_GDS),$(DRC_REST_WINDOWS),$(DRC_REST_OUT))
