@@ -1,7 +1,6 @@
 # rules whose markers sign-off's passing DRC draws list and do not judge;
 # written by scripts/drc_rest.py stock from the draws' run folders:
 #   build/signoff/vti_hidden_cut
-#   build/signoff/drc12_seed_default
 #   build/signoff/drc12_seed_2
 #   build/signoff/drc12_seed_3
 #   build/signoff/drc12_seed_4
@@ -29,6 +28,13 @@
 #   build/signoff/drc12_seed_26
 #   build/signoff/drc12_seed_27
 #   build/signoff/drc12_seed_28
+#   build/signoff/drc12_seed_31
+#   build/signoff/drc12_seed_32
+#   build/signoff/drc12_seed_33
+#   build/signoff/drc12_seed_34
+#   build/signoff/drc12_seed_35
+#   build/signoff/drc12_seed_36
+#   build/signoff/drc12_seed_default
 GATE.ACTIVE.S.4
 GATE.S.1
 LIG.LISD.S.7

@@ -2,7 +2,6 @@
 # that none of these DRC draws reached; written by scripts/drc_windows.py
 # from build/hidden_cut/final.gds and the draws' run folders:
 #   build/signoff/vti_hidden_cut
-#   build/signoff/drc12_seed_default
 #   build/signoff/drc12_seed_2
 #   build/signoff/drc12_seed_3
 #   build/signoff/drc12_seed_4
@@ -30,6 +29,13 @@
 #   build/signoff/drc12_seed_26
 #   build/signoff/drc12_seed_27
 #   build/signoff/drc12_seed_28
+#   build/signoff/drc12_seed_31
+#   build/signoff/drc12_seed_32
+#   build/signoff/drc12_seed_33
+#   build/signoff/drc12_seed_34
+#   build/signoff/drc12_seed_35
+#   build/signoff/drc12_seed_36
+#   build/signoff/drc12_seed_default
 0 1
 2 0
 2 22
@@ -42,7 +48,6 @@
 6 18
 6 19
 6 22
-7 14
 7 15
 7 18
 7 20
@@ -51,29 +56,24 @@
 10 16
 10 18
 10 19
-10 21
-10 22
 11 20
 11 21
 11 22
 12 20
+12 22
 15 1
 15 2
 15 4
 15 7
-15 8
 16 2
 16 4
 16 8
-16 10
 19 1
 19 2
 19 3
 19 4
 19 7
 19 8
-19 9
-19 10
 20 7
 20 9
 21 6

@@ -81,36 +81,32 @@ def cell_box(i, j):
 
 
 def cell_of(x, y):
-    return int((x - die.left) // dx), int((y - die.bottom) // dy)
+    i = int((x - die.left) // dx)
+    j = int((y - die.bottom) // dy)
+    return min(max(i, 0), nx - 1), min(max(j, 0), ny - 1)
 
 
 def window_from_gds(path):
+    """the cells that may be this window: those whose box, widened by the
+    margin, holds all its via boxes (or, with no via, all its small layers)"""
     window = db.Layout()
     window.read(path)
     wtop = window.top_cell()
-    boxes = []
+    common = db.DBox()
     for index in window.layer_indexes():
         info = window.get_info(index)
         box = wtop.dbbox_per_layer(index)
         if (info.layer, info.datatype) in ROUTER_CUTS and not box.empty():
-            boxes.append(box)
-    if boxes:
-        i, j = cell_of(boxes[0].center().x, boxes[0].center().y)
-        widened = cell_box(i, j).enlarged(MARGIN, MARGIN)
-        for box in boxes:
-            if not (widened.contains(box.p1) and widened.contains(box.p2)):
-                sys.exit(f"drc_windows: {path}: its via boxes lie in no single window")
-        return (i, j), None
-    # a sliver of the L beside a macro or the die's edge, with no via: the
-    # windows whose cell, widened by the margin, holds its small layers
-    common = db.DBox()
-    for index in window.layer_indexes():
-        box = wtop.dbbox_per_layer(index)
-        if not box.empty() and box.width() < 12.0 and box.height() < 12.0:
             common += box
     if common.empty():
+        # a sliver of the L beside a macro or the die's edge, with no via
+        for index in window.layer_indexes():
+            box = wtop.dbbox_per_layer(index)
+            if not box.empty() and box.width() < 12.0 and box.height() < 12.0:
+                common += box
+    if common.empty():
         sys.exit(f"drc_windows: no window shapes in {path}")
-    return None, candidates(common)
+    return candidates(common)
 
 
 def candidates(box):
@@ -118,6 +114,8 @@ def candidates(box):
     i, j = cell_of(box.center().x, box.center().y)
     for di in (-1, 0, 1):
         for dj in (-1, 0, 1):
+            if not (0 <= i + di < nx and 0 <= j + dj < ny):
+                continue
             widened = cell_box(i + di, j + dj).enlarged(MARGIN, MARGIN)
             if widened.contains(box.p1) and widened.contains(box.p2):
                 found.add((i + di, j + dj))
@@ -148,8 +146,11 @@ def window_from_markers(path):
 
 
 def note_windows(folder):
-    with open(f"{folder}/report.json") as stream:
-        report = json.load(stream)
+    try:
+        with open(f"{folder}/report.json") as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        sys.exit(f"drc_windows: {folder}/report.json cannot be read: {error}")
     for note in report["checks"]["drc"].get("notes", []):
         match = re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note)
         if match:
@@ -164,80 +165,94 @@ for folder in folders:
     if total != nx * ny:
         sys.exit(f"drc_windows: {folder}: the note gives {total} windows, the grid {nx} x {ny}")
     gds_files = sorted(glob.glob(f"{folder}/drc/window*.gds"))
+    lyrdb_files = sorted(glob.glob(f"{folder}/drc/window*.lyrdb"))
     certain = []
     uncertain = []
+    shared = False
     how = ""
-    if gds_files:
-        for path in gds_files:
-            window, sliver = window_from_gds(path)
-            marked = window_from_markers(path[:-4] + ".lyrdb")
-            if window is not None and marked is not None and marked != window:
-                sys.exit(f"drc_windows: {path}: its vias name window {window}, its markers {marked}")
-            window = window or marked
-            if window is not None:
-                certain.append(window)
-            else:
-                uncertain.append(sliver)
-        how = "window GDS, markers agreeing"
-    elif os.path.exists(listing):
+    lines = []
+    if os.path.exists(listing):
         with open(listing) as stream:
             lines = [line.split() for line in stream if line.strip()]
+    if gds_files:
+        for path in gds_files:
+            found = window_from_gds(path)
+            marked = window_from_markers(path[:-4] + ".lyrdb")
+            if marked is not None and marked not in found:
+                sys.exit(f"drc_windows: {path}: its vias give windows {sorted(found)}, its markers {marked}")
+            if marked is not None:
+                certain.append(marked)
+            else:
+                uncertain.append(found)
+        how = "window GDS, markers agreeing"
+    elif lines and lines[0][:2] == ["#", "grid"] and lines[0][4:5] == ["2"]:
+        # names in this script's own form
+        if lines[0][2:4] != [str(nx), str(ny)]:
+            sys.exit(f"drc_windows: {listing} is of a {lines[0][2]} x {lines[0][3]} grid")
+        for line in lines[1:]:
+            if line[0] == "?":
+                uncertain.append({tuple(map(int, c.split(","))) for c in line[1:]})
+            else:
+                certain.append((int(line[0]), int(line[1])))
+        how = "names"
+    elif lyrdb_files:
+        # an earlier draw whose window GDS files were deleted: its marker
+        # databases name the windows with markers; the earlier names of the
+        # others (rounded centres, or cells named from a single via box) give
+        # candidates round them
+        unmarked = 0
+        for path in lyrdb_files:
+            window = window_from_markers(path)
+            if window is None:
+                unmarked += 1
+            else:
+                certain.append(window)
+        free = list(certain)
+        left = []
         if lines and lines[0][:2] == ["#", "grid"]:
-            if lines[0][2:4] != [str(nx), str(ny)]:
-                sys.exit(f"drc_windows: {listing} is of a {lines[0][2]} x {lines[0][3]} grid")
             for line in lines[1:]:
                 if line[0] == "?":
-                    uncertain.append({tuple(map(int, c.split(","))) for c in line[1:]})
+                    continue
+                cell = (int(line[0]), int(line[1]))
+                if cell in free:
+                    free.remove(cell)
                 else:
-                    certain.append((int(line[0]), int(line[1])))
-            how = "names"
+                    left.append(cell_box(*cell).center())
+            widening = dx
         else:
-            # an earlier draw: rounded centres, and the marker databases
-            centres = [(int(x), int(y)) for x, y in lines]
-            unmarked = 0
-            for path in sorted(glob.glob(f"{folder}/drc/window*.lyrdb")):
-                window = window_from_markers(path)
-                if window is None:
-                    unmarked += 1
-                else:
-                    certain.append(window)
-            # centres that a marked window explains: inside its cell, widened by
-            # the width of the whole cells that a window keeps
-            left = []
-            free = list(certain)
-            for x, y in centres:
+            for x, y in ((int(line[0]), int(line[1])) for line in lines):
                 hits = [w for w in free if cell_box(*w).enlarged(6.0, 6.0).contains(db.DPoint(x, y))]
                 if hits:
                     hits.sort(key=lambda w: (cell_box(*w).center().x - x) ** 2 + (cell_box(*w).center().y - y) ** 2)
                     free.remove(hits[0])
                 else:
-                    left.append((x, y))
-            if free:
-                sys.exit(f"drc_windows: {folder}: {len(free)} marked windows have no centre")
-            # a window without markers: any cell within the same widening of
-            # its centre
-            pool = set()
-            for x, y in left:
-                pool |= {(i, j) for i in range(nx) for j in range(ny)
-                         if cell_box(i, j).enlarged(6.0, 6.0).contains(db.DPoint(x, y))}
-            uncertain = [set(pool) for _ in range(unmarked)]
-            how = "markers, and centres for windows without markers"
+                    left.append(db.DPoint(x, y))
+            widening = 6.0
+        pool = set()
+        for point in left:
+            pool |= {(i, j) for i in range(nx) for j in range(ny)
+                     if cell_box(i, j).enlarged(widening, widening).contains(point)}
+        uncertain = [set(pool) for _ in range(unmarked)]
+        shared = True
+        how = "marker databases"
     else:
-        sys.exit(f"drc_windows: {folder} has neither window GDS files nor {listing}")
+        sys.exit(f"drc_windows: {folder} has no window GDS files, names or marker databases")
     if len(set(certain)) != len(certain):
         sys.exit(f"drc_windows: {folder}: two windows with one name")
     # windows without a name of their own: a draw's windows differ, so when
     # their candidates left over are as many as they, each candidate was drawn
+    # (an earlier draw's windows without markers share one pool of
+    # candidates, and are not counted)
     pool = set()
     for found in uncertain:
         found -= set(certain)
         pool |= found
-    if uncertain and len(pool) == len(uncertain):
+    if shared:
+        pass
+    elif uncertain and len(pool) == len(uncertain):
         certain += sorted(pool)
         uncertain = []
     else:
-        if len(pool) < len(uncertain):
-            sys.exit(f"drc_windows: {folder}: {len(uncertain)} windows without a name share {len(pool)} cells")
         settled = True
         while settled:
             settled = False
@@ -257,13 +272,13 @@ for folder in folders:
         sys.exit(f"drc_windows: no windows in {folder}")
     windows = certain
     with open(listing, "w") as stream:
-        stream.write(f"# grid {nx} {ny}\n")
+        stream.write(f"# grid {nx} {ny} 2\n")
         for i, j in sorted(windows):
             stream.write(f"{i} {j}\n")
         for found in uncertain:
             stream.write("? " + " ".join(f"{i},{j}" for i, j in sorted(found)) + "\n")
     if uncertain:
-        how += f"; {len(uncertain)} not told apart, not counted"
+        how += f"; {len(uncertain)} without a window of their own, not counted"
     drawn[folder] = set(windows)
     print(f"{folder}: {len(windows)} windows ({how})")
 
