@@ -28,12 +28,16 @@
 #   build/signoff/drc12_seed_26
 #   build/signoff/drc12_seed_27
 #   build/signoff/drc12_seed_28
+#   build/signoff/drc12_seed_29
+#   build/signoff/drc12_seed_30
 #   build/signoff/drc12_seed_31
 #   build/signoff/drc12_seed_32
 #   build/signoff/drc12_seed_33
 #   build/signoff/drc12_seed_34
 #   build/signoff/drc12_seed_35
 #   build/signoff/drc12_seed_36
+#   build/signoff/drc12_seed_37
+#   build/signoff/drc12_seed_38
 #   build/signoff/drc12_seed_default
 GATE.ACTIVE.S.4
 GATE.S.1

@@ -29,12 +29,16 @@
 #   build/signoff/drc12_seed_26
 #   build/signoff/drc12_seed_27
 #   build/signoff/drc12_seed_28
+#   build/signoff/drc12_seed_29
+#   build/signoff/drc12_seed_30
 #   build/signoff/drc12_seed_31
 #   build/signoff/drc12_seed_32
 #   build/signoff/drc12_seed_33
 #   build/signoff/drc12_seed_34
 #   build/signoff/drc12_seed_35
 #   build/signoff/drc12_seed_36
+#   build/signoff/drc12_seed_37
+#   build/signoff/drc12_seed_38
 #   build/signoff/drc12_seed_default
 0 1
 2 0
@@ -49,7 +53,6 @@
 6 19
 6 22
 7 15
-7 18
 7 20
 7 22
 10 15
@@ -58,8 +61,6 @@
 10 19
 11 20
 11 21
-11 22
-12 20
 12 22
 15 1
 15 2
@@ -76,7 +77,6 @@
 19 8
 20 7
 20 9
-21 6
 21 7
 23 2
 23 11
