@@ -35,3 +35,21 @@ vti_feedback_enable,setup_slack_ns,0.011598
 vti_feedback_enable,synth_cells,88284
 vti_feedback_enable,timed_endpoints,128708
 vti_feedback_enable,wire_length_um,964326
+vti_hidden_cut,bench_hit_latency_cycles,11
+vti_hidden_cut,bench_lookups_per_kcycle,4000
+vti_hidden_cut,bench_workload_end_ns,2960
+vti_hidden_cut,bench_workload_start_ns,1058
+vti_hidden_cut,cell_area_um2,16971.4
+vti_hidden_cut,core_area_um2,54480.5
+vti_hidden_cut,die_area_um2,54986.3
+vti_hidden_cut,excepted_endpoints,52916
+vti_hidden_cut,exceptions,9
+vti_hidden_cut,hold_slack_ns,0.00532
+vti_hidden_cut,lookups_g_per_s,4.24178
+vti_hidden_cut,max_delays_ns,4.243
+vti_hidden_cut,period_ns,0.943
+vti_hidden_cut,power_mw,147.328
+vti_hidden_cut,setup_slack_ns,0.011598
+vti_hidden_cut,synth_cells,88284
+vti_hidden_cut,timed_endpoints,128708
+vti_hidden_cut,wire_length_um,964326
