@@ -501,7 +501,7 @@ the same names as above.
 Open items
 ----------
 
-``signoff/pending`` is empty: the sign-off run on the layout of commit
+For release 1.0, ``signoff/pending`` was empty: the sign-off run on the layout of commit
 1eb2c23 (``make signoff SIGNOFF_ARGS=--record``, final views from the second
 ECO round's database) gave SIGNOFF PASS with every check in both modes and at
 every corner passed. The views of that build are the ones described above,
@@ -524,10 +524,18 @@ tree's cells. DRC runs with other draws of windows found one V1 spacing
 marker (V1.S.2 at 121.23, 67.33 um) that both releases carry and that the
 recorded runs did not draw. Release 1.2 removes it.
 
-Release 1.2 is not signed off yet. Its development build passed every
-sign-off check but the record, which needs the recorded ``make signoff``
-from a fresh clone, and its release run and the DRC draws that reach every
-window are still open (run record Hidden cut ECO (release 1.2)).
+Release 1.2 is recorded: ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone with an empty build folder at commit 58b76c7 gave SIGNOFF PASS on the
+three configurations with every own check passed, and release 1.0's and
+release 1.1's final DEF came out byte for byte identical to their recorded
+builds' (``runs/signoff_record_1.2.txt``). Its release run has not been made
+yet. For chip integration's DRC over the whole die: sign-off's draws on
+release 1.2 (43 runs, all clean) reached 400 of the 443 windows of 9.77 x
+9.79 um that touch the L; the 43 others, under the SRAM macros and along the
+die's edges, were checked with the flow's KLayout deck by the project's own
+``make hidden-cut-drc-rest``, which found no marker of a judged rule, and
+are an open item of the sign-off tool (run record Hidden cut ECO (release
+1.2), section DRC draws).
 
 Two items of the hand-off are open beside that file. The M7 stripes run to
 the die's edge since the second full pass, but the abstract of that layout

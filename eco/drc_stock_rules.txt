@@ -38,6 +38,10 @@
 #   build/signoff/drc12_seed_36
 #   build/signoff/drc12_seed_37
 #   build/signoff/drc12_seed_38
+#   build/signoff/drc12_seed_39
+#   build/signoff/drc12_seed_40
+#   build/signoff/drc12_seed_41
+#   build/signoff/drc12_seed_42
 #   build/signoff/drc12_seed_default
 GATE.ACTIVE.S.4
 GATE.S.1

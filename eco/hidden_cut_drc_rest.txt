@@ -2,14 +2,15 @@
 # that none of these DRC draws reached; written by scripts/drc_windows.py
 # from build/hidden_cut/final.gds and the draws' run folders:
 #   build/signoff/vti_hidden_cut
-#   build/signoff/drc12_seed_2
 #   build/signoff/drc12_seed_3
 #   build/signoff/drc12_seed_4
+#   build/signoff/drc12_seed_7
+#   build/signoff/drc12_seed_9
+#   build/signoff/drc12_seed_default
+#   build/signoff/drc12_seed_2
 #   build/signoff/drc12_seed_5
 #   build/signoff/drc12_seed_6
-#   build/signoff/drc12_seed_7
 #   build/signoff/drc12_seed_8
-#   build/signoff/drc12_seed_9
 #   build/signoff/drc12_seed_10
 #   build/signoff/drc12_seed_11
 #   build/signoff/drc12_seed_12
@@ -25,21 +26,24 @@
 #   build/signoff/drc12_seed_22
 #   build/signoff/drc12_seed_23
 #   build/signoff/drc12_seed_24
+#   build/signoff/drc12_seed_27
 #   build/signoff/drc12_seed_25
 #   build/signoff/drc12_seed_26
-#   build/signoff/drc12_seed_27
 #   build/signoff/drc12_seed_28
-#   build/signoff/drc12_seed_29
-#   build/signoff/drc12_seed_30
 #   build/signoff/drc12_seed_31
 #   build/signoff/drc12_seed_32
-#   build/signoff/drc12_seed_33
 #   build/signoff/drc12_seed_34
+#   build/signoff/drc12_seed_33
 #   build/signoff/drc12_seed_35
 #   build/signoff/drc12_seed_36
+#   build/signoff/drc12_seed_29
+#   build/signoff/drc12_seed_30
 #   build/signoff/drc12_seed_37
 #   build/signoff/drc12_seed_38
-#   build/signoff/drc12_seed_default
+#   build/signoff/drc12_seed_39
+#   build/signoff/drc12_seed_40
+#   build/signoff/drc12_seed_41
+#   build/signoff/drc12_seed_42
 0 1
 2 0
 2 22
@@ -50,7 +54,6 @@
 6 16
 6 17
 6 18
-6 19
 6 22
 7 15
 7 20
@@ -61,12 +64,10 @@
 10 19
 11 20
 11 21
-12 22
 15 1
 15 2
 15 4
 15 7
-16 2
 16 4
 16 8
 19 1

@@ -245,29 +245,144 @@ the netlist of release 1.2's views are identical to release 1.1's.
 DRC draws
 ---------
 
-Sign-off's DRC draws 115 of the die's 575 windows in a run, and ``--seed``
-draws others. On the development build, ``signoff run
-signoff/vti_hidden_cut.toml --only drc --seed N`` ran in lanes of two
-threads beside the other work, each with its own ``--out``, and each draw's
-layout folder and window GDS were deleted once ``scripts/drc_windows.py``
-had listed its windows in the draw's folder. Seeds 3, 4, 7 and 9, which
-drew the V1.S.2 marker on release 1.1, ran first and passed. The results of
-every draw are in ``runs/drc_seeds_release_1.2.txt``.
+Sign-off's DRC check draws 115 of the die's 575 windows in a run, and
+``--seed`` draws others. ``signoff run signoff/vti_hidden_cut.toml --only
+drc --seed N`` ran in lanes of two threads beside the other work, each with
+its own ``--out``; each draw's layout folder and window GDS were deleted once
+``scripts/drc_windows.py`` had named its windows in the draw's folder.
+Seeds 3, 4, 7 and 9, which drew the V1.S.2 marker on release 1.1, ran first
+and passed. The result of every draw is in ``runs/drc_seeds_release_1.2.txt``:
+the full run's draw, the same default draw again in a lane, and seeds 2 to
+42, 43 runs, all passed with no marker of a judged rule. Seeds 25 to 27 were
+stopped by hand at their start to change the lane script and ran again;
+seeds 29 and 30 were ended by the kernel's out-of-memory killer while two
+wide runs of the stand-in check (below) took 8 GB each, and ran again.
 
-By the end of the session, the full run's draw, the same default draw again
-in a lane, and seeds 2 to 24 had passed, 25 runs that drew 392 of the 575
-windows at least once. Every draw was clean. The other windows have not been
-drawn yet.
+Naming the windows
+~~~~~~~~~~~~~~~~~~
+
+The window count of the previous session (392 of 575) named a window by the
+rounded centre of its small layers. Read against the full run's 115 window
+GDS files, that name misplaced windows whose shapes lie on one side (beside
+a macro or the die's edge) and gave two windows one name, so the count was
+not a count of windows. ``scripts/drc_windows.py`` now names windows on the
+grid that the draws use: 25 x 23 cells of 9.7675 x 9.7904 um (the die's
+width and height over ceil(size / 10 um)). This grid is read off the window
+GDS files: the vias that a window keeps lie within its cell and 0.6 um, so
+every one of the full run's 115 windows fits one cell within a 1 um margin,
+and no two share one. A window is named by the cell that holds all its via
+boxes (or, with no via, its small layers) within that margin, and by the
+cell holding most of its DRC markers, which must be among those; where the
+vias fit two cells and there are no markers, the window is counted only if
+the draw's other windows leave one cell. Draws whose window GDS files had
+been deleted are named by their marker databases alone, and their windows
+without markers are not counted. Named that way, the full run gives 113 of
+its 115 windows, the same as from its GDS files. The script refuses a window
+GDS with two windows' shapes merged (``shapes ... lie in no single window``)
+and a run whose note gives another window count than the grid (576).
+
+Of the 575 cells, 132 lie wholly in the notch, and the 443 others all hold
+layout (the macros' windows hold the supply grid's stripes and vias above
+them).
+
+Windows the draws do not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws do not pick windows evenly. In the nine draws named from their
+window GDS files (``scripts/drc_window_rates.py``), windows with fewer than
+50 logic cells (fill, taps and decaps not counted) came up 0.032 times a
+draw each, against 0.373 for windows with 200 to 399. The windows left undrawn are those: under the
+SRAM macros (columns 6, 7, 10 and 11 above the notch, 15, 16, 19 and 20
+below it), along the top edge and the right edge. At that rate, drawing
+each of the 43 left once would take over a hundred further draws of about
+75 core-minutes each, so seeds cannot close the issue's whole-die draw in any
+session. This is an item of the tool, in ``signoff/pending`` as
+``drc_windows:release_1.2`` with a reason starting 'tool:'.
+
+The own check ``make hidden-cut-drc-rest`` stands in for those windows only.
+It runs the flow's KLayout deck (the platform's ``drc/asap7.lydrc``, copied
+into the build folder at run time) on each window of
+``eco/hidden_cut_drc_rest.txt`` (written by ``scripts/drc_windows.py --rest``
+from the draws), with every shape of the GDS that touches the window and
+0.6 um round it. The deck's latch-up rule ACTIVE.LUP.1 reaches 30 um, so
+where it flags a device in the window's cell, a second run takes n-well,
+active and the selects 31 um round the cell (gates 3 um round it), and its
+count stands. Markers are counted in the window's cell; those of the rules
+that sign-off's passing draws list as a stock block's
+(``eco/drc_stock_rules.txt``, written by ``scripts/drc_rest.py stock`` from
+the draws' marker lists: 17 rules) are counted and not judged, and any other
+fails. Two slips of the flow's deck are mended in the reading: M1.S.2 has a
+blank category name, and LIG.LISD.S.7's name and description run together.
+``make hidden-cut-drc-rest-fails`` runs it on release 1.1's window 12 6
+and must fail on V1.S.2: it does, with one marker, the known one.
+
+On the development build, the check passed on the 56 windows left after
+29 runs (commit 612e6f7) and on the 46 left after 39 runs (commit b0d5419),
+with no marker of a judged rule; in the 46, the latch-up rule flagged two
+devices in one window (21 7) in its own run and none in its wide run. On the
+recorded build (commit 40c3de9's list of 46 windows, a superset of the 43
+left after 43 runs) it passed too, 46 windows with no marker of a judged
+rule, and its bad case failed on the one V1.S.2 marker
+(``runs/drc_rest_release_1.2.txt``). Its first wide runs took all five
+front-end layers 31 um round, ran for over 30 minutes and 8 GB each, and
+were stopped by hand; with the gates 3 um round, each takes about 25
+seconds.
+
+Over the 43 runs, 400 of the 443 windows of the L were drawn at least once
+(certainly named), and the 43 others are the stand-in check's
+(``eco/hidden_cut_drc_rest.txt``). The earlier counts, 392 of 575 here and
+351 of 575 for release 1.1 (``runs/drc_seeds_release_1.1.txt``), came from
+the rounded centres and are superseded; release 1.1's draws were not named
+again.
 
 Build from a fresh clone
 ------------------------
 
-``make signoff SIGNOFF_ARGS=--record`` started at 04:20 UTC on 27 December
-at commit 109c716, in a fresh clone with an empty build folder. Release 1.0's
-``final.def`` came out at 09:50 byte for byte identical to the one of its
-recorded build. The run had started release 1.0's sign-off run and release
-1.1's synthesis when the session ended, which stopped it. It resumes from
-the stamps at a later commit, which also brings release 1.2's stage.
-Release 1.1's and release 1.2's databases from that build are still to be
-compared with the recorded build of release 1.1 and with the development
-build of release 1.2.
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone with an empty
+build folder, on 8 threads for each tool, beside the DRC lanes:
+
+* Started at 04:20 UTC on 27 December at commit 109c716. Release 1.0's
+  ``final.def`` came out at 09:50, byte for byte identical to the one of its
+  recorded build. The session's end stopped the run at about 10:00, during
+  release 1.0's sign-off run and release 1.1's synthesis.
+* Resumed at 10:17 UTC at commit 58b76c7 (``git pull``, then the same
+  command). The stamps kept release 1.0's database, GDS and views, so the
+  run began again at release 1.1's synthesis, with release 1.0's sign-off
+  run started again from its start.
+* Release 1.1's ``final.def`` came out at 13:20, byte for byte identical to
+  the one of its recorded build (commit 4646a03). Every held session of the
+  three routing steps succeeded at its first attempt.
+* Release 1.2's stage ran from 14:38 to 14:52: the survey found no hidden
+  shape, the query listed the one via of ``clknet_leaf_635_core_clk``, the
+  held session routed it at its first attempt, and the query listed nothing
+  afterwards. Its ``final.def`` is byte for byte the development build's,
+  and its ``final.gds`` has the same 21,283,558 records, of which only the
+  229 records that carry dates differ (``scripts/gds_compare.py``, which
+  refuses release 1.1's GDS against it). So the DRC draws of the development
+  build are draws of this GDS.
+* The reference lock was not beside the fresh clone until 14:45, so the
+  runs of releases 1.0 and 1.1 give the lock check as not applicable
+  (the reference lock was missing); ``signoff lock`` in the fresh clone at
+  14:45 gave LOCK PASS, and release 1.2's run compared the lock.
+
+The three sign-off runs, with ``--record`` (``runs/signoff_record_1.2.txt``,
+figures in ``runs/signoff.csv`` of commit 40c3de9, which is release 1.2):
+
+* ``signoff/vti.toml``: SIGNOFF PASS, 27 checks passed, lock, frozen,
+  antenna, rebuilt, levels, faults and record not applicable; setup +12.781
+  ps, hold +4.41 ps, the figures of release 1.0's record unchanged.
+* ``signoff/vti_feedback_enable.toml``: SIGNOFF PASS, 28 passed, goals 11
+  of 11, frozen 7 of 7; setup +11.598 ps, hold +5.32 ps, the figures of
+  release 1.1's record unchanged.
+* ``signoff/vti_hidden_cut.toml``: SIGNOFF PASS, 29 passed (lock among
+  them), goals 12 of 12, frozen 8 of 8, DRC's default draw clean; setup
+  +11.598 ps, hold +5.32 ps, wire 964,326 um, power 147.328 mW: the
+  development build's figures.
+
+``make signoff`` printed no failed own check for any release: on release
+1.2, ``check-layers``, ``check-straps``, ``scan-shift`` (23,234 flops in 24
+chains), ``check-slvt``, ``check-floorplan``, ``views`` and
+``hidden-cut-clear-fails`` each passed and refused its bad case. The
+stand-in DRC check, added after the run's commit, ran in the same clone
+afterwards (above). The release run, ``signoff run
+signoff/vti_hidden_cut.toml --release``, has not been made.

@@ -8,9 +8,10 @@ where the requested one is not resident. Pages that are missing are reported to
 the page streaming engine, once per frame and, from release 1.1, only for the
 page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
-Releases 1.0 and 1.1 are both signed off. Release 1.2 is built, and its
-development build passes every sign-off check but the record, but it is not
-signed off yet.
+Releases 1.0 and 1.1 are signed off. Release 1.2 is built and recorded from
+a fresh clone with SIGNOFF PASS on all three configurations; its release run
+and one open item of the tool (DRC windows that the draws do not reach) are
+below.
 
 ![routed layout of release 1.1](runs/layout_final_1.1.png)
 
@@ -19,13 +20,14 @@ signed off yet.
 Release 1.0's figures are from its recorded run on the layout of commit
 1eb2c23 (`runs/signoff_third_pass_eco_fix.txt`), and release 1.1's from the
 recorded run of commit 4646a03 (`runs/signoff_fifth_attempt_1.1.txt`, figures
-in `runs/signoff.csv` of commit 46044e0). Release 1.2's are from the sign-off
-run of its development build (`runs/signoff_development_1.2.txt`), which is
-not yet the recorded run. Timing, power and static drop of the
+in `runs/signoff.csv` of commit 46044e0). Release 1.2's are from the recorded
+`make signoff` in a fresh clone at commit 58b76c7
+(`runs/signoff_record_1.2.txt`, figures in `runs/signoff.csv` of 40c3de9),
+which gave the same figures as its development build's run. Timing, power and static drop of the
 paths and supplies that touch the macros rest on the macros' typical-only
 views, so they are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (development run) |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
 | Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s), test=workload | 4000, test=workload | 4000, test=workload |
 | Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision), test=latency | 11 | 11 |
@@ -35,7 +37,7 @@ views, so they are estimates.
 | Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF |
 | Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell), no pin over | as release 1.1 |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in every further draw so far, clean (see the open items) |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 42 further draws, 400 of the L's 443 windows drawn (see the open items), clean |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place | 54,986 um2, every pin and cell in place |
 | Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) | none (`check-layers`) |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% | 14.3% and 12.1% |
@@ -67,7 +69,7 @@ Release 1.2's goals were set before its first run: no cell changes, at most
 twice the nets that the query lists (one), and release 1.0's thinnest
 margins as in release 1.1.
 
-| ECO figure | Goal | Release 1.2 (development run) |
+| ECO figure | Goal | Release 1.2 |
 |---|---|---|
 | cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
 | nets rerouted | at most 2 | 1 (`clknet_leaf_635_core_clk`) |
@@ -81,7 +83,7 @@ margins as in release 1.1.
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | SIGNOFF PASS from `signoff run signoff/vti.toml --release`, 29 checks, nothing open (`runs/signoff_release_1.0.txt`) |
 | 1.1 | 46044e0 (flow and layout of 4646a03) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` on both configurations, every own check passed, then from `signoff run signoff/vti_feedback_enable.toml --release`, 30 checks, nothing open (`runs/signoff_release_1.1.txt`) |
-| 1.2 | not yet released | release 1.1's final database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | not signed off yet: the development build's run passed every check but the record (`runs/signoff_development_1.2.txt`); the recorded `make signoff` from a fresh clone, the release run and the remaining DRC draws are open |
+| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's final database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` in a fresh clone on all three configurations, every own check passed (`runs/signoff_record_1.2.txt`); the release run (`signoff run signoff/vti_hidden_cut.toml --release`) has not been made, and 43 windows are judged by the own stand-in check only |
 
 The RTL is frozen at commit aa7934c, and the outline at 244.188 x 225.180 um
 (interface specification, section Outline and RTL freeze). Release 1.0's RTL
@@ -101,18 +103,23 @@ draws, and the table of every run is in Runs.
 
 ## Open items
 
-`signoff/pending` is empty. These weaknesses remain:
+`signoff/pending` has one row, an item of the tool. These weaknesses remain:
 
-* Release 1.2 is not signed off. The recorded `make signoff` from a fresh
-  clone with an empty build folder was started at commit 109c716. It had
-  built release 1.0, whose `final.def` is identical to the recorded one, and
-  had started release 1.0's sign-off run and release 1.1's synthesis when
-  the session ended; it resumes from the stamps. The release run has not
-  been made, and the DRC draws on the development build have reached 392 of
-  the 575 windows in 25 runs,
-  every one of them clean (`runs/drc_seeds_release_1.2.txt`). Those draws
-  count for release 1.2 only if the recorded build's `final.def` is the
-  development build's.
+* `drc_windows:release_1.2` (tool). Sign-off's DRC draws windows by their
+  content. Over the nine draws named from their window GDS, windows with
+  fewer than 50 logic cells came up 0.032 times a draw against 0.373 for
+  those with 200 to 399 (`scripts/drc_window_rates.py`). So 43 runs on
+  release 1.2's layout (the development build's full run, its default draw
+  again and seeds 2 to 42, all clean) reached 400 of the 443 windows of the
+  L, and the 43 others, 35 of them with no logic cell (under the macros and
+  along the edges), would take over a hundred more draws. The own check
+  `make hidden-cut-drc-rest` runs the flow's KLayout deck on those windows
+  and finds no marker of a rule that sign-off judges; it stands in for them.
+  The recorded build's GDS has the same records as the development build's
+  on which the draws ran, dates aside (`runs/drc_seeds_release_1.2.txt`,
+  run record Hidden cut ECO (release 1.2)).
+* Release 1.2's release run (`signoff run signoff/vti_hidden_cut.toml
+  --release`) has not been made; it comes next.
 
 * Releases 1.0 and 1.1 carry one DRC marker that their recorded runs did not
   draw, V1.S.2 at (121.23, 67.33). A router via of the clock leaf
@@ -170,6 +177,7 @@ project does not contain it. `rumur` (Debian) is needed only for `make model`.
 | `make eco-src` to `eco-final` | release 1.1's ECO stage step by step, from the patched copy to its final database, GDS and pictures in `build/eco/` (physical design notes, section Functional ECO of release 1.1) |
 | `make eco-test`, `eco-bench`, `eco-mutants`, `eco-except` | the patched model's tests, the bench and mutants of the patched RTL, and the frozen check's exceptions (`signoff/vti_feedback_enable_except.toml`) |
 | `make hidden-cut-survey` to `hidden-cut-final` | release 1.2's stage step by step in `build/hidden_cut/`, from the survey of the cell abstracts to its final database, GDS and pictures (physical design notes, section Metal-only ECO of release 1.2) |
+| `make hidden-cut-checks`, `hidden-cut-drc-rest` | release 1.2's own checks, and the stand-in DRC on the windows that sign-off's draws do not reach (own checks below) |
 | `make views` | hand-off views in `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode), then `check-views` |
 | `make model` | Murphi models of the fill protocol (outside CI) |
 | `make formal` | SBY proofs on the RTL, and on copies with faults, which must fail (outside CI) |
@@ -205,6 +213,7 @@ otherwise.
 | `check-views` | every hand-off view present and not empty, each model at its own corner, SDCs that source no file, an abstract holding the L with no layer above M7 | the views without the TT model, linked by the target |
 | `formal` | SBY proofs that the walk term of the feedback funnel's pop decides nothing and that the counters wrap at 2^32 | RTL copies where the recent-miss set takes keys during the walk, and where a counter stops at 2^32 - 4 |
 | `hidden-cut` (its last step) | no router shape of release 1.2 within the deck's spacing of a cell cut or of cell layout that the abstracts leave out (`eco/hidden_cut_query.tcl`) | release 1.1's final database (`hidden-cut-clear-fails`) |
+| `hidden-cut-drc-rest` | stands in for sign-off's DRC on the 43 windows of release 1.2 that its draws do not reach (see the open items): the flow's KLayout deck on each window of `eco/hidden_cut_drc_rest.txt`, no marker of a rule that sign-off judges (`scripts/drc_rest.py`) | release 1.1's window with the V1.S.2 marker (`hidden-cut-drc-rest-fails`) |
 
 The design is one flat level, so there is no timing across a hierarchy to
 check.
