@@ -295,9 +295,9 @@ draw each, against 0.373 for windows with 200 to 399. The windows left undrawn a
 SRAM macros (columns 6, 7, 10 and 11 above the notch, 15, 16, 19 and 20
 below it), along the top edge and the right edge. At that rate, drawing
 each of the 43 left once would take over a hundred further draws of about
-75 core-minutes each, so seeds cannot close the issue's whole-die draw in any
+75 core-minutes each, so seeds cannot draw the whole die in any
 session. This is an item of the tool, in ``signoff/pending`` as
-``drc_windows:release_1.2`` with a reason starting 'tool:'.
+``drc_windows_release_1.2`` with a reason starting 'tool:'.
 
 The own check ``make hidden-cut-drc-rest`` stands in for those windows only.
 It runs the flow's KLayout deck (the platform's ``drc/asap7.lydrc``, copied

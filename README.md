@@ -105,7 +105,7 @@ draws, and the table of every run is in Runs.
 
 `signoff/pending` has one row, an item of the tool. These weaknesses remain:
 
-* `drc_windows:release_1.2` (tool). Sign-off's DRC draws windows by their
+* `drc_windows_release_1.2` (tool). Sign-off's DRC draws windows by their
   content. Over the nine draws named from their window GDS, windows with
   fewer than 50 logic cells came up 0.032 times a draw against 0.373 for
   those with 200 to 399 (`scripts/drc_window_rates.py`). So 43 runs on
