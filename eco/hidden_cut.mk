@@ -4,7 +4,7 @@ HIDDEN_CONFIG := signoff/vti_hidden_cut.toml
 HIDDEN_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(HIDDEN) RELEASE_BUILD=$(ECO) DONT_USE="$(DONT_USE)"
 
 .PHONY: hidden-cut-survey hidden-cut-query hidden-cut-edit hidden-cut-route hidden-cut hidden-cut-final \
-	hidden-cut-checks hidden-cut-clear-fails hidden-cut-drc-rest hidden-cut-drc-rest-fails
+	hidden-cut-checks hidden-cut-clear-fails hidden-cut-drc-rest hidden-cut-drc-rest-fails hidden-cut-closeup
 
 # Release 1.2 starts from release 1.1's final database, which eco-final
 # makes; run hidden-cut-final, or eco-final first.
@@ -105,6 +105,25 @@ hidden-cut-final: eco-final
 	$(MAKE) --no-print-directory $(HIDDEN)/hidden_cut_open.odb
 	cp -p $(STAMPS)/platform $(HIDDEN_STAMPS)/platform
 	$(HIDDEN_SUB) final gds layout-final
+	$(MAKE) --no-print-directory hidden-cut-closeup
+
+# close-ups of release 1.1's and release 1.2's GDS at the cell cut of the
+# query's first row, with a ruler to the nearest router V1 cut
+hidden-cut-closeup: $(HIDDEN)/closeup_1.1.png $(HIDDEN)/closeup_1.2.png
+
+# closeup GDS PNG
+define closeup
+	set -- $$(awk -F'\t' '!/^#/ { split($$10, box, " "); print (box[1] + box[3]) / 2, (box[2] + box[4]) / 2; exit }' \
+		$(HIDDEN)/hidden_cut_query.txt); \
+	GDS=$(1) LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PNG=$(2) X=$$1 Y=$$2 HALF=0.4 \
+		klayout -zz -r $(VTI_ROOT)/eco/hidden_cut_closeup.py
+endef
+
+$(HIDDEN)/closeup_1.1.png: $(ECO)/final.gds $(HIDDEN)/hidden_cut_query.txt $(VTI_ROOT)/eco/hidden_cut_closeup.py
+	$(call closeup,$<,$@)
+
+$(HIDDEN)/closeup_1.2.png: $(HIDDEN)/final.gds $(HIDDEN)/hidden_cut_query.txt $(VTI_ROOT)/eco/hidden_cut_closeup.py
+	$(call closeup,$<,$@)
 
 # own checks on release 1.2's database, each even when one before it fails
 # The RTL is release 1.1's, so its four-state simulation and proofs are

@@ -99,6 +99,24 @@ final database either. The final DEF differs from release 1.1's in the
 wiring of ``clknet_leaf_635_core_clk`` alone (a comparison of every net's
 routing statements of the two files).
 
+The close-ups below are 0.8 um squares of release 1.1's and release 1.2's
+GDS round the clock gate's V1 cut (M1 blue, M2 red, M3 green, V1 and V2
+solid), drawn by ``make hidden-cut-closeup`` (``eco/hidden_cut_closeup.py``)
+from the recorded build. The ruler runs from the cell's cut to the nearest
+V1 cut that is not part of a cell's layout: 20.6 nm in release 1.1, where the
+leaf came down to the pin's M1 through a V1 of its own beside the cell's cut
+(its final DEF: M2 from x 121.221 to 121.293 um at y 67.311 um, VIA12 at
+121.221). In release 1.2 the leaf comes down on M3 at x 121.185 um and lands
+on the pin's M2 bar with a VIA23 at y 67.347 um, so it has no V1 there, and
+the nearest V1 outside the cells' layout is a cut of the supply rail's via
+row 99.0 nm below.
+
+.. image:: layout_closeup_1.1.png
+   :width: 45%
+
+.. image:: layout_closeup_1.2.png
+   :width: 45%
+
 Repair session left out
 ~~~~~~~~~~~~~~~~~~~~~~~
 

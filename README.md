@@ -13,7 +13,7 @@ a fresh clone with SIGNOFF PASS on all three configurations; its release run
 and one open item of the tool (DRC windows that the draws do not reach) are
 below.
 
-![routed layout of release 1.1](runs/layout_final_1.1.png)
+![routed layout of release 1.1; release 1.2 gives the same picture](runs/layout_final_1.1.png)
 
 ## Targets and results
 
