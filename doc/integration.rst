@@ -528,8 +528,9 @@ Release 1.2 is recorded: ``make signoff SIGNOFF_ARGS=--record`` in a fresh
 clone with an empty build folder at commit 58b76c7 gave SIGNOFF PASS on the
 three configurations with every own check passed, and release 1.0's and
 release 1.1's final DEF came out byte for byte identical to their recorded
-builds' (``runs/signoff_record_1.2.txt``). Its release run has not been made
-yet. For chip integration's DRC over the whole die: sign-off's draws on
+builds' (``runs/signoff_record_1.2.txt``), and ``signoff run
+signoff/vti_hidden_cut.toml --release`` on that build gave SIGNOFF PASS, 30
+checks passed (``runs/signoff_release_1.2.txt``). For chip integration's DRC over the whole die: sign-off's draws on
 release 1.2 (43 runs, all clean) reached 400 of the 443 windows of 9.77 x
 9.79 um that touch the L; the 43 others, under the SRAM macros and along the
 die's edges, were checked with the flow's KLayout deck by the project's own

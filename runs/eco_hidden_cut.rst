@@ -402,5 +402,14 @@ figures in ``runs/signoff.csv`` of commit 40c3de9, which is release 1.2):
 chains), ``check-slvt``, ``check-floorplan``, ``views`` and
 ``hidden-cut-clear-fails`` each passed and refused its bad case. The
 stand-in DRC check, added after the run's commit, ran in the same clone
-afterwards (above). The release run, ``signoff run
-signoff/vti_hidden_cut.toml --release``, has not been made.
+afterwards (above).
+
+The release run, ``signoff run signoff/vti_hidden_cut.toml --release -j 8``,
+ran on that build from 16:06 to 16:45 UTC on 27 December, with the clone at
+commit ac800be (its changes since the record's commit are docs, run
+excerpts, the stand-in check's files and the pending row's key), beside
+three lanes of DRC draws. It gave SIGNOFF PASS, 30 checks passed (lock,
+frozen 8 of 8 and goals 12 of 12 among them, record 20 of 20), with the
+same figures as the recorded run, and DRC's default draw of 115 windows
+clean (``runs/signoff_release_1.2.txt``). The pending list's row of the
+tool, whose key names no check, did not make the verdict open.

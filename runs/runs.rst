@@ -445,6 +445,14 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - none, DRC and LVS clean; final.def of releases 1.0 and 1.1 identical to their recorded builds', of release 1.2 to the development build's
      - 23,658
+   * - Release 1.2, release run ``signoff run signoff/vti_hidden_cut.toml --release`` on the recorded build (clone at ac800be)
+     - sign-off with the release bars (SIGNOFF PASS, 30 checks passed)
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.32 (FF)
+     - 0
+     - none, DRC (default draw) and LVS clean
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -463,8 +471,8 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the seventeen rows before the last three, and Hidden cut ECO
-(release 1.2) the last three.
+describes the seventeen rows before the last four, and Hidden cut ECO
+(release 1.2) the last four.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
@@ -483,9 +491,11 @@ are ``signoff_clean_run_1.1.txt`` (2743e06), ``signoff_held_route_1.1.txt``
 ``drc_seeds_release_1.1.txt``, and the layout ``layout_final_1.1.png`` and
 ``layout_routed_1.1.png``. For release 1.2 the development build's run is
 ``signoff_development_1.2.txt``, the recorded run of all three releases
-``signoff_record_1.2.txt``, the DRC draws ``drc_seeds_release_1.2.txt`` and
-the own stand-in check on the windows they do not reach
-``drc_rest_release_1.2.txt``. In the cell pictures registers are coloured by unit: front end blue,
+``signoff_record_1.2.txt``, its release run ``signoff_release_1.2.txt``, the
+DRC draws ``drc_seeds_release_1.2.txt``, the own stand-in check on the
+windows they do not reach ``drc_rest_release_1.2.txt``, and close-ups of
+release 1.1's and 1.2's GDS at the clock gate's cut
+``layout_closeup_1.1.png`` and ``layout_closeup_1.2.png``. In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.

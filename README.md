@@ -8,10 +8,11 @@ where the requested one is not resident. Pages that are missing are reported to
 the page streaming engine, once per frame and, from release 1.1, only for the
 page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
-Releases 1.0 and 1.1 are signed off. Release 1.2 is built and recorded from
-a fresh clone with SIGNOFF PASS on all three configurations; its release run
-and one open item of the tool (DRC windows that the draws do not reach) are
-below.
+Releases 1.0, 1.1 and 1.2 are signed off: the recorded build of release 1.2
+from a fresh clone gave SIGNOFF PASS on all three configurations, and its
+release run SIGNOFF PASS. One item of the tool stays open for release 1.2:
+DRC windows that sign-off's draws do not reach, which an own check stands in
+for (open items).
 
 ![routed layout of release 1.1; release 1.2 gives the same picture](runs/layout_final_1.1.png)
 
@@ -51,19 +52,11 @@ views, so they are estimates.
 | Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | 99.7% and 99.5% | 99.7% and 99.5% |
 | Power on the workload | none set | 147.3 mW (TT) | 147.3 mW (TT) | 147.3 mW (TT) |
 
-Release 1.1 also has goals of its own. Those on cells and nets were set
-before its first run at twice the estimate from the synthesized patch, and
-the two on hold and clock slew hold release 1.0's thinnest margins.
-
-| ECO figure | Goal | Release 1.1 |
-|---|---|---|
-| cells added | at most 3,480 | 1,757 |
-| cells moved | 0 | 0 |
-| cells removed | at most 2,972 | 1,369 |
-| nets rerouted | at most 5,730 | 5,421 |
-| worst setup, before and after | none set | +12.8 ps before, +11.6 ps after (SS, release 1.0's paths) |
-| worst hold, before and after | at least +4.41 ps | +4.41 ps before, +5.32 ps after (FF, the same path) |
-| clock pin slew at TT | at most 57.281 ps | 54.587 ps |
+Release 1.1's ECO met the goals that were set before its first run: 1,757
+cells added (at most 3,480), 1,369 removed (at most 2,972), none moved,
+5,421 nets rerouted (at most 5,730), hold +5.32 ps at FF (at least
++4.41 ps) and clock pin slew 54.587 ps at TT (at most 57.281 ps) (run
+record Feedback enable ECO (release 1.1)).
 
 Release 1.2's goals were set before its first run: no cell changes, at most
 twice the nets that the query lists (one), and release 1.0's thinnest
@@ -83,7 +76,7 @@ margins as in release 1.1.
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | SIGNOFF PASS from `signoff run signoff/vti.toml --release`, 29 checks, nothing open (`runs/signoff_release_1.0.txt`) |
 | 1.1 | 46044e0 (flow and layout of 4646a03) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` on both configurations, every own check passed, then from `signoff run signoff/vti_feedback_enable.toml --release`, 30 checks, nothing open (`runs/signoff_release_1.1.txt`) |
-| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's final database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` in a fresh clone on all three configurations, every own check passed (`runs/signoff_record_1.2.txt`; the stand-in DRC check, added after that commit, in a run of its own, `runs/drc_rest_release_1.2.txt`); the release run (`signoff run signoff/vti_hidden_cut.toml --release`) has not been made, and 43 windows are judged by the own stand-in check only |
+| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's final database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` in a fresh clone on all three configurations, every own check passed (`runs/signoff_record_1.2.txt`; the stand-in DRC check, added after that commit, in a run of its own, `runs/drc_rest_release_1.2.txt`), then from `signoff run signoff/vti_hidden_cut.toml --release` on that build, 30 checks (`runs/signoff_release_1.2.txt`, commit RELEASE_COMMIT); the windows that the DRC draws do not reach are judged by the own stand-in check only (open items) |
 
 The RTL is frozen at commit aa7934c, and the outline at 244.188 x 225.180 um
 (interface specification, section Outline and RTL freeze). Release 1.0's RTL
@@ -118,8 +111,6 @@ draws, and the table of every run is in Runs.
   The recorded build's GDS has the same records as the development build's
   on which the draws ran, dates aside (`runs/drc_seeds_release_1.2.txt`,
   run record Hidden cut ECO (release 1.2)).
-* Release 1.2's release run (`signoff run signoff/vti_hidden_cut.toml
-  --release`) has not been made; it comes next.
 
 * Releases 1.0 and 1.1 carry one DRC marker that their recorded runs did not
   draw, V1.S.2 at (121.23, 67.33). A router via of the clock leaf
