@@ -76,7 +76,7 @@ margins as in release 1.1.
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | SIGNOFF PASS from `signoff run signoff/vti.toml --release`, 29 checks, nothing open (`runs/signoff_release_1.0.txt`) |
 | 1.1 | 46044e0 (flow and layout of 4646a03) | release 1.0's final database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` on both configurations, every own check passed, then from `signoff run signoff/vti_feedback_enable.toml --release`, 30 checks, nothing open (`runs/signoff_release_1.1.txt`) |
-| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's final database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` in a fresh clone on all three configurations, every own check passed (`runs/signoff_record_1.2.txt`; the stand-in DRC check, added after that commit, in a run of its own, `runs/drc_rest_release_1.2.txt`), then from `signoff run signoff/vti_hidden_cut.toml --release` on that build, 30 checks (`runs/signoff_release_1.2.txt`, commit RELEASE_COMMIT); the windows that the DRC draws do not reach are judged by the own stand-in check only (open items) |
+| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's final database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS from `make signoff SIGNOFF_ARGS=--record` in a fresh clone on all three configurations, every own check passed (`runs/signoff_record_1.2.txt`; the stand-in DRC check, added after that commit, in a run of its own, `runs/drc_rest_release_1.2.txt`), then from `signoff run signoff/vti_hidden_cut.toml --release` on that build, 30 checks (`runs/signoff_release_1.2.txt`, commit e2aa6de); the windows that the DRC draws do not reach are judged by the own stand-in check only (open items) |
 
 The RTL is frozen at commit aa7934c, and the outline at 244.188 x 225.180 um
 (interface specification, section Outline and RTL freeze). Release 1.0's RTL
