@@ -8,11 +8,12 @@ where the requested one is not resident. Pages that are missing are reported to
 the page streaming engine, once per frame and, from release 1.1, only for the
 page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
-Releases 1.0, 1.1 and 1.2 are signed off: the recorded build of release 1.2
-from a fresh clone gave SIGNOFF PASS on all three configurations, and its
-release run SIGNOFF PASS. One item of the tool stays open for release 1.2:
-DRC windows that sign-off's draws do not reach, which an own check stands in
-for (open items).
+Releases 1.0, 1.1 and 1.2 have SIGNOFF PASS: the recorded build of release
+1.2 from a fresh clone gave it on all three configurations, and its release
+run too. The DRC of every window of the die by sign-off is not complete for
+release 1.2: 43 of the L's 443 windows, which sign-off's draws do not reach,
+are judged by an own stand-in check only, an open item of the tool (open
+items).
 
 ![routed layout of release 1.1; release 1.2 gives the same picture](runs/layout_final_1.1.png)
 
