@@ -44,46 +44,77 @@
 #   build/signoff/drc12_seed_40
 #   build/signoff/drc12_seed_41
 #   build/signoff/drc12_seed_42
+#   build/signoff/drc12_seed_43
+#   build/signoff/drc12_seed_44
+#   build/signoff/drc12_seed_45
+#   build/signoff/drc12_seed_46
+#   build/signoff/drc12_seed_47
+#   build/signoff/drc12_seed_48
+#   build/signoff/drc12_seed_50
+#   build/signoff/drc12_seed_49
+#   build/signoff/drc12_seed_51
+#   build/signoff/drc12_seed_52
+#   build/signoff/drc12_seed_53
+#   build/signoff/drc12_seed_54
+#   build/signoff/drc12_seed_55
+#   build/signoff/drc12_seed_56
+#   build/signoff/drc12_seed_59
+#   build/signoff/drc12_seed_60
+#   build/signoff/drc12_seed_62
+#   build/signoff/drc12_seed_58
+#   build/signoff/drc12_seed_61
+#   build/signoff/drc12_seed_57
+#   build/signoff/drc12_seed_63
+#   build/signoff/drc12_seed_64
+#   build/signoff/drc12_seed_67
+#   build/signoff/drc12_seed_69
+#   build/signoff/drc12_seed_65
+#   build/signoff/drc12_seed_70
+#   build/signoff/drc12_seed_68
+#   build/signoff/drc12_seed_66
+#   build/signoff/drc12_seed_71
+#   build/signoff/drc12_seed_76
+#   build/signoff/drc12_seed_73
+#   build/signoff/drc12_seed_74
+#   build/signoff/drc12_seed_72
+#   build/signoff/drc12_seed_75
+#   build/signoff/drc12_seed_77
+#   build/signoff/drc12_seed_78
+#   build/signoff/drc12_seed_80
+#   build/signoff/drc12_seed_82
+#   build/signoff/drc12_seed_81
+#   build/signoff/drc12_seed_79
+#   build/signoff/drc12_seed_83
+#   build/signoff/drc12_seed_84
+#   build/signoff/drc12_seed_88
+#   build/signoff/drc12_seed_87
+#   build/signoff/drc12_seed_86
+#   build/signoff/drc12_seed_85
+#   build/signoff/drc12_seed_90
+#   build/signoff/drc12_seed_89
+#   build/signoff/drc12_seed_91
+#   build/signoff/drc12_seed_93
+#   build/signoff/drc12_seed_92
+#   build/signoff/drc12_seed_94
+#   build/signoff/drc12_seed_95
+#   build/signoff/drc12_seed_96
+#   build/signoff/drc12_seed_98
+#   build/signoff/drc12_seed_97
 0 1
-2 0
-2 22
 3 22
-5 22
 6 14
-6 15
 6 16
-6 17
-6 18
 6 22
-7 15
-7 20
-7 22
 10 15
 10 16
-10 18
-10 19
 11 20
-11 21
 15 1
 15 2
-15 4
 15 7
-16 4
-16 8
-19 1
 19 2
-19 3
-19 4
 19 7
 19 8
-20 7
-20 9
-21 7
 23 2
-23 11
-24 0
-24 1
-24 2
 24 4
 24 5
 24 10

@@ -271,7 +271,9 @@ its own ``--out``; each draw's layout folder and window GDS were deleted once
 Seeds 3, 4, 7 and 9, which drew the V1.S.2 marker on release 1.1, ran first
 and passed. The result of every draw is in ``runs/drc_seeds_release_1.2.txt``:
 the full run's draw, the same default draw again in a lane, and seeds 2 to
-42, 43 runs, all passed with no marker of a judged rule. Seeds 25 to 27 were
+98, 99 runs, all passed with no marker of a judged rule. Seeds 43 to 98 ran
+from 16:06 to 21:01 UTC on 27 December in up to seven lanes, about 28
+minutes a draw on two threads. Seeds 25 to 27 were
 stopped by hand at their start to change the lane script and ran again;
 seeds 29 and 30 were ended by the kernel's out-of-memory killer while two
 wide runs of the stand-in check (below) took 8 GB each, and ran again.
@@ -306,16 +308,21 @@ them).
 Windows the draws do not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draws do not pick windows evenly. In the nine draws named from their
-window GDS files (``scripts/drc_window_rates.py``), windows with fewer than
-50 logic cells (fill, taps and decaps not counted) came up 0.032 times a
-draw each, against 0.373 for windows with 200 to 399. The windows left undrawn are those: under the
-SRAM macros (columns 6, 7, 10 and 11 above the notch, 15, 16, 19 and 20
-below it), along the top edge and the right edge. At that rate, drawing
-each of the 43 left once would take over a hundred further draws of about
-75 core-minutes each, so seeds cannot draw the whole die in any
-session. This is an item of the tool, in ``signoff/pending`` as
-``drc_windows_release_1.2`` with a reason starting 'tool:'.
+The draws do not pick windows evenly. In the 65 draws named from their
+window GDS files (the full run and seeds 29, 30 and 37 to 98;
+``scripts/drc_window_rates.py``), the 73 windows with no logic cell (fill,
+taps and decaps not counted) came up 0.021 times a draw each, the 111 with
+fewer than 50 logic cells 0.035 times, against 0.369 for the 259 windows
+with 200 to 399. After 43 runs 43 windows were left, 35 of them with no
+logic cell; after 99 runs 18 are left, all with no logic cell: under the
+SRAM macros (columns 6, 10 and 11 in the upper half, 15 and 19 in the lower
+half) and along the die's edges (row 22 at the top, columns 0, 23 and 24)
+(``eco/hidden_cut_drc_rest.txt``). At
+0.021 a draw each, drawing each of the 18 once would take some 170 further
+draws (the sum of 1 / (k x 0.021) for k = 1 to 18), more if their own rate
+is lower, at about one core-hour each: more than a session's lanes. This is
+an item of the tool, in ``signoff/pending`` as ``drc_windows_release_1.2``
+with a reason starting 'tool:'.
 
 The own check ``make hidden-cut-drc-rest`` stands in for those windows only.
 It runs the flow's KLayout deck (the platform's ``drc/asap7.lydrc``, copied
@@ -346,8 +353,8 @@ front-end layers 31 um round, ran for over 30 minutes and 8 GB each, and
 were stopped by hand; with the gates 3 um round, each takes about 25
 seconds.
 
-Over the 43 runs, 400 of the 443 windows of the L were drawn at least once
-(certainly named), and the 43 others are the stand-in check's
+Over the 99 runs, 425 of the 443 windows of the L were drawn at least once
+(certainly named), and the 18 others are the stand-in check's
 (``eco/hidden_cut_drc_rest.txt``). The earlier counts, 392 of 575 here and
 351 of 575 for release 1.1 (``runs/drc_seeds_release_1.1.txt``), came from
 the rounded centres and are superseded; release 1.1's draws were not named

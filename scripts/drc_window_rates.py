@@ -77,11 +77,12 @@ if len(inner) != 1:
     sys.exit(f"drc_window_rates: the outline of {def_path} is not an L with one inner corner")
 cx, cy = inner[0][0] / units, inner[0][1] / units
 in_l = [(i, j) for i in range(nx) for j in range(ny) if not (i * dx >= cx and j * dy >= cy)]
-buckets = [("fewer than 50", 0, 50), ("50 to 199", 50, 200), ("200 to 399", 200, 400), ("400 or more", 400, 10 ** 9)]
+# the first bucket is part of the second
+buckets = [("no", 0, 1), ("fewer than 50", 0, 50), ("50 to 199", 50, 200), ("200 to 399", 200, 400), ("400 or more", 400, 10 ** 9)]
 print(f"{len(folders)} draws, {len(in_l)} windows of the L")
 for name, low, high in buckets:
     members = [w for w in in_l if low <= per_window[w] < high]
     if members:
         rate = sum(hits[w] for w in members) / len(members) / len(folders)
-        print(f"windows with {name} logic cells: {len(members)}, drawn {rate:.3f} times a draw each")
+        print(f"windows with {name} logic cell{'' if name == 'no' else 's'}: {len(members)}, drawn {rate:.3f} times a draw each")
 print(f"windows no draw reached: {len(rest)}, of them with no logic cell: {sum(1 for w in rest if per_window[w] == 0)}")

@@ -11,7 +11,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 Releases 1.0, 1.1 and 1.2 have SIGNOFF PASS: the recorded build of release
 1.2 from a fresh clone gave it on all three configurations, and its release
 run too. The DRC of every window of the die by sign-off is not complete for
-release 1.2: 43 of the L's 443 windows, which sign-off's draws do not reach,
+release 1.2: 18 of the L's 443 windows, which sign-off's draws do not reach,
 are judged by an own stand-in check only, an open item of the tool (open
 items).
 
@@ -39,7 +39,7 @@ views, so they are estimates.
 | Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF |
 | Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell), no pin over | as release 1.1 |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 42 further draws, 400 of the L's 443 windows drawn (see the open items), clean |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 98 further draws, 425 of the L's 443 windows drawn (see the open items), clean |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place | 54,986 um2, every pin and cell in place |
 | Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) | none (`check-layers`) |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% | 14.3% and 12.1% |
@@ -100,14 +100,15 @@ draws, and the table of every run is in Runs.
 `signoff/pending` has one row, an item of the tool. These weaknesses remain:
 
 * `drc_windows_release_1.2` (tool). Sign-off's DRC draws windows by their
-  content. Over the nine draws named from their window GDS, windows with
-  fewer than 50 logic cells came up 0.032 times a draw against 0.373 for
-  those with 200 to 399 (`scripts/drc_window_rates.py`). So 43 runs on
-  release 1.2's layout (the development build's full run, its default draw
-  again and seeds 2 to 42, all clean) reached 400 of the 443 windows of the
-  L, and the 43 others, 35 of them with no logic cell (under the macros and
-  along the edges), would take over a hundred more draws. The own check
-  `make hidden-cut-drc-rest` runs the flow's KLayout deck on those windows
+  content. Over the 65 draws named from their window GDS, windows with no
+  logic cell came up 0.021 times a draw against 0.369 for those with 200 to
+  399 logic cells (`scripts/drc_window_rates.py`). So 99 runs on release
+  1.2's layout (the development build's full run, its default draw again
+  and seeds 2 to 98, all clean) reached 425 of the 443 windows of the L,
+  and the 18 others, none with a logic cell (under the macros and along the
+  edges), would take some 170 more draws at that rate (more if theirs is
+  lower), about 170 core-hours. The own check `make hidden-cut-drc-rest`
+  runs the flow's KLayout deck on those windows
   and finds no marker of a rule that sign-off judges; it stands in for them.
   The recorded build's GDS has the same records as the development build's
   on which the draws ran, dates aside (`runs/drc_seeds_release_1.2.txt`,
@@ -205,7 +206,7 @@ otherwise.
 | `check-views` | every hand-off view present and not empty, each model at its own corner, SDCs that source no file, an abstract holding the L with no layer above M7 | the views without the TT model, linked by the target |
 | `formal` | SBY proofs that the walk term of the feedback funnel's pop decides nothing and that the counters wrap at 2^32 | RTL copies where the recent-miss set takes keys during the walk, and where a counter stops at 2^32 - 4 |
 | `hidden-cut` (its last step) | no router shape of release 1.2 within the deck's spacing of a cell cut or of cell layout that the abstracts leave out (`eco/hidden_cut_query.tcl`) | release 1.1's final database (`hidden-cut-clear-fails`) |
-| `hidden-cut-drc-rest` | stands in for sign-off's DRC on the 43 windows of release 1.2 that its draws do not reach (see the open items): the flow's KLayout deck on each window of `eco/hidden_cut_drc_rest.txt`, no marker of a rule that sign-off judges (`scripts/drc_rest.py`) | release 1.1's window with the V1.S.2 marker (`hidden-cut-drc-rest-fails`) |
+| `hidden-cut-drc-rest` | stands in for sign-off's DRC on the 18 windows of release 1.2 that its draws do not reach (see the open items): the flow's KLayout deck on each window of `eco/hidden_cut_drc_rest.txt`, no marker of a rule that sign-off judges (`scripts/drc_rest.py`) | release 1.1's window with the V1.S.2 marker (`hidden-cut-drc-rest-fails`) |
 
 The design is one flat level, so there is no timing across a hierarchy to
 check.
