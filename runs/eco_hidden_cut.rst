@@ -347,8 +347,11 @@ with no marker of a judged rule; in the 46, the latch-up rule flagged two
 devices in one window (21 7) in its own run and none in its wide run. On the
 recorded build (commit 40c3de9's list of 46 windows, a superset of the 43
 left after 43 runs) it passed too, 46 windows with no marker of a judged
-rule, and its bad case failed on the one V1.S.2 marker
-(``runs/drc_rest_release_1.2.txt``). Its first wide runs took all five
+rule, and its bad case failed on the one V1.S.2 marker. With the list of
+the 18 windows left after 99 runs (commit 8eb2902) it passed on the
+development build and, at 21:04 to 21:06 UTC, on the recorded build, with
+no marker of a judged rule, and its bad case failed again on the one V1.S.2
+marker (``runs/drc_rest_release_1.2.txt``). Its first wide runs took all five
 front-end layers 31 um round, ran for over 30 minutes and 8 GB each, and
 were stopped by hand; with the gates 3 um round, each takes about 25
 seconds.
