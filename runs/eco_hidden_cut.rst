@@ -320,7 +320,7 @@ half) and along the die's edges (row 22 at the top, columns 0, 23 and 24)
 (``eco/hidden_cut_drc_rest.txt``). At
 0.021 a draw each, drawing each of the 18 once would take some 170 further
 draws (the sum of 1 / (k x 0.021) for k = 1 to 18), more if their own rate
-is lower, at about one core-hour each: more than a session's lanes. This is
+is lower, at about one core-hour each, some 170 core-hours. This is
 an item of the tool, in ``signoff/pending`` as ``drc_windows_release_1.2``
 with a reason starting 'tool:'.
 
