@@ -100,6 +100,13 @@
 #   build/signoff/drc12_seed_96
 #   build/signoff/drc12_seed_98
 #   build/signoff/drc12_seed_97
+#   build/signoff/drc12_seed_101
+#   build/signoff/drc12_seed_104
+#   build/signoff/drc12_seed_100
+#   build/signoff/drc12_seed_103
+#   build/signoff/drc12_seed_102
+#   build/signoff/drc12_seed_105
+#   build/signoff/drc12_seed_99
 0 1
 3 22
 6 14

@@ -39,7 +39,7 @@ views, so they are estimates.
 | Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF |
 | Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell), no pin over | as release 1.1 |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 98 further draws, 425 of the L's 443 windows drawn (see the open items), clean |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 105 further draws, 425 of the L's 443 windows drawn (see the open items), clean |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place | 54,986 um2, every pin and cell in place |
 | Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) | none (`check-layers`) |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% | 14.3% and 12.1% |
@@ -100,11 +100,11 @@ draws, and the table of every run is in Runs.
 `signoff/pending` has one row, an item of the tool. These weaknesses remain:
 
 * `drc_windows_release_1.2` (tool). Sign-off's DRC draws windows by their
-  content. Over the 65 draws named from their window GDS, windows with no
-  logic cell came up 0.021 times a draw against 0.369 for those with 200 to
-  399 logic cells (`scripts/drc_window_rates.py`). So 99 runs on release
+  content. Over the 72 draws named from their window GDS, windows with no
+  logic cell came up 0.021 times a draw against 0.368 for those with 200 to
+  399 logic cells (`scripts/drc_window_rates.py`). So 106 runs on release
   1.2's layout (the development build's full run, its default draw again
-  and seeds 2 to 98, all clean) reached 425 of the 443 windows of the L,
+  and seeds 2 to 105, all clean) reached 425 of the 443 windows of the L,
   and the 18 others, none with a logic cell (under the macros and along the
   edges), would take some 170 more draws at that rate (more if theirs is
   lower), about 170 core-hours. The own check `make hidden-cut-drc-rest`
