@@ -1,0 +1,97 @@
+Own checks
+==========
+
+The machine's ``signoff`` command judges function, logic, layout, decks and
+timing. The project's own scripts cover what it does not measure, and one of
+them stands in where the command cannot serve the design (section Stand-in
+DRC check).
+
+Where they run
+--------------
+
+``make signoff`` runs each own check on release 1.0, again on release 1.1
+(``make eco-checks``, on the patched RTL for ``check-xprop`` and ``formal``),
+and on release 1.2's database (``make hidden-cut-checks``, whose RTL is
+release 1.1's). It runs every own check even when one before it fails, and
+fails at the end if any of them failed.
+
+Each check has a bad case that it must refuse, in ``tests/cases/`` unless the
+table says otherwise. A bad case that passes fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Target
+     - Judges
+     - Bad case
+   * - ``check-xprop``
+     - Icarus four-state run of the RTL, no control output unknown after reset
+     - the ring reset never asserted
+   * - ``scan-shift``
+     - a pattern shifted through every chain of the final netlist, chains
+       inverting at each SDFH
+     - one chain with a broken link
+   * - ``check-slvt``
+     - SLVT at most 32% of the cells
+     - 4 SLVT cells in 10
+   * - ``check-floorplan``
+     - utilization over the L, keep-outs, macro orientation and facing, pin
+       sides, supplies, routing layers of the technology and the flow's
+       settings, 24 scan chains each on one clock and ending off a
+       synchronizer's first stage
+     - a rotated macro, an unconnected tap, 4,000 um2 of extra cells,
+       detailed routing set to M8, the platform's top routing layer removed,
+       a broken chain link, a ring register at the end of a core chain, a
+       synchronizer's first stage at the end of the ring chain
+   * - ``check-layers``
+     - no shape on V7, M8, V8, M9 or V9 in the GDS, and shapes on every layer
+       M1 to M7
+     - one M8 wire and one V7 cut
+   * - ``check-straps``
+     - supply straps take at most a quarter of the M6 and M7 tracks
+     - M7 stripes widened to 3 um
+   * - ``check-views``
+     - every hand-off view present and not empty, each model at its own
+       corner, SDCs that source no file, an abstract holding the L with no
+       layer above M7
+     - the views without the TT model, linked by the target
+   * - ``formal``
+     - SBY proofs that the walk term of the feedback funnel's pop decides
+       nothing and that the counters wrap at 2^32
+     - RTL copies where the recent-miss set takes keys during the walk, and
+       where a counter stops at 2^32 - 4
+   * - ``hidden-cut`` (its last step)
+     - no router shape of release 1.2 within the deck's spacing of a cell cut
+       or of cell layout that the abstracts leave out
+       (``eco/hidden_cut_query.tcl``)
+     - release 1.1's final database (``hidden-cut-clear-fails``)
+   * - ``hidden-cut-drc-rest``
+     - the flow's KLayout deck on each window of
+       ``eco/hidden_cut_drc_rest.txt``, no marker of a rule that sign-off
+       judges (``scripts/drc_rest.py``)
+     - release 1.1's window with the V1.S.2 marker
+       (``hidden-cut-drc-rest-fails``)
+
+The design is one flat level, so there is no timing across a hierarchy to
+check.
+
+Stand-in DRC check
+------------------
+
+Sign-off's DRC runs the flow's KLayout deck on a draw of the die's 10 um
+windows, a fifth of them a run, and ``--seed`` draws others. Its draws reach
+windows by their content, and windows with no logic cell (under the macros
+and along the edges) come up far less often than the others, so some windows
+of release 1.2's L were not reached by the draws that were run. That is the
+tool's item ``drc_windows_release_1.2`` in ``signoff/pending``; the README
+gives its current figures and the run record Hidden cut ECO (release 1.2),
+section DRC draws, gives every draw.
+
+``make hidden-cut-drc-rest`` stands in for those windows only. It cuts each
+window of ``eco/hidden_cut_drc_rest.txt`` out of release 1.2's GDS, runs the
+flow's KLayout deck on it and fails on any marker of a rule that sign-off
+judges. The list is written by ``scripts/drc_windows.py`` from the draws'
+run folders: every window of the L that holds layout and that no draw
+reached. The check does not replace sign-off's DRC and does
+not make release 1.2's DRC complete.
