@@ -4,7 +4,8 @@ HIDDEN_CONFIG := signoff/vti_hidden_cut.toml
 HIDDEN_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(HIDDEN) RELEASE_BUILD=$(ECO) DONT_USE="$(DONT_USE)"
 
 .PHONY: hidden-cut-survey hidden-cut-query hidden-cut-edit hidden-cut-route hidden-cut hidden-cut-final \
-	hidden-cut-checks hidden-cut-clear-fails hidden-cut-drc-rest hidden-cut-drc-rest-fails hidden-cut-closeup
+	hidden-cut-checks hidden-cut-clear-fails hidden-cut-drc-rest hidden-cut-drc-rest-fails hidden-cut-closeup \
+	hidden-cut-handoff hidden-cut-abstract-read hidden-cut-abstract-read-fails
 
 # Release 1.2 starts from release 1.1's final database, which eco-final
 # makes; run hidden-cut-final, or eco-final first.
@@ -139,6 +140,9 @@ hidden-cut-checks: hidden-cut-final
 	$(MAKE) --no-print-directory hidden-cut-clear-fails || failed="$$failed hidden-cut-clear-fails"; \
 	$(MAKE) --no-print-directory hidden-cut-drc-rest || failed="$$failed hidden-cut-drc-rest"; \
 	$(MAKE) --no-print-directory hidden-cut-drc-rest-fails || failed="$$failed hidden-cut-drc-rest-fails"; \
+	for check in hidden-cut-handoff hidden-cut-abstract-read hidden-cut-abstract-read-fails; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "release 1.2 own checks failed:$$failed"; exit 1; fi
 
 # The windows of the die that sign-off's DRC draws on release 1.2 did not
@@ -178,3 +182,67 @@ hidden-cut-drc-rest-fails: $(ECO)/final.gds
 .PHONY: drc-rest-run
 drc-rest-run:
 	$(call drc_rest,$(DRC_REST_GDS),$(DRC_REST_WINDOWS),$(DRC_REST_OUT))
+
+# release 1.2's hand-off
+# The views are release 1.0's rules' (build/hidden_cut/views/), and the
+# hand-off set links them but for the abstract, whose pins are opened to the
+# router's wide-metal spacing (physical design notes, section Metal-only ECO
+# of release 1.2).
+HANDOFF := $(HIDDEN)/handoff
+HANDOFF_VIEWS := vti.gds vti.odb vti.v vti_SS.lib vti_TT.lib vti_FF.lib vti_SS.spef vti_TT.spef vti_FF.spef \
+	vti_func.sdc vti_shift.sdc
+
+$(HIDDEN_STAMPS)/abstract: $(HIDDEN)/final.odb stamp-always
+	$(call content_stamp,$(HIDDEN)/final.odb $(HIDDEN)/views/vti.lef $(VTI_ROOT)/eco/hidden_cut_abstract.tcl)
+
+$(HANDOFF)/vti.lef: $(HIDDEN_STAMPS)/abstract
+	mkdir -p $(HANDOFF)
+	FINAL=$(HIDDEN)/final.odb FLOW_LEF=$(HIDDEN)/views/vti.lef LEF=$@.part \
+		$(OPENROAD) $(VTI_ROOT)/eco/hidden_cut_abstract.tcl > $(HIDDEN)/handoff_abstract.log 2>&1 \
+		|| (tail -20 $(HIDDEN)/handoff_abstract.log; exit 1)
+	grep "^abstract:" $(HIDDEN)/handoff_abstract.log
+	mv $@.part $@
+
+hidden-cut-handoff: hidden-cut-final
+	$(HIDDEN_SUB) views
+	$(MAKE) --no-print-directory $(HANDOFF)/vti.lef
+	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do ln -f ../views/$$view $$view; done
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 $(VTI_ROOT)/scripts/check_views.py $(HANDOFF)
+
+# the abstract read by a chip-level session: the block and a stand-in of the
+# texture filter in its notch, every signal pin routed from the die's edge or
+# the filter, and the chip's M7 straps on the supply stripes
+# abstract_read ABSTRACT OUT
+define abstract_read
+	rm -rf $(2) && mkdir -p $(2)
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VTI_ROOT)/tests/cases/abstract_chip_top.v THREADS=2 ABSTRACT=$(1) OUT=$(2) \
+		$(OPENROAD) $(VTI_ROOT)/scripts/abstract_chip_read.tcl > $(2)/abstract_read.log 2>&1; status=$$?; \
+		grep "^abstract read\|^FAIL\|ERROR" $(2)/abstract_read.log; \
+		[ $$status -eq 0 ] && grep -q "^abstract read: passed" $(2)/abstract_read.log
+endef
+
+hidden-cut-abstract-read: $(HANDOFF)/vti.lef
+	$(call abstract_read,$<,$(HIDDEN)/abstract_read)
+
+# the same must refuse a copy of the abstract whose M4 obstruction covers qi_u[0]
+hidden-cut-abstract-read-fails: $(HANDOFF)/vti.lef
+	rm -rf $(HIDDEN)/abstract_read_fails && mkdir -p $(HIDDEN)/abstract_read_fails
+	awk '/^  PIN qi_u\[0\]$$/ { pin = 1 } \
+		pin && $$1 == "RECT" { x1 = $$2 - 0.024; if (x1 < 0) x1 = 0; y1 = $$3 - 0.024; x2 = $$4 + 0.024; y2 = $$5 + 0.024; pin = 0 } \
+		{ print } \
+		$$1 == "OBS" { obs = 1 } \
+		obs && $$1 == "LAYER" && $$2 == "M4" && x2 > 0 { printf "      RECT %.3f %.3f %.3f %.3f ;\n", x1, y1, x2, y2 }' \
+		$< > $(HIDDEN)/abstract_read_fails/vti_covered.lef
+	@if $(MAKE) --no-print-directory abstract-read ABSTRACT=$(HIDDEN)/abstract_read_fails/vti_covered.lef \
+		ABSTRACT_OUT=$(HIDDEN)/abstract_read_fails/run > $(HIDDEN)/abstract_read_fails.log 2>&1; then \
+		echo "hidden-cut-abstract-read-fails: the covered pin passed"; exit 1; \
+	fi; grep "^FAIL" $(HIDDEN)/abstract_read_fails.log; \
+	if [ $$(grep -c "^FAIL" $(HIDDEN)/abstract_read_fails.log) -ne 1 ] \
+		|| ! grep -q "^FAIL abstract read: pin qi_u\[0\] is covered by the obstruction on M4" $(HIDDEN)/abstract_read_fails.log; then \
+		echo "hidden-cut-abstract-read-fails: failed, but not on the covered pin alone"; exit 1; \
+	fi
+
+# any abstract, for example a former release's: make abstract-read ABSTRACT=... ABSTRACT_OUT=...
+.PHONY: abstract-read
+abstract-read:
+	$(call abstract_read,$(ABSTRACT),$(ABSTRACT_OUT))
