@@ -66,6 +66,18 @@ table says otherwise. A bad case that passes fails the target.
        or of cell layout that the abstracts leave out
        (``eco/hidden_cut_query.tcl``)
      - release 1.1's final database (``hidden-cut-clear-fails``)
+   * - ``hidden-cut-handoff`` (its last step)
+     - ``check-views`` on release 1.2's hand-off set
+     - as ``check-views``
+   * - ``hidden-cut-abstract-read``
+     - a chip-level OpenROAD session reads release 1.2's hand-off abstract
+       with a stand-in of the filter in the notch: no layer above M7, no pin
+       under the obstruction, no shape of the filter on the block's, the
+       chip's M7 straps on every stripe and no wider, every signal net
+       routed in one piece with no marker of the detailed router
+       (``scripts/abstract_chip_read.tcl``)
+     - the abstract with ``qi_u[0]`` under an M4 obstruction
+       (``hidden-cut-abstract-read-fails``)
    * - ``hidden-cut-drc-rest``
      - the flow's KLayout deck on each window of
        ``eco/hidden_cut_drc_rest.txt``, no marker of a rule that sign-off

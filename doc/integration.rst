@@ -332,6 +332,15 @@ on M1 to M7 inside the L, each of M1 to M7 is obstructed, and the text names
 no layer above M7. It prints the share of the L that each layer's obstruction
 covers and the number of stripes of each supply.
 
+The openings of this abstract are too narrow for a router. The technology
+LEF asks 72 nm between a wide shape and any other on M4 to M7, a router
+takes an obstruction as wide, and the openings are 24 nm on M4 and M5 and
+32 nm on M7, so OpenROAD's detailed router finds no access point on the
+pins (``DRT-0073``) and routes nothing. This holds for the abstracts of
+releases 1.0 and 1.1. Release 1.2's hand-off set carries an abstract opened
+to the wide-metal spacing (section Release 1.2), and the chip should be
+built with that one.
+
 Netlist
 ~~~~~~~
 
@@ -498,6 +507,20 @@ register map are unchanged, and timing differs only by that leaf's wire.
 from ``build/hidden_cut/final.odb`` into ``build/hidden_cut/views/``, with
 the same names as above.
 
+Release 1.2's hand-off set is ``build/hidden_cut/handoff/`` (``make
+hidden-cut-handoff``). It links those views but for the abstract, which
+``eco/hidden_cut_abstract.tcl`` writes from the flow's abstract and the
+database. Pins, size and the obstruction on M1, M2, M3 and M6 are the flow's.
+On M4, M5 and M7 each pin is opened by 72 nm, the spacing that the
+technology asks next to a wide shape, and the block's metal of any other
+net in an opening stays obstructed (16 nets' metal on M4, 6 on M5, none on
+M7). The M7 openings still hold the chip's straps in line with the stripes
+and no wider than 0.544 um. ``make hidden-cut-abstract-read`` reads this
+abstract in a chip-level OpenROAD session with a stand-in of the filter in
+the notch and the chip's M7 straps on the stripes, and routes all 943
+signal pins with no marker of the detailed router; the flow's abstract
+stops that router (run record Chip-level read of the abstract).
+
 Open items
 ----------
 
@@ -538,11 +561,14 @@ die's edges, were checked with the flow's KLayout deck by the project's own
 are an open item of the sign-off tool (run record Hidden cut ECO (release
 1.2), section DRC draws).
 
-Two items of the hand-off are open beside that file. The M7 stripes run to
-the die's edge since the second full pass, but the abstract of that layout
-has not been read by a chip-level tool, so how the chip's straps join them is
-not settled. The abstract's ``SIZE`` is the bounding box, and a placer that
-reads no obstruction as the outline will keep the filter out of the notch
-unless the two macros are allowed to overlap. Release 1.0 is commit 9ed8582 (layout of commit 1eb2c23): ``signoff run
+Release 1.2's hand-off abstract has been read by one chip-level tool,
+OpenROAD, in a trial chip with a stand-in of the filter (run record
+Chip-level read of the abstract). The chip's M7 straps on the stripes and
+the routes to every signal pin passed there, but chip-level timing, the
+IR drop of a chip grid and DRC or LVS of a merged layout were not run. The
+abstract's ``SIZE`` is the bounding box, so OpenROAD's ``place_macro`` takes
+the filter in the notch only with ``-allow_overlap``, and
+``check_placement`` does not compare blocks at all; the trial compares the
+two macros' shapes layer by layer instead. Release 1.0 is commit 9ed8582 (layout of commit 1eb2c23): ``signoff run
 signoff/vti.toml --release`` on that build gave SIGNOFF PASS with nothing
 open; its summary is in ``runs/signoff_release_1.0.txt``.

@@ -891,6 +891,44 @@ tried. An obstruction over a pin's own cut also takes away the access points
 beside it, so the pin access of the clock gates and flip-flops would have to
 be checked first.
 
+Hand-off abstract of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's abstract (``flow/views_abstract.tcl``) opens the obstruction by
+the layer's minimum spacing round each pin, 24 nm on M4 and M5. A router
+keeps a wire at the spacing that the technology LEF's spacing table asks
+next to a wide shape, 72 nm on M4 to M7, and every obstruction counts as
+wide, so a chip-level detailed route finds no access point on the block's
+pins. ``eco/hidden_cut_abstract.tcl`` therefore rewrites the obstruction of
+release 1.2's abstract on the pin layers (M4, M5 and M7). It opens each pin by
+the spacing that its layer gives a wide shape, as read from the technology,
+and puts back into the obstruction the block's metal of any other net that
+lies in an opening, so that a chip wire keeps its spacing from it. A net's
+own metal inside its own pin's opening is left open, since it continues the
+pin. Pins, size and the other layers are copied from the flow's abstract
+unchanged. On release 1.2's database the openings hold metal of 16 other
+nets on M4, of 6 on M5 and of none on M7.
+
+``make hidden-cut-handoff`` writes the hand-off set to
+``build/hidden_cut/handoff/``: the views of release 1.0's rules, linked,
+and this abstract, and runs ``check-views`` on it. Release 1.0's view
+rules and scripts are not changed, so releases 1.0 and 1.1 keep the flow's
+abstract.
+
+``make hidden-cut-abstract-read`` reads the abstract as a chip-level session
+would (``scripts/abstract_chip_read.tcl``, on the reduced-stack platform).
+It places the block and a stand-in of the texture filter in the notch in a
+die of 285.12 x 267.84 um, ties each of the 943 signal pins to a die pin on
+its edge or to a filter pin, lays the chip's M7 straps on the 23 VDD and 23
+VSS stripes, and routes with OpenROAD's global and detailed routers. It
+fails when the abstract names a layer above M7, a pin is covered by the
+obstruction, the filter's shapes collide with the block's, a strap is wider
+than its stripe or crosses the obstruction, a stripe has no strap along its
+length, the detailed router stops or leaves a marker, or a net is not one
+piece reaching every terminal. Its bad case covers the pin ``qi_u[0]`` with
+an M4 obstruction (``hidden-cut-abstract-read-fails``). The run record
+Chip-level read of the abstract gives the results.
+
 Stack checks
 ------------
 

@@ -495,7 +495,9 @@ are ``signoff_clean_run_1.1.txt`` (2743e06), ``signoff_held_route_1.1.txt``
 DRC draws ``drc_seeds_release_1.2.txt``, the own stand-in check on the
 windows they do not reach ``drc_rest_release_1.2.txt``, and close-ups of
 release 1.1's and 1.2's GDS at the clock gate's cut
-``layout_closeup_1.1.png`` and ``layout_closeup_1.2.png``. In the cell pictures registers are coloured by unit: front end blue,
+``layout_closeup_1.1.png`` and ``layout_closeup_1.2.png``. The chip-level
+read of the abstracts is the record Chip-level read of the abstract, with
+its runs on the recorded build in ``abstract_read_release_1.2.txt``. In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.

@@ -118,7 +118,13 @@ Weaknesses that remain:
   release 1.0's ECO balances the chains' last flops.
 * The router loses the access point of one untouched pin per attempt in each
   ECO round (cause not found); it costs attempts, not the result.
-* The abstract has not been read by a chip-level tool.
+* The flow's abstract, which releases 1.0 and 1.1 hand off, opens each pin
+  by the minimum spacing only, and OpenROAD's detailed router finds no
+  access point on it (`DRT-0073`). Release 1.2's hand-off abstract opens
+  the pins to the 72 nm wide-metal spacing; a chip-level trial with it
+  routes all 943 signal pins with no router marker. Chip-level timing and
+  DRC of a merged layout were not run (run record Chip-level read of the
+  abstract).
 * The worst setup path at SS (+11.6 ps), from the core reset synchronizer
   `u_core_reset_sync.rst` to a payload clock gate's enable, is release 1.0's;
   it is the first path to work on for a faster speed grade.
@@ -138,7 +144,8 @@ does not contain it. `rumur` (Debian) is needed only for `make model`.
 | `make signoff` | all three releases from the RTL to the GDS, their own checks and hand-off views, and `signoff run` of the three configurations; fails at the end if any own check failed |
 | `make eco-src` to `eco-final` | release 1.1's ECO stage step by step in `build/eco/` (physical design notes, section Functional ECO of release 1.1) |
 | `make hidden-cut-survey` to `hidden-cut-final` | release 1.2's stage step by step in `build/hidden_cut/` (physical design notes, section Metal-only ECO of release 1.2) |
-| `make views` | hand-off views in `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode) |
+| `make views` | release 1.0's views in `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode) |
+| `make hidden-cut-handoff` | release 1.2's hand-off set in `build/hidden_cut/handoff/`: its views, with the abstract opened for a chip-level router |
 | `make model`, `make formal` | Murphi models of the fill protocol, and SBY proofs with their faulted copies (outside CI) |
 
 `build/` is not committed, and each stage is redone when the content of its
