@@ -140,7 +140,8 @@ hidden-cut-checks: hidden-cut-final
 	$(MAKE) --no-print-directory hidden-cut-clear-fails || failed="$$failed hidden-cut-clear-fails"; \
 	$(MAKE) --no-print-directory hidden-cut-drc-rest || failed="$$failed hidden-cut-drc-rest"; \
 	$(MAKE) --no-print-directory hidden-cut-drc-rest-fails || failed="$$failed hidden-cut-drc-rest-fails"; \
-	for check in hidden-cut-handoff hidden-cut-abstract-read hidden-cut-abstract-read-fails; do \
+	for check in hidden-cut-handoff hidden-cut-abstract-read hidden-cut-abstract-read-fails hidden-cut-abstract-drc \
+		hidden-cut-abstract-drc-fails hidden-cut-abstract-connect-fails; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release 1.2 own checks failed:$$failed"; exit 1; fi
@@ -246,3 +247,148 @@ hidden-cut-abstract-read-fails: $(HANDOFF)/vti.lef
 .PHONY: abstract-read
 abstract-read:
 	$(call abstract_read,$(ABSTRACT),$(ABSTRACT_OUT))
+# chip-level DRC and connectivity of release 1.2's hand-off abstract
+# The chip that hidden-cut-abstract-read routed is merged with the block's
+# GDS under u_vti, and the flow's KLayout deck runs on windows of about 10 um
+# across the block's boundary, at every pin and at the supply stripes' ends
+# and middles. Each window runs once more without the chip's shapes, so that
+# a marker can be told from the block's own; markers of the stock rules
+# (eco/drc_stock_rules.txt) are counted and not judged, any other fails.
+# The same windows carry the connectivity check: the chip's wire of every
+# signal pin and the chip's strap on every supply stripe must touch the
+# block's drawn metal, since the block's GDS draws its ports on the pin
+# datatype only. The filter stand-in has no layout and is merged empty.
+ABSTRACT_ROUTED := $(HIDDEN)/abstract_read/routed.odb
+ABSTRACT_DRC := $(HIDDEN)/abstract_drc
+ABSTRACT_DRC_FAILS := $(HIDDEN)/abstract_drc_fails
+ABSTRACT_CONNECT_FAILS := $(HIDDEN)/abstract_connect_fails
+ABSTRACT_DRC_JOBS ?= 4
+ABSTRACT_DRC_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/vti.lef \
+	$(HIDDEN)/abstract_read/texture_filter_stand_in.lef
+ABSTRACT_DRC_SCRIPT := python3 $(VTI_ROOT)/scripts/abstract_merge_drc.py
+ABSTRACT_DRC_INPUTS = --def $(1) --gds $(HIDDEN)/final.gds --lef $(ABSTRACT_DRC_LEFS) \
+	--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --pins $(3)/pins.txt --windows $(2) --out $(3)
+
+.PHONY: hidden-cut-abstract-drc hidden-cut-abstract-drc-fails hidden-cut-abstract-connect-fails abstract-drc-run
+
+# hidden-cut-abstract-read routes the chip; these rules never do
+$(ABSTRACT_ROUTED):
+	@echo "$@ is missing: run hidden-cut-abstract-read first"; exit 1
+
+# abstract_drc_chip ROUTED OUT: the chip's DEF and the block's pins, their
+# nets and the stripes
+define abstract_drc_chip
+	@[ $(1) -nt $(HANDOFF)/vti.lef ] || (echo "$(1) is older than $(HANDOFF)/vti.lef: run hidden-cut-abstract-read"; exit 1)
+	rm -rf $(2) && mkdir -p $(2)
+	ROUTED=$(1) OUT=$(2) $(OPENROAD) $(VTI_ROOT)/scripts/abstract_merge_drc.tcl > $(2)/chip.log 2>&1 \
+		|| (tail -20 $(2)/chip.log; exit 1)
+	grep "^abstract drc:\|^FAIL" $(2)/chip.log
+	$(ABSTRACT_DRC_SCRIPT) windows $(2)/pins.txt > $(2)/windows.txt
+endef
+
+# abstract_drc_clip DEF WINDOWS OUT
+define abstract_drc_clip
+	$(ABSTRACT_DRC_SCRIPT) clip $(ABSTRACT_DRC_INPUTS) > $(3)/clip.log 2>&1 || (tail -5 $(3)/clip.log; exit 1)
+	grep "^abstract drc:" $(3)/clip.log
+endef
+
+# abstract_connect DEF WINDOWS OUT REPORT [--part]
+# Pins of qi_lod[0..3] are left unconnected inside the block and are listed
+# in tests/cases/abstract_unconnected_pins.txt; any other pin without block
+# metal fails.
+define abstract_connect
+	$(ABSTRACT_DRC_SCRIPT) connect --def $(1) --lef $(ABSTRACT_DRC_LEFS) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--pins $(3)/pins.txt --windows $(2) --allow $(VTI_ROOT)/tests/cases/abstract_unconnected_pins.txt \
+		--out $(3) --report $(4).txt $(5) > $(4).log 2>&1
+endef
+
+# abstract_drc_deck RUNS OUT
+# The deck asks for 8 threads; each run gets one, so that the jobs share the
+# cores. A run's exit status goes to a file, and judge fails a window whose
+# run has none or a bad one.
+define abstract_drc_deck
+	xargs -r -P $(ABSTRACT_DRC_JOBS) -L 1 sh -c 'cd $(2) && klayout -b -r deck.lydrc -rd in_gds=$$0.gds \
+		-rd report_file=$$0.lyrdb > $$0.log 2>&1; echo $$? > $$0.status' < $(1)
+endef
+
+# abstract_drc DEF WINDOWS OUT, with OUT clipped
+define abstract_drc
+	sed 's/^threads([0-9]*)/threads(1)/' $(PLATFORM_DIR)/drc/asap7.lydrc > $(3)/deck.lydrc
+	grep -q '^threads(1)' $(3)/deck.lydrc
+	$(call abstract_drc_deck,$(3)/runs.txt,$(3))
+	$(ABSTRACT_DRC_SCRIPT) wide $(ABSTRACT_DRC_INPUTS) > $(3)/wide.log 2>&1 || (tail -5 $(3)/wide.log; exit 1)
+	$(call abstract_drc_deck,$(3)/wide_runs.txt,$(3))
+	$(ABSTRACT_DRC_SCRIPT) judge --windows $(2) --stock $(VTI_ROOT)/eco/drc_stock_rules.txt --out $(3)
+endef
+
+# The connectivity step runs first and its verdict waits for the deck, so
+# that one run reports both.
+hidden-cut-abstract-drc: $(ABSTRACT_ROUTED) $(HIDDEN)/final.gds
+	$(call abstract_drc_chip,$<,$(ABSTRACT_DRC))
+	$(call abstract_drc_clip,$(ABSTRACT_DRC)/chip.def,$(ABSTRACT_DRC)/windows.txt,$(ABSTRACT_DRC))
+	$(call abstract_connect,$(ABSTRACT_DRC)/chip.def,$(ABSTRACT_DRC)/windows.txt,$(ABSTRACT_DRC),$(ABSTRACT_DRC)/connect); \
+		echo $$? > $(ABSTRACT_DRC)/connect.status
+	grep -v "^Warning\|^open \|^short " $(ABSTRACT_DRC)/connect.log; grep -m 8 "^open \|^short " $(ABSTRACT_DRC)/connect.log || true
+	$(call abstract_drc,$(ABSTRACT_DRC)/chip.def,$(ABSTRACT_DRC)/windows.txt,$(ABSTRACT_DRC))
+	@[ "$$(cat $(ABSTRACT_DRC)/connect.status)" = 0 ] && grep -q "^abstract connect: passed" $(ABSTRACT_DRC)/connect.log \
+		|| (echo "hidden-cut-abstract-drc: the connectivity check failed (abstract_drc/connect.txt)"; exit 1)
+
+# the same must refuse a copy of the chip's DEF with one more M4 wire on
+# qi_u[0]'s net, in the pin's opening and 16 nm from the block's wire of
+# qi_u[1] above it, on the one window that holds it
+hidden-cut-abstract-drc-fails: $(ABSTRACT_ROUTED) $(HIDDEN)/final.gds
+	$(call abstract_drc_chip,$<,$(ABSTRACT_DRC_FAILS))
+	awk 'FNR == NR { if ($$1 == "pin" && $$2 == "qi_u[0]") { x1 = $$4 + 0.02; x2 = $$4 + 0.32; y = $$7 + 0.044 } next } \
+		/^NETS / { nets = 1 } \
+		nets && /^    - qi_u\[0\] \(/ { net = 1 } \
+		net && / ;$$/ { sub(/ ;$$/, ""); print; printf "      NEW M4 ( %d %d 0 ) ( %d * 0 ) ;\n", x1 * 1000 + 0.5, y * 1000 + 0.5, x2 * 1000 + 0.5; net = 0; next } \
+		{ print }' $(ABSTRACT_DRC_FAILS)/pins.txt $(ABSTRACT_DRC_FAILS)/chip.def > $(ABSTRACT_DRC_FAILS)/chip_extra.def
+	! cmp -s $(ABSTRACT_DRC_FAILS)/chip.def $(ABSTRACT_DRC_FAILS)/chip_extra.def
+	awk 'FNR == NR { if ($$1 == "pin" && $$2 == "qi_u[0]") { x = $$4 + 0.17; y = $$7 + 0.044 } next } \
+		!/^#/ && $$2 <= x && x < $$4 && $$3 <= y && y < $$5 { print; exit }' \
+		$(ABSTRACT_DRC_FAILS)/pins.txt $(ABSTRACT_DRC_FAILS)/windows.txt > $(ABSTRACT_DRC_FAILS)/windows_extra.txt
+	@if $(MAKE) --no-print-directory abstract-drc-run ABSTRACT_DRC_DEF=$(ABSTRACT_DRC_FAILS)/chip_extra.def \
+		ABSTRACT_DRC_WINDOWS=$(ABSTRACT_DRC_FAILS)/windows_extra.txt ABSTRACT_DRC_OUT=$(ABSTRACT_DRC_FAILS) \
+		> $(HIDDEN)/abstract_drc_fails.log 2>&1; then \
+		echo "hidden-cut-abstract-drc-fails: the extra wire passed"; exit 1; \
+	fi; grep "^FAIL\|^    judged rule\|^      at " $(HIDDEN)/abstract_drc_fails.log; \
+	if [ $$(grep -c "^    judged rule" $(HIDDEN)/abstract_drc_fails.log) -ne 1 ] \
+		|| ! grep -q "^    judged rule M4.S.1: .*, [1-9][0-9]* not in the block's own run" $(HIDDEN)/abstract_drc_fails.log; then \
+		echo "hidden-cut-abstract-drc-fails: failed, but not on the extra wire's M4.S.1 alone"; exit 1; \
+	fi
+
+abstract-drc-run:
+	$(call abstract_drc_clip,$(ABSTRACT_DRC_DEF),$(ABSTRACT_DRC_WINDOWS),$(ABSTRACT_DRC_OUT))
+	$(call abstract_drc,$(ABSTRACT_DRC_DEF),$(ABSTRACT_DRC_WINDOWS),$(ABSTRACT_DRC_OUT))
+
+# the connectivity check must refuse a copy of the chip's DEF whose M5 wire
+# to fb_valid on the south edge ends 60 nm short, on the one window that
+# holds the pin, where the chip's own DEF passes
+hidden-cut-abstract-connect-fails: $(ABSTRACT_ROUTED) $(HIDDEN)/final.gds
+	$(call abstract_drc_chip,$<,$(ABSTRACT_CONNECT_FAILS))
+	awk 'FNR == NR { if ($$1 == "pin" && $$2 == "fb_valid") { x1 = $$4 * 1000; y1 = $$5 * 1000; x2 = $$6 * 1000; y2 = $$7 * 1000 } next } \
+		/^NETS / { nets = 1 } \
+		nets && $$1 == "-" { net = ($$2 == "fb_valid") } \
+		net && $$2 == "ROUTED" && $$3 == "M5" && $$4 == "(" && $$10 == "*" && $$5 >= x1 && $$5 <= x2 \
+			&& $$11 >= y1 && $$11 <= y2 && $$6 < $$11 { $$11 -= 60 } \
+		{ print }' $(ABSTRACT_CONNECT_FAILS)/pins.txt $(ABSTRACT_CONNECT_FAILS)/chip.def > $(ABSTRACT_CONNECT_FAILS)/chip_short.def
+	@[ $$(diff $(ABSTRACT_CONNECT_FAILS)/chip.def $(ABSTRACT_CONNECT_FAILS)/chip_short.def | grep -c "^>") -eq 1 ] \
+		|| (echo "hidden-cut-abstract-connect-fails: no one M5 wire of fb_valid ends in its pin from the south"; exit 1)
+	diff $(ABSTRACT_CONNECT_FAILS)/chip.def $(ABSTRACT_CONNECT_FAILS)/chip_short.def | grep "^[<>]"
+	awk 'FNR == NR { if ($$1 == "pin" && $$2 == "fb_valid") { x1 = $$4; y1 = $$5; x2 = $$6; y2 = $$7 } next } \
+		!/^#/ && $$2 + 0.5 <= x1 && x2 <= $$4 - 0.5 && $$3 + 0.5 <= y1 && y2 <= $$5 - 0.5 { print; exit }' \
+		$(ABSTRACT_CONNECT_FAILS)/pins.txt $(ABSTRACT_CONNECT_FAILS)/windows.txt > $(ABSTRACT_CONNECT_FAILS)/windows_extra.txt
+	test -s $(ABSTRACT_CONNECT_FAILS)/windows_extra.txt
+	$(call abstract_drc_clip,$(ABSTRACT_CONNECT_FAILS)/chip.def,$(ABSTRACT_CONNECT_FAILS)/windows_extra.txt,$(ABSTRACT_CONNECT_FAILS))
+	$(call abstract_connect,$(ABSTRACT_CONNECT_FAILS)/chip.def,$(ABSTRACT_CONNECT_FAILS)/windows_extra.txt,$(ABSTRACT_CONNECT_FAILS),$(ABSTRACT_CONNECT_FAILS)/connect,--part) \
+		|| (grep -v "^Warning" $(ABSTRACT_CONNECT_FAILS)/connect.log; echo "hidden-cut-abstract-connect-fails: the chip's own DEF fails on this window"; exit 1)
+	grep "^abstract connect:" $(ABSTRACT_CONNECT_FAILS)/connect.log
+	@if $(call abstract_connect,$(ABSTRACT_CONNECT_FAILS)/chip_short.def,$(ABSTRACT_CONNECT_FAILS)/windows_extra.txt,$(ABSTRACT_CONNECT_FAILS),$(ABSTRACT_CONNECT_FAILS)/connect_short,--part); then \
+		echo "hidden-cut-abstract-connect-fails: the short wire passed"; exit 1; \
+	fi; grep "^open \|^short \|^FAIL\|^no block metal" $(ABSTRACT_CONNECT_FAILS)/connect_short.log; \
+	if [ $$(grep -c "^open \|^short " $(ABSTRACT_CONNECT_FAILS)/connect_short.log) -ne 1 ] \
+		|| ! grep -q "^open pin fb_valid at .*: gap [0-9.]* um$$" $(ABSTRACT_CONNECT_FAILS)/connect_short.log \
+		|| [ $$(grep -c "^FAIL" $(ABSTRACT_CONNECT_FAILS)/connect_short.log) -ne 1 ] \
+		|| ! grep -q "^FAIL abstract connect: open pins 1$$" $(ABSTRACT_CONNECT_FAILS)/connect_short.log; then \
+		echo "hidden-cut-abstract-connect-fails: failed, but not on fb_valid alone"; exit 1; \
+	fi
