@@ -78,6 +78,16 @@ table says otherwise. A bad case that passes fails the target.
        (``scripts/abstract_chip_read.tcl``)
      - the abstract with ``qi_u[0]`` under an M4 obstruction
        (``hidden-cut-abstract-read-fails``)
+   * - ``hidden-cut-abstract-drc``
+     - the routed trial chip streamed with the block's GDS: the flow's deck
+       on 57 windows across the block's boundary, no judged marker from the
+       chip's shapes, and the chip's metal of every signal pin and supply
+       stripe touching the block's drawn metal
+       (``scripts/abstract_merge_drc.py``); fails on release 1.2, a listed
+       miss
+     - one more chip M4 wire 16 nm from a block wire
+       (``hidden-cut-abstract-drc-fails``), and a chip wire to ``fb_valid``
+       60 nm short (``hidden-cut-abstract-connect-fails``)
    * - ``hidden-cut-drc-rest``
      - the flow's KLayout deck on each window of
        ``eco/hidden_cut_drc_rest.txt``, no marker of a rule that sign-off

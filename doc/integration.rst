@@ -521,6 +521,41 @@ the notch and the chip's M7 straps on the stripes, and routes all 943
 signal pins with no marker of the detailed router; the flow's abstract
 stops that router (run record Chip-level read of the abstract).
 
+The block's GDS draws each signal port's rectangle on the pin purpose only
+(M4 40/251, M5 50/251), and the block's wire covers only the inner part of
+it, while the abstract gives the whole 84 nm rectangle. A chip wire that
+ends on the outer part is therefore open, and on the north edges it also
+breaks M5.S.2. Until each port's rectangle is drawn as metal, a chip wire
+must run into the block's outline as far as the drawn metal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Drawn metal from the edge
+   * - south
+     - M5
+     - 16 nm in, to the rectangle's inner end
+   * - north
+     - M5
+     - 42 nm in
+   * - notch's south edge
+     - M5
+     - 62 nm in
+   * - west
+     - M4
+     - 60 nm in
+   * - notch's west edge
+     - M4
+     - 66 nm in
+
+The pins of ``qi_lod[0..3]`` have no metal in the block, since the block
+never reads those inputs. The chip-level trial of ``make
+hidden-cut-abstract-drc`` found 542 of the 943 pins open this way; the
+item stands in ``signoff/pending`` as ``abstract_pin_metal_release_1.2`` and
+holds for releases 1.0 and 1.1 too.
+
 Open items
 ----------
 
@@ -564,8 +599,10 @@ are an open item of the sign-off tool (run record Hidden cut ECO (release
 Release 1.2's hand-off abstract has been read by one chip-level tool,
 OpenROAD, in a trial chip with a stand-in of the filter (run record
 Chip-level read of the abstract). The chip's M7 straps on the stripes and
-the routes to every signal pin passed there, but chip-level timing, the
-IR drop of a chip grid and DRC or LVS of a merged layout were not run. The
+the routes to every signal pin passed there. Merged with the block's GDS,
+the straps connect every stripe, but 542 pins are open (above). Chip-level
+timing, the IR drop of a chip grid and DRC or LVS of the whole merged
+layout were not run. The
 abstract's ``SIZE`` is the bounding box, so OpenROAD's ``place_macro`` takes
 the filter in the notch only with ``-allow_overlap``, and
 ``check_placement`` does not compare blocks at all; the trial compares the

@@ -926,8 +926,19 @@ obstruction, the filter's shapes collide with the block's, a strap is wider
 than its stripe or crosses the obstruction, a stripe has no strap along its
 length, the detailed router stops or leaves a marker, or a net is not one
 piece reaching every terminal. Its bad case covers the pin ``qi_u[0]`` with
-an M4 obstruction (``hidden-cut-abstract-read-fails``). The run record
-Chip-level read of the abstract gives the results.
+an M4 obstruction (``hidden-cut-abstract-read-fails``).
+
+``make hidden-cut-abstract-drc`` streams that routed trial chip with the
+block's GDS and runs the flow's deck on 57 windows across the block's
+boundary, each with and without the chip's shapes, and checks that the
+chip's metal of every signal pin and supply stripe touches the block's
+drawn metal. It fails on release 1.2: the GDS draws the ports' rectangles
+on the pin purpose only, and the block's wire covers only 18 to 68 nm of
+each 84 nm rectangle, so 542 pins are open. A new full build keeps clear of
+this at its source when the GDS step also draws each port's rectangle as
+metal of its net, or when the router's wire to each port is extended to the
+die's edge. Neither is done, since release 1.0's scripts stay as they are.
+The run record Chip-level read of the abstract gives the results.
 
 Stack checks
 ------------

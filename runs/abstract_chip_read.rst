@@ -96,6 +96,84 @@ passes in 27 s:
 ``check-views`` passes on the hand-off set. The runs on the recorded build
 are in ``abstract_read_release_1.2.txt``.
 
+Merged layout
+-------------
+
+The router's clean result says that the abstract can be routed, not that
+the chip's wires meet the block's layout. ``make hidden-cut-abstract-drc``
+(``scripts/abstract_merge_drc.tcl`` and ``scripts/abstract_merge_drc.py``)
+writes the routed trial chip's DEF, streams it with KLayout with the
+block's GDS under ``u_vti`` and the filter stand-in empty, and cuts 57
+windows of 10 um across the block's boundary: 3 on the west edge, 3 on the
+notch's west edge, 23 on the south edge, 12 on the notch's south edge and
+12 on the north edge, which hold all 943 signal pins and every stripe end,
+and 4 at the stripes' middles. The flow's deck runs on each window twice,
+with and without the chip's shapes, so that a marker can be told from the
+block's own, and markers of the rules that the block's sign-off draws list
+as a stock block's are counted and not judged. A connectivity step then
+asks, for every signal pin and every stripe, whether the chip's metal of
+that net touches the block's drawn metal on the pin's layer.
+
+It fails. The block's GDS draws each signal port's rectangle on the pin
+purpose only (M4 40/251, M5 50/251), and the block's own wire covers only
+the inner part of the 84 nm rectangle, while the abstract, like the port,
+gives the whole rectangle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Drawn metal in the rectangle
+     - Connected in the trial
+     - Open (gap)
+   * - south (M5)
+     - 397
+     - inner 68 nm
+     - 397, end to end
+     - 0
+   * - north (M5)
+     - 100
+     - inner 42 nm
+     - 0
+     - 100 (30 nm)
+   * - notch south (M5)
+     - 121
+     - inner 22 nm
+     - 0
+     - 121 (35 nm)
+   * - west (M4)
+     - 205
+     - inner 24 nm
+     - 0
+     - 201 (48 nm), 4 with no metal (``qi_lod[0..3]``)
+   * - notch west (M4)
+     - 120
+     - inner 18 nm
+     - 0
+     - 120 (48 nm)
+
+The chip router ends its wires on the undrawn outer part, so 542 of the 943
+pins are open in the merged layout. The deck sees the 221 north and
+notch-south ones as M5.S.2 (442 distinct markers, two edges each, all
+from the chip; the windows' counts add up to 480, since neighbouring
+windows overlap) and cannot see the others, whose gaps are legal spacings. No other
+judged marker comes from the chip, and the straps connect every stripe in
+all 110 windows that the stripes cross. The four pins of ``qi_lod[0..3]``,
+inputs that the block never reads, have no metal in the block and are
+listed in ``tests/cases/abstract_unconnected_pins.txt``. The same holds for
+releases 1.0 and 1.1, whose GDS draws the ports the same way.
+
+Cutting the abstract's pins back to the drawn metal was tried on a copy:
+the notch-south pins then keep 22 nm of their 24 nm width in depth, and the
+detailed router finds no access point on ``fo_data[0]`` (``DRT-0073``). So
+the fix belongs in the layout: each port's rectangle drawn as metal of its
+net, which changes release 1.2's GDS and needs a new sign-off run and new
+DRC draws. It is not started, and the item stands in ``signoff/pending`` as
+``abstract_pin_metal_release_1.2``. Until then a chip wire must reach the
+drawn part of each pin. The run on the recorded build is in
+``abstract_read_release_1.2.txt``.
+
 Placement of the filter in the notch
 ------------------------------------
 
@@ -140,9 +218,22 @@ it before placement:
 A copy with ``qi_u[0]`` moved onto M8 was refused too (``the abstract names
 layer M8``, ``pin qi_u[0] has no shape``). Timing at the chip level (the
 Liberty models and SDC), the IR drop of a chip grid, and DRC or LVS of a
-merged chip layout were not run, so the router's clean result says that the
-abstract is routable, not that the merged layout is clean. The filter
+whole merged chip layout were not run; the merged check covers 57 windows
+along the block's boundary only. The filter
 stand-in is not the real filter. The count of routed nets checks that each
 net's wire is one piece touching every terminal, but leaves the router's
 patch shapes out. Releases 1.0 and 1.1 keep the flow's abstract, which this
 read refuses.
+
+The merged check has two bad cases. ``hidden-cut-abstract-drc-fails`` adds a
+chip M4 wire on ``qi_u[0]``'s net 16 nm from the block's wire of ``qi_u[1]``
+and must fail on M4.S.1 alone (two markers, the violation's two edges).
+``hidden-cut-abstract-connect-fails`` ends the chip's M5 wire to
+``fb_valid`` 60 nm short; on that pin's window the chip's own DEF must pass
+and the shortened one must fail on that pin alone (``open pin fb_valid ...
+gap 0.060 um``). The supply part of the connectivity step failed as it
+should in a scratch run with one strap taken out, but has no bad case in
+the Makefile, and the step's class of shorts has not been seen to fail. The
+south pins connect end to end only, with no overlap. The connectivity step
+finds a pin's block metal by shape on the pin's layer, so a chip wire that
+reached the pin through a via alone would be reported open.

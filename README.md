@@ -10,9 +10,11 @@ page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 Releases 1.0, 1.1 and 1.2 have SIGNOFF PASS: the recorded build of release
 1.2 from a fresh clone gave it on all three configurations, and its release
-run too. The DRC of every window of the die by sign-off is not complete for
-release 1.2: 18 of the L's 443 windows, which sign-off's draws do not reach,
-are judged by an own stand-in check only, an open item of the tool (open
+run too. Release 1.2 is not signed off as a release, for two open items.
+Sign-off's DRC draws have not yet reached 18 of the L's 443 windows, which
+an own stand-in check judges meanwhile. And a chip-level trial merged with
+the block's GDS shows that the GDS of every release draws only part of each
+signal pin as metal, so a chip wire that ends on the rest is open (open
 items).
 
 ![routed layout of release 1.1; release 1.2 gives the same picture](runs/layout_final_1.1.png)
@@ -72,7 +74,7 @@ figures (`runs/signoff_record_1.2.txt`):
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | SIGNOFF PASS, `--release`, 29 checks, nothing open (`runs/signoff_release_1.0.txt`) |
 | 1.1 | 46044e0 (flow and layout of 4646a03) | release 1.0's database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS on both configurations with every own check (`--record`), then `--release`, 30 checks, nothing open (`runs/signoff_release_1.1.txt`) |
-| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS on all three configurations with every own check, from a fresh clone (`--record`, `runs/signoff_record_1.2.txt`), then `--release`, 30 checks (`runs/signoff_release_1.2.txt`, commit e2aa6de); DRC of every window not complete (open items) |
+| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS on all three configurations with every own check, from a fresh clone (`--record`, `runs/signoff_record_1.2.txt`), then `--release`, 30 checks (`runs/signoff_release_1.2.txt`, commit e2aa6de); not signed off as a release: DRC of every window not complete, pins partly drawn (open items) |
 
 The RTL is frozen at commit aa7934c and the outline at 244.188 x 225.180 um
 (interface specification, section Outline and RTL freeze). Release 1.0's RTL
@@ -88,7 +90,7 @@ in Runs.
 
 ## Open items
 
-`signoff/pending` has one row, an item of the tool:
+`signoff/pending` has two rows, an item of the tool and one of the hand-off:
 
 * `drc_windows_release_1.2` (tool). Sign-off's DRC draws a fifth of the
   die's windows a run, by their content: over the 72 draws named from their
@@ -102,6 +104,17 @@ in Runs.
   no marker of a rule that sign-off judges, and stands in for them
   (`runs/drc_seeds_release_1.2.txt`, `runs/drc_rest_release_1.2.txt`, run
   record Hidden cut ECO (release 1.2), section DRC draws).
+
+* `abstract_pin_metal_release_1.2`. The GDS of every release draws each
+  signal port's 84 nm rectangle on the pin purpose only, and the block's wire
+  covers only its inner 18 to 68 nm, while the abstract gives the whole
+  rectangle. In a chip-level trial merged with the block's GDS (`make
+  hidden-cut-abstract-drc`), the chip's wires of 542 of the 943 signal pins
+  end where no metal is drawn: those pins are open, and the deck flags 221
+  of them (M5.S.2, 442 markers). The fix, each port's rectangle drawn as
+  metal, changes the GDS and needs a new sign-off run and new DRC draws; it
+  is not started. Until then a chip wire must reach the drawn part of each
+  pin (integration notes, section Release 1.2).
 
 Weaknesses that remain:
 
@@ -121,10 +134,9 @@ Weaknesses that remain:
 * The flow's abstract, which releases 1.0 and 1.1 hand off, opens each pin
   by the minimum spacing only, and OpenROAD's detailed router finds no
   access point on it (`DRT-0073`). Release 1.2's hand-off abstract opens
-  the pins to the 72 nm wide-metal spacing; a chip-level trial with it
-  routes all 943 signal pins with no router marker. Chip-level timing and
-  DRC of a merged layout were not run (run record Chip-level read of the
-  abstract).
+  the pins to the 72 nm wide-metal spacing, and a chip-level trial routes
+  all 943 signal pins with it with no router marker (run record Chip-level
+  read of the abstract). Chip-level timing was not run.
 * The worst setup path at SS (+11.6 ps), from the core reset synchronizer
   `u_core_reset_sync.rst` to a payload clock gate's enable, is release 1.0's;
   it is the first path to work on for a faster speed grade.
