@@ -107,21 +107,72 @@
 #   build/signoff/drc12_seed_102
 #   build/signoff/drc12_seed_105
 #   build/signoff/drc12_seed_99
+#   build/signoff/drc12_seed_106
+#   build/signoff/drc12_seed_108
+#   build/signoff/drc12_seed_111
+#   build/signoff/drc12_seed_107
+#   build/signoff/drc12_seed_112
+#   build/signoff/drc12_seed_110
+#   build/signoff/drc12_seed_109
+#   build/signoff/drc12_seed_115
+#   build/signoff/drc12_seed_116
+#   build/signoff/drc12_seed_113
+#   build/signoff/drc12_seed_114
+#   build/signoff/drc12_seed_117
+#   build/signoff/drc12_seed_118
+#   build/signoff/drc12_seed_119
+#   build/signoff/drc12_seed_121
+#   build/signoff/drc12_seed_122
+#   build/signoff/drc12_seed_120
+#   build/signoff/drc12_seed_124
+#   build/signoff/drc12_seed_123
+#   build/signoff/drc12_seed_125
+#   build/signoff/drc12_seed_126
+#   build/signoff/drc12_seed_129
+#   build/signoff/drc12_seed_127
+#   build/signoff/drc12_seed_128
+#   build/signoff/drc12_seed_130
+#   build/signoff/drc12_seed_131
+#   build/signoff/drc12_seed_132
+#   build/signoff/drc12_seed_133
+#   build/signoff/drc12_seed_135
+#   build/signoff/drc12_seed_134
+#   build/signoff/drc12_seed_136
+#   build/signoff/drc12_seed_137
+#   build/signoff/drc12_seed_138
+#   build/signoff/drc12_seed_139
+#   build/signoff/drc12_seed_140
+#   build/signoff/drc12_seed_141
+#   build/signoff/drc12_seed_142
+#   build/signoff/drc12_seed_143
+#   build/signoff/drc12_seed_145
+#   build/signoff/drc12_seed_144
+#   build/signoff/drc12_seed_146
+#   build/signoff/drc12_seed_147
+#   build/signoff/drc12_seed_148
+#   build/signoff/drc12_seed_151
+#   build/signoff/drc12_seed_150
+#   build/signoff/drc12_seed_149
+#   build/signoff/drc12_seed_153
+#   build/signoff/drc12_seed_152
+#   build/signoff/drc12_seed_154
+#   build/signoff/drc12_seed_155
+#   build/signoff/drc12_seed_156
+#   build/signoff/drc12_seed_157
+#   build/signoff/drc12_seed_158
+#   build/signoff/drc12_seed_159
+#   build/signoff/drc12_seed_160
+#   build/signoff/drc12_seed_161
+#   build/signoff/drc12_seed_162
+#   build/signoff/drc12_seed_164
+#   build/signoff/drc12_seed_163
+#   build/signoff/drc12_seed_167
+#   build/signoff/drc12_seed_166
+#   build/signoff/drc12_seed_165
+#   build/signoff/drc12_seed_168
 0 1
 3 22
-6 14
-6 16
-6 22
 10 15
 10 16
-11 20
-15 1
-15 2
-15 7
 19 2
 19 7
-19 8
-23 2
-24 4
-24 5
-24 10
