@@ -589,8 +589,8 @@ release 1.1's final DEF came out byte for byte identical to their recorded
 builds' (``runs/signoff_record_1.2.txt``), and ``signoff run
 signoff/vti_hidden_cut.toml --release`` on that build gave SIGNOFF PASS, 30
 checks passed (``runs/signoff_release_1.2.txt``). For chip integration's DRC over the whole die: sign-off's draws on
-release 1.2 (106 runs, all clean) reached 425 of the 443 windows of 9.77 x
-9.79 um that touch the L; the 18 others, under the SRAM macros and along the
+release 1.2 (169 runs, all clean) reached 437 of the 443 windows of 9.77 x
+9.79 um that touch the L; the 6 others, under the SRAM macros and along the
 die's edges, were checked with the flow's KLayout deck by the project's own
 ``make hidden-cut-drc-rest``, which found no marker of a judged rule, and
 are an open item of the sign-off tool (run record Hidden cut ECO (release

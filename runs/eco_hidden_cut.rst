@@ -271,9 +271,10 @@ its own ``--out``; each draw's layout folder and window GDS were deleted once
 Seeds 3, 4, 7 and 9, which drew the V1.S.2 marker on release 1.1, ran first
 and passed. The result of every draw is in ``runs/drc_seeds_release_1.2.txt``:
 the full run's draw, the same default draw again in a lane, and seeds 2 to
-105, 106 runs, all passed with no marker of a judged rule. Seeds 43 to 105 ran
-from 16:06 to 21:36 UTC on 27 December in up to seven lanes, about 28
-minutes a draw on two threads. Seeds 25 to 27 were
+168, 169 runs, all passed with no marker of a judged rule. Seeds 43 to 105 ran
+from 16:06 to 21:36 UTC on 27 December and seeds 106 to 168 from 21:50 UTC
+to 02:25 UTC on 28 December, in up to seven lanes, about 28 minutes a draw
+on two threads. Seeds 25 to 27 were
 stopped by hand at their start to change the lane script and ran again;
 seeds 29 and 30 were ended by the kernel's out-of-memory killer while two
 wide runs of the stand-in check (below) took 8 GB each, and ran again.
@@ -308,19 +309,20 @@ them).
 Windows the draws do not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draws do not pick windows evenly. In the 72 draws named from their
-window GDS files (the full run and seeds 29, 30 and 37 to 105;
+The draws do not pick windows evenly. In the 135 draws named from their
+window GDS files (the full run and seeds 29, 30 and 37 to 168;
 ``scripts/drc_window_rates.py``), the 73 windows with no logic cell (fill,
-taps and decaps not counted) came up 0.021 times a draw each, the 111 with
-fewer than 50 logic cells 0.035 times, against 0.368 for the 259 windows
+taps and decaps not counted) came up 0.023 times a draw each, the 111 with
+fewer than 50 logic cells 0.034 times, against 0.368 for the 259 windows
 with 200 to 399. After 43 runs 43 windows were left, 35 of them with no
-logic cell; after 106 runs 18 are left, all with no logic cell: under the
-SRAM macros (columns 6, 10 and 11 in the upper half, 15 and 19 in the lower
-half) and along the die's edges (row 22 at the top, columns 0, 23 and 24)
-(``eco/hidden_cut_drc_rest.txt``). At
-0.021 a draw each, drawing each of the 18 once would take some 170 further
-draws (the sum of 1 / (k x 0.021) for k = 1 to 18), more if their own rate
-is lower, at about one core-hour each, some 170 core-hours. This is
+logic cell; after 106 runs 18 were left and after 169 runs 6 are left, all
+with no logic cell: under the SRAM macros (column 10 in the upper half, 19
+in the lower half) and along the die's edges (0 1 and 3 22)
+(``eco/hidden_cut_drc_rest.txt``). At 0.023 a draw each, drawing each of
+the 6 once would take some 107 further draws (the sum of 1 / (k x 0.023)
+for k = 1 to 6), more if their own rate is lower, at about one core-hour
+each, some 107 core-hours. The 63 draws after seed 105 reached 12 of the 18
+windows then left, about what that rate predicts. This is
 an item of the tool, in ``signoff/pending`` as ``drc_windows_release_1.2``
 with a reason starting 'tool:'.
 
@@ -351,13 +353,17 @@ rule, and its bad case failed on the one V1.S.2 marker. With the list of
 the 18 windows left after 99 runs (commit 8eb2902; seeds 99 to 105 then drew none of them) it passed on the
 development build and, at 21:04 to 21:06 UTC, on the recorded build, with
 no marker of a judged rule, and its bad case failed again on the one V1.S.2
-marker (``runs/drc_rest_release_1.2.txt``). Its first wide runs took all five
+marker. With the list of the 6 windows left after 169 runs (commit
+f798945) it passed on the development build and, at 02:28 to 02:30 UTC on
+28 December, on the recorded build, with no marker of a judged rule, and
+its bad case failed again on the one V1.S.2 marker
+(``runs/drc_rest_release_1.2.txt``). Its first wide runs took all five
 front-end layers 31 um round, ran for over 30 minutes and 8 GB each, and
 were stopped by hand; with the gates 3 um round, each takes about 25
 seconds.
 
-Over the 106 runs, 425 of the 443 windows of the L were drawn at least once
-(certainly named), and the 18 others are the stand-in check's
+Over the 169 runs, 437 of the 443 windows of the L were drawn at least once
+(certainly named), and the 6 others are the stand-in check's
 (``eco/hidden_cut_drc_rest.txt``). The earlier counts, 392 of 575 here and
 351 of 575 for release 1.1 (``runs/drc_seeds_release_1.1.txt``), came from
 the rounded centres and are superseded; release 1.1's draws were not named

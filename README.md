@@ -11,7 +11,7 @@ with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 Releases 1.0, 1.1 and 1.2 have SIGNOFF PASS: the recorded build of release
 1.2 from a fresh clone gave it on all three configurations, and its release
 run too. Release 1.2 is not signed off as a release, for two open items.
-Sign-off's DRC draws have not yet reached 18 of the L's 443 windows, which
+Sign-off's DRC draws have not yet reached 6 of the L's 443 windows, which
 an own stand-in check judges meanwhile. And a chip-level trial merged with
 the block's GDS shows that the GDS of every release draws only part of each
 signal pin as metal, so a chip wire that ends on the rest is open (open
@@ -39,7 +39,7 @@ are estimates.
 | Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF |
 | Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell), no pin over | as release 1.1 |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 105 further draws, 425 of the L's 443 windows drawn (see the open items), clean |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 168 further draws, 437 of the L's 443 windows drawn (see the open items), clean |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place | 54,986 um2, every pin and cell in place |
 | Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) | none (`check-layers`) |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% | 14.3% and 12.1% |
@@ -93,13 +93,13 @@ in Runs.
 `signoff/pending` has two rows, an item of the tool and one of the hand-off:
 
 * `drc_windows_release_1.2` (tool). Sign-off's DRC draws a fifth of the
-  die's windows a run, by their content: over the 72 draws named from their
-  window GDS, windows with no logic cell came up 0.021 times a draw, those
+  die's windows a run, by their content: over the 135 draws named from their
+  window GDS, windows with no logic cell came up 0.023 times a draw, those
   with 200 to 399 logic cells 0.368 times (`scripts/drc_window_rates.py`).
-  106 runs on release 1.2 (the full run, its default draw again and seeds 2
-  to 105, all clean) reached 425 of the L's 443 windows. The 18 others hold
+  169 runs on release 1.2 (the full run, its default draw again and seeds 2
+  to 168, all clean) reached 437 of the L's 443 windows. The 6 others hold
   no logic cell (under the macros and along the edges); reaching each once
-  would take some 170 more draws, about 170 core-hours. The own check `make
+  would take some 107 more draws, about 107 core-hours. The own check `make
   hidden-cut-drc-rest` runs the flow's KLayout deck on those windows, finds
   no marker of a rule that sign-off judges, and stands in for them
   (`runs/drc_seeds_release_1.2.txt`, `runs/drc_rest_release_1.2.txt`, run
