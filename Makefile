@@ -16,6 +16,7 @@ include models/model.mk
 include formal/formal.mk
 include eco/eco.mk
 include eco/hidden_cut.mk
+include eco/pin_metal.mk
 
 # own quick tests
 test:
@@ -35,12 +36,14 @@ early: $(BUILD)/global_place.odb
 
 ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorplan-fails eco-test eco-bench
 
-# full sign-off on releases 1.0, 1.1 and 1.2
+# full sign-off on releases 1.0, 1.1, 1.2 and 1.3
 # Release 1.0's sign-off run goes on in the background while the ECO stage
 # builds release 1.1 from release 1.0's final database and release 1.0's own
 # checks run. Release 1.1's run then goes on while its own checks run and
 # the metal-only ECO builds release 1.2 from release 1.1's final database,
-# and release 1.2's run goes on while its own checks run. Each check runs
+# and release 1.2's run goes on while its own checks run and the pin metal
+# stage builds release 1.3 from release 1.2's final database, whose run goes
+# on while its own checks run. Each check runs
 # even when one before it fails, and the target fails if any of them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
@@ -56,6 +59,7 @@ signoff: $(BUILD)/final.gds layout-final
 	done; \
 	eco_run=""; \
 	hidden_run=""; \
+	pin_run=""; \
 	if ! echo "$$failed" | grep -q eco-final; then \
 		signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/vti_feedback_enable $(SIGNOFF_ARGS) \
 			> build/signoff_vti_feedback_enable.log 2>&1 & eco_run=$$!; \
@@ -64,6 +68,13 @@ signoff: $(BUILD)/final.gds layout-final
 			signoff run $(HIDDEN_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/vti_hidden_cut $(SIGNOFF_ARGS) \
 				> build/signoff_vti_hidden_cut.log 2>&1 & hidden_run=$$!; \
 			$(MAKE) --no-print-directory hidden-cut-checks || failed="$$failed hidden-cut-checks"; \
+			if $(MAKE) --no-print-directory pin-metal-final; then \
+				signoff run $(PINM_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/vti_pin_metal $(SIGNOFF_ARGS) \
+					> build/signoff_vti_pin_metal.log 2>&1 & pin_run=$$!; \
+				$(MAKE) --no-print-directory pin-metal-checks || failed="$$failed pin-metal-checks"; \
+			else \
+				failed="$$failed pin-metal-final"; \
+			fi; \
 		else \
 			failed="$$failed hidden-cut-final"; \
 		fi; \
@@ -71,10 +82,12 @@ signoff: $(BUILD)/final.gds layout-final
 	wait $$run || failed="$$failed signoff"; \
 	if [ -n "$$eco_run" ]; then wait $$eco_run || failed="$$failed signoff-eco"; else failed="$$failed signoff-eco"; fi; \
 	if [ -n "$$hidden_run" ]; then wait $$hidden_run || failed="$$failed signoff-hidden-cut"; else failed="$$failed signoff-hidden-cut"; fi; \
-	for log in build/signoff_vti.log build/signoff_vti_feedback_enable.log build/signoff_vti_hidden_cut.log; do \
+	if [ -n "$$pin_run" ]; then wait $$pin_run || failed="$$failed signoff-pin-metal"; else failed="$$failed signoff-pin-metal"; fi; \
+	for log in build/signoff_vti.log build/signoff_vti_feedback_enable.log build/signoff_vti_hidden_cut.log \
+		build/signoff_vti_pin_metal.log; do \
 		if [ -f $$log ]; then cat $$log; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf build/vti build/orfs build/signoff build/eco build/hidden_cut
+	rm -rf build/vti build/orfs build/signoff build/eco build/hidden_cut build/pin_metal

@@ -99,7 +99,11 @@ hidden-cut: $(HIDDEN)/hidden_cut_open.odb
 
 # release 1.2's final database, GDS, pictures and views, by release 1.0's
 # rules with this stage's build folder, as for release 1.1
-HIDDEN_SUB := $(MAKE) --no-print-directory BUILD=$(HIDDEN) FINAL_INPUT=hidden_cut_open CHECKS=$(HIDDEN)/checks \
+# Release 1.3's rules (eco/pin_metal.mk) run the hand-off and chip-level
+# rules below in a make of their own, with HIDDEN set to their build folder
+# and HIDDEN_FINAL_INPUT to their stage.
+HIDDEN_FINAL_INPUT := hidden_cut_open
+HIDDEN_SUB := $(MAKE) --no-print-directory BUILD=$(HIDDEN) FINAL_INPUT=$(HIDDEN_FINAL_INPUT) CHECKS=$(HIDDEN)/checks \
 	SCAN_CHAINS=$(ECO)/feedback_enable_chains.txt FLOORPLAN_ODB=$(HIDDEN)/final.odb FORMAL_BUILD=$(HIDDEN)/formal
 
 hidden-cut-final: eco-final
@@ -205,6 +209,11 @@ $(HANDOFF)/vti.lef: $(HIDDEN_STAMPS)/abstract
 	mv $@.part $@
 
 hidden-cut-handoff: hidden-cut-final
+	$(MAKE) --no-print-directory handoff-set
+
+# the hand-off set of the release in $(HIDDEN), once its final database is built
+.PHONY: handoff-set
+handoff-set:
 	$(HIDDEN_SUB) views
 	$(MAKE) --no-print-directory $(HANDOFF)/vti.lef
 	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do ln -f ../views/$$view $$view; done
