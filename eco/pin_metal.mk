@@ -6,7 +6,8 @@ PINM_CONFIG := signoff/vti_pin_metal.toml
 PINM_START := $(VTI_ROOT)/build/hidden_cut/final.odb
 PINM_ALLOW := $(VTI_ROOT)/tests/cases/abstract_unconnected_pins.txt
 
-.PHONY: pin-metal pin-metal-final pin-metal-checks pin-metal-drawn pin-metal-drawn-fails pin-metal-handoff \
+.PHONY: pin-metal pin-metal-final pin-metal-checks pin-metal-drawn pin-metal-drawn-fails pin-metal-windows \
+	pin-metal-windows-fails pin-metal-drc-rest pin-metal-handoff \
 	pin-metal-abstract-read pin-metal-abstract-read-fails pin-metal-abstract-drc pin-metal-abstract-drc-fails \
 	pin-metal-abstract-connect-fails pin-metal-signoff
 
@@ -67,6 +68,37 @@ pin-metal-drawn-fails: $(HIDDEN)/final.gds
 pin-drawn-run:
 	$(call pin_drawn,$(PIN_DRAWN_DB),$(PIN_DRAWN_GDS),$(PIN_DRAWN_OUT))
 
+# the windows of sign-off's DRC grid in which release 1.3's GDS differs
+# from release 1.2's; a window not named holds the same shapes in both, so
+# release 1.2's clean draws of it stand for release 1.3
+$(PINM_STAMPS)/windows: $(PINM)/final.odb stamp-always
+	$(call content_stamp,$(HIDDEN)/final.gds $(PINM)/final.gds $(VTI_ROOT)/scripts/window_changes.py)
+
+$(PINM)/window_changes.txt: $(PINM_STAMPS)/windows
+	python3 $(VTI_ROOT)/scripts/window_changes.py $(HIDDEN)/final.gds $(PINM)/final.gds $@.part > $(PINM)/window_changes.log 2>&1 \
+		|| (cat $(PINM)/window_changes.log; exit 1)
+	cat $(PINM)/window_changes.log
+	mv $@.part $@
+
+pin-metal-windows: $(PINM)/window_changes.txt
+
+# the same must refuse release 1.0's and release 1.1's GDS, whose cells differ
+pin-metal-windows-fails: $(ECO)/final.gds $(BUILD)/final.gds
+	@if python3 $(VTI_ROOT)/scripts/window_changes.py $(BUILD)/final.gds $(ECO)/final.gds $(PINM)/window_changes_fails.txt \
+		> $(PINM)/window_changes_fails.log 2>&1; then \
+		echo "pin-metal-windows-fails: release 1.0's and 1.1's GDS passed as differing in wires alone"; exit 1; \
+	fi; cat $(PINM)/window_changes_fails.log; \
+	grep -q "^window_changes: the top cells' instances differ$$" $(PINM)/window_changes_fails.log \
+		|| (echo "pin-metal-windows-fails: failed, but not on the instances"; exit 1)
+
+# The windows that sign-off's draws on release 1.2 did not reach, which hold
+# the same shapes in release 1.3 (pin-metal-windows), get the flow's KLayout
+# deck on release 1.3's GDS too, as hidden-cut-drc-rest does on release 1.2's.
+pin-metal-drc-rest: $(PINM)/window_changes.txt
+	@if grep -v '^#' $(VTI_ROOT)/eco/hidden_cut_drc_rest.txt | grep -qxFf - $(PINM)/window_changes.txt; then \
+		echo "pin-metal-drc-rest: a window of the list differs from release 1.2"; exit 1; fi
+	$(call drc_rest,$(PINM)/final.gds,$(VTI_ROOT)/eco/hidden_cut_drc_rest.txt,$(PINM)/drc_rest)
+
 # the hand-off set and the chip-level trial of release 1.3, by release 1.2's
 # rules (eco/hidden_cut.mk) on this stage's folder
 pin-metal-handoff: pin-metal-final
@@ -83,7 +115,8 @@ pin-metal-checks: pin-metal-final
 	for check in $(HIDDEN_OWN_CHECKS); do \
 		$(PINM_SUB) $$check || failed="$$failed $$check"; \
 	done; \
-	for check in pin-metal-drawn pin-metal-drawn-fails pin-metal-handoff pin-metal-abstract-read \
+	for check in pin-metal-drawn pin-metal-drawn-fails pin-metal-windows pin-metal-windows-fails pin-metal-drc-rest \
+		pin-metal-handoff pin-metal-abstract-read \
 		pin-metal-abstract-read-fails pin-metal-abstract-drc pin-metal-abstract-drc-fails \
 		pin-metal-abstract-connect-fails; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
