@@ -6,7 +6,7 @@ PINM_CONFIG := signoff/vti_pin_metal.toml
 PINM_START := $(VTI_ROOT)/build/hidden_cut/final.odb
 PINM_ALLOW := $(VTI_ROOT)/tests/cases/abstract_unconnected_pins.txt
 
-.PHONY: pin-metal pin-metal-final pin-metal-checks pin-metal-drawn pin-metal-drawn-fails pin-metal-windows \
+.PHONY: pin-metal pin-metal-final pin-metal-checks pin-metal-drawn pin-metal-drawn-fails pin-metal-closeup pin-metal-windows \
 	pin-metal-windows-fails pin-metal-drc-rest pin-metal-handoff \
 	pin-metal-abstract-read pin-metal-abstract-read-fails pin-metal-abstract-drc pin-metal-abstract-drc-fails \
 	pin-metal-abstract-connect-fails pin-metal-signoff
@@ -37,7 +37,19 @@ pin-metal-final: hidden-cut-final
 	$(MAKE) --no-print-directory $(PINM)/pin_metal.odb
 	cp -p $(STAMPS)/platform $(PINM_STAMPS)/platform
 	$(PINM_SUB) final gds layout-final
-	$(MAKE) --no-print-directory pin-metal-drawn
+	$(MAKE) --no-print-directory pin-metal-drawn pin-metal-closeup
+
+# close-ups of release 1.2's and release 1.3's GDS at south pins on M5: drawn
+# metal filled, pin shapes outlined, the die's edge as a line
+pin-metal-closeup: $(PINM)/closeup_1.2.png $(PINM)/closeup_1.3.png
+
+$(PINM)/closeup_1.2.png: $(HIDDEN)/final.gds $(VTI_ROOT)/eco/pin_metal_closeup.py
+	GDS=$< LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PNG=$@ LAYER=M5 X=216.6 Y=0.15 HALF=0.25 \
+		klayout -zz -r $(VTI_ROOT)/eco/pin_metal_closeup.py
+
+$(PINM)/closeup_1.3.png: $(PINM)/final.gds $(VTI_ROOT)/eco/pin_metal_closeup.py
+	GDS=$< LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PNG=$@ LAYER=M5 X=216.6 Y=0.15 HALF=0.25 \
+		klayout -zz -r $(VTI_ROOT)/eco/pin_metal_closeup.py
 
 # every signal port's rectangle drawn in full on its layer in the GDS, but
 # for the unread inputs that tests/cases/abstract_unconnected_pins.txt lists
