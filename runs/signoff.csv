@@ -53,3 +53,21 @@ vti_hidden_cut,setup_slack_ns,0.011598
 vti_hidden_cut,synth_cells,88284
 vti_hidden_cut,timed_endpoints,128708
 vti_hidden_cut,wire_length_um,964326
+vti_pin_metal,bench_hit_latency_cycles,11
+vti_pin_metal,bench_lookups_per_kcycle,4000
+vti_pin_metal,bench_workload_end_ns,2960
+vti_pin_metal,bench_workload_start_ns,1058
+vti_pin_metal,cell_area_um2,16971.4
+vti_pin_metal,core_area_um2,54480.5
+vti_pin_metal,die_area_um2,54986.3
+vti_pin_metal,excepted_endpoints,52916
+vti_pin_metal,exceptions,9
+vti_pin_metal,hold_slack_ns,0.00532
+vti_pin_metal,lookups_g_per_s,4.24178
+vti_pin_metal,max_delays_ns,4.243
+vti_pin_metal,period_ns,0.943
+vti_pin_metal,power_mw,147.328
+vti_pin_metal,setup_slack_ns,0.011598
+vti_pin_metal,synth_cells,88284
+vti_pin_metal,timed_endpoints,128708
+vti_pin_metal,wire_length_um,964326
