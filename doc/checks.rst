@@ -11,8 +11,9 @@ Where they run
 
 ``make signoff`` runs each own check on release 1.0, again on release 1.1
 (``make eco-checks``, on the patched RTL for ``check-xprop`` and ``formal``),
-and on release 1.2's database (``make hidden-cut-checks``, whose RTL is
-release 1.1's). It runs every own check even when one before it fails, and
+on release 1.2's database (``make hidden-cut-checks``, whose RTL is
+release 1.1's), and on release 1.3's (``make pin-metal-checks``, which runs
+release 1.2's checks and the chip-level trial on ``build/pin_metal/``). It runs every own check even when one before it fails, and
 fails at the end if any of them failed.
 
 Each check has a bad case that it must refuse, in ``tests/cases/`` unless the
@@ -66,11 +67,12 @@ table says otherwise. A bad case that passes fails the target.
        or of cell layout that the abstracts leave out
        (``eco/hidden_cut_query.tcl``)
      - release 1.1's final database (``hidden-cut-clear-fails``)
-   * - ``hidden-cut-handoff`` (its last step)
-     - ``check-views`` on release 1.2's hand-off set
+   * - ``hidden-cut-handoff``, ``pin-metal-handoff`` (their last step)
+     - ``check-views`` on release 1.2's and release 1.3's hand-off sets
      - as ``check-views``
-   * - ``hidden-cut-abstract-read``
-     - a chip-level OpenROAD session reads release 1.2's hand-off abstract
+   * - ``hidden-cut-abstract-read``, ``pin-metal-abstract-read``
+     - a chip-level OpenROAD session reads release 1.2's (release 1.3's)
+       hand-off abstract
        with a stand-in of the filter in the notch: no layer above M7, no pin
        under the obstruction, no shape of the filter on the block's, the
        chip's M7 straps on every stripe and no wider, every signal net
@@ -84,10 +86,27 @@ table says otherwise. A bad case that passes fails the target.
        chip's shapes, and the chip's metal of every signal pin and supply
        stripe touching the block's drawn metal
        (``scripts/abstract_merge_drc.py``); fails on release 1.2, a listed
-       miss
+       miss, and passes on release 1.3 (``pin-metal-abstract-drc``)
      - one more chip M4 wire 16 nm from a block wire
        (``hidden-cut-abstract-drc-fails``), and a chip wire to ``fb_valid``
        60 nm short (``hidden-cut-abstract-connect-fails``)
+   * - ``pin-metal-drawn``
+     - every signal port's rectangle of the final database covered in full
+       by the GDS's pin shape and by drawn metal of its layer, but for the
+       unread inputs of ``tests/cases/abstract_unconnected_pins.txt``
+       (``scripts/port_boxes.tcl``, ``scripts/check_pin_metal.py``)
+     - release 1.2's GDS, which draws the ports on the pin purpose only
+       (``pin-metal-drawn-fails``)
+   * - ``pin-metal-windows``
+     - the top cells' instances and every other cell of release 1.2's and
+       release 1.3's GDS equal, and the windows of sign-off's grid in which
+       the top cells' shapes differ named (``scripts/window_changes.py``)
+     - release 1.0's and release 1.1's GDS, whose instances differ
+       (``pin-metal-windows-fails``)
+   * - ``pin-metal-drc-rest``
+     - ``hidden-cut-drc-rest`` on release 1.3's GDS, after a check that none
+       of its windows differs from release 1.2's
+     - as ``hidden-cut-drc-rest``
    * - ``hidden-cut-drc-rest``
      - the flow's KLayout deck on each window of
        ``eco/hidden_cut_drc_rest.txt``, no marker of a rule that sign-off
@@ -117,3 +136,11 @@ judges. The list is written by ``scripts/drc_windows.py`` from the draws'
 run folders: every window of the L that holds layout and that no draw
 reached. The check does not replace sign-off's DRC and does
 not make release 1.2's DRC complete.
+
+Release 1.3 changes release 1.2's GDS in 19 windows only, all of them
+drawn by sign-off's runs on release 1.3; ``make pin-metal-windows`` names
+them and shows that every other window holds the same shapes in both
+releases. ``make pin-metal-drc-rest`` runs the same stand-in on release
+1.3's GDS for the same list, and first fails if a window of the list is
+one that release 1.3 changed. That is the tool's item
+``drc_windows_release_1.3``.

@@ -554,7 +554,36 @@ The pins of ``qi_lod[0..3]`` have no metal in the block, since the block
 never reads those inputs. The chip-level trial of ``make
 hidden-cut-abstract-drc`` found 542 of the 943 pins open this way; the
 item stands in ``signoff/pending`` as ``abstract_pin_metal_release_1.2`` and
-holds for releases 1.0 and 1.1 too.
+holds for releases 1.0 and 1.1 too. Release 1.3 removes it.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the GDS only where the ports are. On release 1.2's
+final database it draws each signal port's rectangle as metal of the
+port's net, so that a chip wire that ends anywhere on a pin meets the
+block's metal (939 rectangles, 618 on M5 and 321 on M4; ``qi_lod[0..3]``
+keep none). Ports, pin shapes and places, the outline, the netlist, every
+cell's place, fill and the clock tree are those of release 1.2, and so are
+the abstract, the netlist view, the SDC and the register map. Sign-off's
+slack, clock, electrical, power and IR drop items read the same as release
+1.2's, item for item (run record Pin metal (release 1.3)). The edge-by-edge
+guidance of release 1.2 above does not apply to release 1.3.
+
+``make signoff`` builds release 1.3 after release 1.2 and writes its views
+from ``build/pin_metal/final.odb`` into ``build/pin_metal/views/``, and its
+hand-off set into ``build/pin_metal/handoff/`` (``make pin-metal-handoff``)
+with the abstract opened as for release 1.2. In the chip-level trial merged
+with release 1.3's GDS (``make pin-metal-abstract-drc``) the chip's wires
+of all 939 pins with block metal touch it, with no open pin, no short and
+no marker of a judged rule in the 57 windows, and every supply stripe
+connects.
+
+For chip integration's DRC over the whole die: release 1.3's GDS differs
+from release 1.2's in 19 of the die's windows of sign-off's grid
+(``make pin-metal-windows``). Sign-off's draws on release 1.3 reached all
+19, and the other windows hold the same shapes as in release 1.2, whose
+draws and stand-in check are given under Open items.
 
 Open items
 ----------
@@ -595,6 +624,20 @@ die's edges, were checked with the flow's KLayout deck by the project's own
 ``make hidden-cut-drc-rest``, which found no marker of a judged rule, and
 are an open item of the sign-off tool (run record Hidden cut ECO (release
 1.2), section DRC draws).
+
+Release 1.3 is recorded: ``make pin-metal-signoff SIGNOFF_ARGS=--record``
+in the same fresh clone at commit 459b122, on the recorded build of releases
+1.0 to 1.2, gave SIGNOFF PASS with every own check passed
+(``runs/signoff_record_1.3.txt``, record commit 5d29a5b), and ``signoff
+run signoff/vti_pin_metal.toml --release`` on that build at commit b52cdf7
+gave SIGNOFF PASS, 30 checks passed with the record within its tolerance
+(``runs/signoff_release_1.3.txt``). Release 1.3 is the release for chip
+integration to build with; its hand-off set is ``build/pin_metal/handoff/``.
+For DRC over the whole die, release 1.3 changes 19 windows, which its own
+draws reached, all clean; every other window holds release 1.2's shapes,
+and the same 6 windows that release 1.2's draws did not reach are checked
+by ``make pin-metal-drc-rest`` on release 1.3's GDS (run record Pin metal
+(release 1.3), section DRC draws).
 
 Release 1.2's hand-off abstract has been read by one chip-level tool,
 OpenROAD, in a trial chip with a stand-in of the filter (run record

@@ -934,11 +934,50 @@ boundary, each with and without the chip's shapes, and checks that the
 chip's metal of every signal pin and supply stripe touches the block's
 drawn metal. It fails on release 1.2: the GDS draws the ports' rectangles
 on the pin purpose only, and the block's wire covers only 18 to 68 nm of
-each 84 nm rectangle, so 542 pins are open. A new full build keeps clear of
-this at its source when the GDS step also draws each port's rectangle as
-metal of its net, or when the router's wire to each port is extended to the
-die's edge. Neither is done, since release 1.0's scripts stay as they are.
-The run record Chip-level read of the abstract gives the results.
+each 84 nm rectangle, so 542 pins are open. Release 1.3 draws the
+rectangles (below). The run record Chip-level read of the abstract gives the
+results.
+
+Pin metal of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a metal-only stage on release 1.2's final database
+(``eco/pin_metal.tcl``, ``make pin-metal``). For each signal port whose net
+has wire in the block it adds the port's rectangle, on the port's layer, to
+the net's routed wire as a patch, which the DEF writes as a ``RECT`` and the
+GDS streams as drawn metal: 939 patches, 618 on M5 along the south, north
+and notch-south edges and 321 on M4 along the west and notch-west edges.
+The unread inputs ``qi_lod[0..3]`` have no wire and get none. The nets stay
+regular, so sign-off's routing, DRC and LVS checks judge the patches with
+the rest of each net. No cell, port, pin or other wire changes, and
+``signoff/vti_pin_metal.toml`` holds this in its ``[frozen]`` table against
+release 1.2's database. Its goals allow 939 nets rerouted, one for each
+patch.
+
+The patch adds metal only where the port's own shape already is. The pin is
+84 nm deep and on the port's track, and the block's wire runs along that
+track into the pin, so the patch widens nothing and comes no nearer to
+another net than the pin shape did. The flow's deck, run by the merged
+chip-level check on its 57 windows without the chip's shapes, gave the same
+markers, rule by rule and place by place, on the development build's
+release 1.3 as on the recorded build's release 1.2 (a scratch comparison of
+the two runs' marker files, not part of the project). OpenROAD's ``check_drc`` does not
+see metal that coincides with a fixed port shape, so it cannot judge the
+patches; the flow's KLayout deck and sign-off do.
+
+``make pin-metal-drawn`` checks the result in the GDS: every signal port's
+rectangle, read from the final database by ``scripts/port_boxes.tcl``, must
+be covered in full by the pin shape and by drawn metal of its layer
+(``scripts/check_pin_metal.py``, layer numbers from the technology's layer
+map). It refuses release 1.2's GDS. The hand-off set of release 1.3 is
+``build/pin_metal/handoff/`` (``make pin-metal-handoff``), written by
+release 1.2's rules with the abstract opened to the wide-metal spacing as
+above.
+
+A new full build keeps clear of the gap at its source when its GDS step
+draws each port's rectangle as metal of its net, as this stage does after
+the fact, or when the detailed router's wire to each port runs to the die's
+edge. Neither is in release 1.0's scripts, which stay as they are.
 
 Stack checks
 ------------

@@ -169,8 +169,9 @@ the notch-south pins then keep 22 nm of their 24 nm width in depth, and the
 detailed router finds no access point on ``fo_data[0]`` (``DRT-0073``). So
 the fix belongs in the layout: each port's rectangle drawn as metal of its
 net, which changes release 1.2's GDS and needs a new sign-off run and new
-DRC draws. It is not started in the project, and the item stands in
-``signoff/pending`` as ``abstract_pin_metal_release_1.2``. A prototype run
+DRC draws, so it is release 1.3 and not a change of release 1.2; for
+release 1.2 the item stands in ``signoff/pending`` as
+``abstract_pin_metal_release_1.2``. A prototype run
 by hand outside the project, on a copy of release 1.2's final database
 (scripts not committed), added each port's rectangle as a patch of its
 net's routed wire (939 shapes, ``qi_lod[0..3]`` left out), streamed the GDS
@@ -178,8 +179,10 @@ with the flow's command, and ran this check's steps on it: 939 pins
 connected, 0 open, no judged marker, and the block alone gave the same
 markers as the released GDS in all 57 windows. OpenROAD's own DRC check did
 not see the added metal at all, since it coincides with the fixed port
-shapes, so only the KLayout deck judged it. A full-block DRC, LVS and
-sign-off run of that layout were not done. Until then a chip wire must reach the
+shapes, so only the KLayout deck judged it. Release 1.3 is that change,
+made a stage of the project on release 1.2's database, with its own
+sign-off run and DRC draws; the same read and merged check pass on it (run
+record Pin metal (release 1.3)). For release 1.2 a chip wire must reach the
 drawn part of each pin. The run on the recorded build is in
 ``abstract_read_release_1.2.txt``.
 

@@ -453,6 +453,14 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - none, DRC (default draw) and LVS clean
      - 23,658
+   * - Release 1.3 stage (pin metal), sign-off run on the development build, a08124a
+     - sign-off (29 checks passed, record not yet written)
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.32 (FF)
+     - 0
+     - none, DRC and LVS clean; 939 nets rerouted (one patch each), no cell changed
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -471,8 +479,9 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the seventeen rows before the last four, and Hidden cut ECO
-(release 1.2) the last four.
+describes the seventeen rows before the last four, Hidden cut ECO
+(release 1.2) the four after them, and Pin metal (release 1.3) the rows
+from there on.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
@@ -497,7 +506,12 @@ windows they do not reach ``drc_rest_release_1.2.txt``, and close-ups of
 release 1.1's and 1.2's GDS at the clock gate's cut
 ``layout_closeup_1.1.png`` and ``layout_closeup_1.2.png``. The chip-level
 read of the abstracts is the record Chip-level read of the abstract, with
-its runs on the recorded build in ``abstract_read_release_1.2.txt``. In the cell pictures registers are coloured by unit: front end blue,
+its runs on the recorded build in ``abstract_read_release_1.2.txt``. For
+release 1.3 the development build's run is ``signoff_development_1.3.txt``,
+the recorded run ``signoff_record_1.3.txt``, its release run
+``signoff_release_1.3.txt``, the DRC draws ``drc_seeds_release_1.3.txt``,
+and close-ups of release 1.2's and 1.3's GDS at south pins
+``layout_pins_1.2.png`` and ``layout_pins_1.3.png``. In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.

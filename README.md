@@ -10,21 +10,24 @@ page tables whose feedback is enabled. The block is one flat level on ASAP7
 with the metal stack cut at M7, at 1.06 GHz (943 ps), with 21 SRAM macros.
 Releases 1.0, 1.1 and 1.2 have SIGNOFF PASS: the recorded build of release
 1.2 from a fresh clone gave it on all three configurations, and its release
-run too. Release 1.2 is not signed off as a release, for two open items.
-Sign-off's DRC draws have not yet reached 6 of the L's 443 windows, which
-an own stand-in check judges meanwhile. And a chip-level trial merged with
-the block's GDS shows that the GDS of every release draws only part of each
-signal pin as metal, so a chip wire that ends on the rest is open (open
-items).
+run too. A chip-level trial merged with the block's GDS showed that the GDS
+of those releases draws only part of each signal pin as metal, so a chip
+wire that ends on the rest is open. Release 1.3 draws every signal pin as
+metal of its net and changes nothing else; it is the release to hand off
+(verdict under Releases). Sign-off's DRC draws have not reached 6 of the
+L's 443 windows, the same in releases 1.2 and 1.3, which an own stand-in
+check judges meanwhile (open items).
 
-![routed layout of release 1.1; release 1.2 gives the same picture](runs/layout_final_1.1.png)
+![routed layout of release 1.1; releases 1.2 and 1.3 give the same picture](runs/layout_final_1.1.png)
 
 ## Targets and results
 
 Figures come from the recorded runs: release 1.0 of commit 1eb2c23
 (`runs/signoff_third_pass_eco_fix.txt`), release 1.1 of 4646a03
 (`runs/signoff_fifth_attempt_1.1.txt`), release 1.2 from `make signoff` in a
-fresh clone at 58b76c7 (`runs/signoff_record_1.2.txt`); each release's
+fresh clone at 58b76c7 (`runs/signoff_record_1.2.txt`), release 1.3 from
+`make pin-metal-signoff` in that clone at 459b122
+(`runs/signoff_record_1.3.txt`); each release's
 figures are in `runs/signoff.csv` of its release commit. Paths and supplies
 that touch the macros rest on their typical-only views, so those figures
 are estimates.
@@ -68,6 +71,21 @@ figures (`runs/signoff_record_1.2.txt`):
 | worst hold, before and after | at least +4.41 ps | +5.32 ps before and after (FF, the same path) |
 | clock pin slew at TT, before and after | at most 57.281 ps | 54.587 ps before, 54.583 ps after (the same pin) |
 
+Release 1.3 reads as release 1.2 in every row of the targets table: its
+sign-off run's slack, clock, electrical, power and IR drop items are
+release 1.2's item for item, and routing, DRC and LVS pass (run record Pin
+metal (release 1.3)). Its goals, set before its first run, and its figures
+(`runs/signoff_record_1.3.txt`):
+
+| Stage figure | Goal | Release 1.3 |
+|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| nets rerouted | at most 939 | 939, each by its port's patch alone |
+| worst hold | at least +4.41 ps | +5.32 ps (FF, release 1.2's path) |
+| clock pin slew at TT | at most 57.281 ps | 54.583 ps (release 1.2's pin) |
+| signal pins drawn as metal in full (`pin-metal-drawn`) | all but the 4 unread inputs | 939 of 939 |
+| merged chip-level trial (`pin-metal-abstract-drc`) | no open pin, no judged marker | 939 connected, 0 open, 0 judged markers in 57 windows |
+
 ## Releases
 
 | Release | Commit | Content | Verdict |
@@ -75,6 +93,7 @@ figures (`runs/signoff_record_1.2.txt`):
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | SIGNOFF PASS, `--release`, 29 checks, nothing open (`runs/signoff_release_1.0.txt`) |
 | 1.1 | 46044e0 (flow and layout of 4646a03) | release 1.0's database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS on both configurations with every own check (`--record`), then `--release`, 30 checks, nothing open (`runs/signoff_release_1.1.txt`) |
 | 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS on all three configurations with every own check, from a fresh clone (`--record`, `runs/signoff_record_1.2.txt`), then `--release`, 30 checks (`runs/signoff_release_1.2.txt`, commit e2aa6de); not signed off as a release: DRC of every window not complete, pins partly drawn (open items) |
+| 1.3 | 5d29a5b (stage of 459b122) | release 1.2's database with each signal port's rectangle drawn as metal of its net, as a metal-only stage | SIGNOFF PASS from `make pin-metal-signoff` on the recorded build with every own check (`--record`, `runs/signoff_record_1.3.txt`), then `--release`, 30 checks (`runs/signoff_release_1.3.txt`, commit b52cdf7); the release to hand off; sign-off's DRC has not drawn the 6 windows of the tool's item (open items) |
 
 The RTL is frozen at commit aa7934c and the outline at 244.188 x 225.180 um
 (interface specification, section Outline and RTL freeze). Release 1.0's RTL
@@ -83,14 +102,18 @@ is the patch `eco/feedback_enable.patch` and an ECO stage in `eco/` on
 release 1.0's final database, signed off by `signoff/vti_feedback_enable.toml`.
 Release 1.2 is a metal-only ECO on release 1.1's final database
 (`eco/hidden_cut*`), signed off by `signoff/vti_hidden_cut.toml`, whose
-`[frozen]` table keeps everything but the wiring with no exception. The run
-records Feedback enable ECO (release 1.1) and Hidden cut ECO (release 1.2)
+`[frozen]` table keeps everything but the wiring with no exception.
+Release 1.3 is a metal-only stage on release 1.2's final database
+(`eco/pin_metal*`), signed off by `signoff/vti_pin_metal.toml` with the same
+`[frozen]` table against release 1.2. The run records Feedback enable ECO
+(release 1.1), Hidden cut ECO (release 1.2) and Pin metal (release 1.3)
 give the stages, their attempts and their draws; the table of every run is
 in Runs.
 
 ## Open items
 
-`signoff/pending` has two rows, an item of the tool and one of the hand-off:
+`signoff/pending` has three rows, two items of the tool and one of
+release 1.2's hand-off:
 
 * `drc_windows_release_1.2` (tool). Sign-off's DRC draws a fifth of the
   die's windows a run, by their content: over the 135 draws named from their
@@ -105,16 +128,27 @@ in Runs.
   (`runs/drc_seeds_release_1.2.txt`, `runs/drc_rest_release_1.2.txt`, run
   record Hidden cut ECO (release 1.2), section DRC draws).
 
-* `abstract_pin_metal_release_1.2`. The GDS of every release draws each
-  signal port's 84 nm rectangle on the pin purpose only, and the block's wire
-  covers only its inner 18 to 68 nm, while the abstract gives the whole
-  rectangle. In a chip-level trial merged with the block's GDS (`make
-  hidden-cut-abstract-drc`), the chip's wires of 542 of the 943 signal pins
-  end where no metal is drawn: those pins are open, and the deck flags 221
-  of them (M5.S.2, 442 markers). The fix, each port's rectangle drawn as
-  metal, changes the GDS and needs a new sign-off run and new DRC draws; it
-  is not started. Until then a chip wire must reach the drawn part of each
-  pin (integration notes, section Release 1.2).
+* `drc_windows_release_1.3` (tool). Release 1.3's GDS differs from release
+  1.2's in 19 windows (`make pin-metal-windows`). Sign-off's draws on
+  release 1.3 (the full run's default draw and seeds 48, 31, 82, 165
+  and 4, chosen as release 1.2's draws that reached them) reached all 19,
+  and all passed. The other 424
+  windows of the L hold the same shapes as in release 1.2, so release 1.2's
+  draws stand for them; the same 6 windows are left, and `make
+  pin-metal-drc-rest` stands in for them on release 1.3's GDS
+  (`runs/drc_seeds_release_1.3.txt`, run record Pin metal (release 1.3),
+  section DRC draws).
+
+* `abstract_pin_metal_release_1.2`. The GDS of releases 1.0 to 1.2 draws
+  each signal port's 84 nm rectangle on the pin purpose only, and the
+  block's wire covers only its inner 18 to 68 nm, while the abstract gives
+  the whole rectangle. In a chip-level trial merged with release 1.2's GDS
+  (`make hidden-cut-abstract-drc`, a listed miss of `make signoff`), the
+  chip's wires of 542 of the 943 signal pins end where no metal is drawn:
+  those pins are open, and the deck flags 221 of them (M5.S.2, 442
+  markers). Release 1.3 draws the rectangles, and the same trial passes on
+  it; a chip wire to release 1.2 must reach the drawn part of each pin
+  (integration notes, section Release 1.2).
 
 Weaknesses that remain:
 
@@ -133,10 +167,17 @@ Weaknesses that remain:
   ECO round (cause not found); it costs attempts, not the result.
 * The flow's abstract, which releases 1.0 and 1.1 hand off, opens each pin
   by the minimum spacing only, and OpenROAD's detailed router finds no
-  access point on it (`DRT-0073`). Release 1.2's hand-off abstract opens
-  the pins to the 72 nm wide-metal spacing, and a chip-level trial routes
-  all 943 signal pins with it with no router marker (run record Chip-level
-  read of the abstract). Chip-level timing was not run.
+  access point on it (`DRT-0073`). The hand-off abstracts of releases 1.2
+  and 1.3 open the pins to the 72 nm wide-metal spacing, and a chip-level
+  trial routes all 943 signal pins with them with no router marker (run
+  records Chip-level read of the abstract and Pin metal (release 1.3)).
+  Chip-level timing, a chip grid's IR drop and DRC or LVS of the whole
+  merged layout were not run.
+* In each build of release 1.3 so far, the views step streamed the GDS
+  once more from the unchanged database while the sign-off run was going
+  (the same records, dates aside, by `scripts/gds_compare.py`); release
+  1.2's recorded build shows the same file dates. The cause was not found
+  (run record Pin metal (release 1.3)).
 * The worst setup path at SS (+11.6 ps), from the core reset synchronizer
   `u_core_reset_sync.rst` to a payload clock gate's enable, is release 1.0's;
   it is the first path to work on for a faster speed grade.
@@ -153,16 +194,19 @@ does not contain it. `rumur` (Debian) is needed only for `make model`.
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | model tests, bench, mutants, flow through placement and chain stitching, early sign-off, floorplan check, and release 1.1's patched model tests and bench |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make signoff` | all three releases from the RTL to the GDS, their own checks and hand-off views, and `signoff run` of the three configurations; fails at the end if any own check failed |
+| `make signoff` | all four releases from the RTL to the GDS, their own checks and hand-off views, and `signoff run` of the four configurations; fails at the end if any own check failed (release 1.2's merged chip-level trial is a listed miss) |
 | `make eco-src` to `eco-final` | release 1.1's ECO stage step by step in `build/eco/` (physical design notes, section Functional ECO of release 1.1) |
 | `make hidden-cut-survey` to `hidden-cut-final` | release 1.2's stage step by step in `build/hidden_cut/` (physical design notes, section Metal-only ECO of release 1.2) |
 | `make views` | release 1.0's views in `build/vti/views/` (GDS, database, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of each mode) |
-| `make hidden-cut-handoff` | release 1.2's hand-off set in `build/hidden_cut/handoff/`: its views, with the abstract opened for a chip-level router |
+| `make pin-metal`, `pin-metal-final` | release 1.3's stage and its final database, GDS and pictures in `build/pin_metal/` (physical design notes, section Pin metal of release 1.3) |
+| `make pin-metal-signoff` | release 1.3 alone, on built earlier releases: its stage, `signoff run signoff/vti_pin_metal.toml` and its own checks |
+| `make hidden-cut-handoff`, `pin-metal-handoff` | release 1.2's and release 1.3's hand-off sets in `build/hidden_cut/handoff/` and `build/pin_metal/handoff/`: their views, with the abstract opened for a chip-level router |
 | `make model`, `make formal` | Murphi models of the fill protocol, and SBY proofs with their faulted copies (outside CI) |
 
 `build/` is not committed, and each stage is redone when the content of its
 inputs changes. Sign-off reports go to `build/signoff/vti/`,
-`build/signoff/vti_feedback_enable/` and `build/signoff/vti_hidden_cut/`.
+`build/signoff/vti_feedback_enable/`, `build/signoff/vti_hidden_cut/` and
+`build/signoff/vti_pin_metal/`.
 The own checks, which cover what sign-off does not measure, each with a bad
 case it must refuse, are described in Own checks; the integration notes
 describe the views.
@@ -170,6 +214,6 @@ describe the views.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/`, `model/`, `models/` | RTL (top `vti`), self-checking testbench with macro models, reference model (Python), Murphi models |
-| `flow/`, `eco/`, `scripts/` | ORFS configuration, constraints and stages; ECO stages of releases 1.1 and 1.2; reduced-stack platform and own checks |
+| `flow/`, `eco/`, `scripts/` | ORFS configuration, constraints and stages; ECO stages of releases 1.1 to 1.3; reduced-stack platform and own checks |
 | `signoff/`, `doc/`, `runs/` | sign-off configurations, locked limits, open items; plan, interface specification, integration, physical design, checks, models, testbench, design review; run table, records, excerpts, pictures |
 | `formal/`, `tests/` | SBY proofs; pytest of the model and the own checks' bad cases |
