@@ -170,9 +170,9 @@
 #   build/signoff/drc12_seed_166
 #   build/signoff/drc12_seed_165
 #   build/signoff/drc12_seed_168
-0 1
-3 22
-10 15
-10 16
-19 2
-19 7
+#   build/signoff/drc12_seed_356
+#   build/signoff/drc12_seed_375
+#   build/signoff/drc12_seed_388
+#   build/signoff/drc12_seed_408
+#   build/signoff/drc12_seed_434
+#   build/signoff/drc12_seed_437
