@@ -2,9 +2,9 @@ Own checks
 ==========
 
 The machine's ``signoff`` command judges function, logic, layout, decks and
-timing. The project's own scripts cover what it does not measure, and one of
-them stands in where the command cannot serve the design (section Stand-in
-DRC check).
+timing. The project's own scripts cover what it does not measure. One of
+them stood in while the command's DRC draws had not reached every window,
+and is retired now that they have (section Stand-in DRC check).
 
 Where they run
 --------------
@@ -103,14 +103,12 @@ table says otherwise. A bad case that passes fails the target.
        the top cells' shapes differ named (``scripts/window_changes.py``)
      - release 1.0's and release 1.1's GDS, whose instances differ
        (``pin-metal-windows-fails``)
-   * - ``pin-metal-drc-rest``
-     - ``hidden-cut-drc-rest`` on release 1.3's GDS, after a check that none
-       of its windows differs from release 1.2's
-     - as ``hidden-cut-drc-rest``
-   * - ``hidden-cut-drc-rest``
+   * - ``hidden-cut-drc-rest``, ``pin-metal-drc-rest`` (retired, see
+       below)
      - the flow's KLayout deck on each window of
        ``eco/hidden_cut_drc_rest.txt``, no marker of a rule that sign-off
-       judges (``scripts/drc_rest.py``)
+       judges (``scripts/drc_rest.py``); on release 1.3's GDS after a check
+       that none of those windows differs from release 1.2's
      - release 1.1's window with the V1.S.2 marker
        (``hidden-cut-drc-rest-fails``)
 
@@ -123,24 +121,20 @@ Stand-in DRC check
 Sign-off's DRC runs the flow's KLayout deck on a draw of the die's 10 um
 windows, a fifth of them a run, and ``--seed`` draws others. Its draws reach
 windows by their content, and windows with no logic cell (under the macros
-and along the edges) come up far less often than the others, so some windows
-of release 1.2's L were not reached by the draws that were run. That is the
-tool's item ``drc_windows_release_1.2`` in ``signoff/pending``; the README
-gives its current figures and the run record Hidden cut ECO (release 1.2),
-section DRC draws, gives every draw.
+and along the edges) come up far less often than the others, so after 169
+runs on release 1.2, 6 windows of the L were still not reached. While they
+were, the tool's item stood in ``signoff/pending``, and ``make
+hidden-cut-drc-rest`` stood in for those windows only: it cut each window of
+``eco/hidden_cut_drc_rest.txt`` out of release 1.2's GDS, ran the flow's
+KLayout deck on it and failed on any marker of a rule that sign-off judges.
+It passed on the 6 windows on both builds (``runs/drc_rest_release_1.2.txt``),
+and ``make pin-metal-drc-rest`` passed on them in release 1.3's GDS in the
+recorded run of release 1.3. The list is written by ``scripts/drc_windows.py``
+from the draws' run folders: every window of the L that holds layout and
+that no draw reached.
 
-``make hidden-cut-drc-rest`` stands in for those windows only. It cuts each
-window of ``eco/hidden_cut_drc_rest.txt`` out of release 1.2's GDS, runs the
-flow's KLayout deck on it and fails on any marker of a rule that sign-off
-judges. The list is written by ``scripts/drc_windows.py`` from the draws'
-run folders: every window of the L that holds layout and that no draw
-reached. The check does not replace sign-off's DRC and does
-not make release 1.2's DRC complete.
-
-Release 1.3 changes release 1.2's GDS in 19 windows only, all of them
-drawn by sign-off's runs on release 1.3; ``make pin-metal-windows`` names
-them and shows that every other window holds the same shapes in both
-releases. ``make pin-metal-drc-rest`` runs the same stand-in on release
-1.3's GDS for the same list, and first fails if a window of the list is
-one that release 1.3 changed. That is the tool's item
-``drc_windows_release_1.3``.
+Seeds chosen by screening then drew those 6 windows in full sign-off runs,
+all clean (run record Hidden cut ECO (release 1.2), section DRC draws), so
+the list is now empty and the tool's item is closed. Both targets fail on
+an empty list, as a check that cannot run must, so they are no longer
+among the own checks; they serve again if a list of windows is written.

@@ -582,8 +582,8 @@ connects.
 For chip integration's DRC over the whole die: release 1.3's GDS differs
 from release 1.2's in 19 of the die's windows of sign-off's grid
 (``make pin-metal-windows``). Sign-off's draws on release 1.3 reached all
-19, and the other windows hold the same shapes as in release 1.2, whose
-draws and stand-in check are given under Open items.
+19, all clean, and the other windows hold the same shapes as in release
+1.2, whose draws reached every window (Open items).
 
 Open items
 ----------
@@ -618,12 +618,12 @@ release 1.1's final DEF came out byte for byte identical to their recorded
 builds' (``runs/signoff_record_1.2.txt``), and ``signoff run
 signoff/vti_hidden_cut.toml --release`` on that build gave SIGNOFF PASS, 30
 checks passed (``runs/signoff_release_1.2.txt``). For chip integration's DRC over the whole die: sign-off's draws on
-release 1.2 (169 runs, all clean) reached 437 of the 443 windows of 9.77 x
-9.79 um that touch the L; the 6 others, under the SRAM macros and along the
-die's edges, were checked with the flow's KLayout deck by the project's own
-``make hidden-cut-drc-rest``, which found no marker of a judged rule, and
-are an open item of the sign-off tool (run record Hidden cut ECO (release
-1.2), section DRC draws).
+release 1.2 (175 runs, all clean) reached all 443 windows of 9.77 x 9.79 um
+that touch the L. The last 6, under the SRAM macros and along the die's
+edges, were reached by seeds chosen by screening: runs started only until
+their window files were written showed which seeds draw them, and those
+seeds then ran in full (run record Hidden cut ECO (release 1.2), section
+DRC draws).
 
 Release 1.3 is recorded: ``make pin-metal-signoff SIGNOFF_ARGS=--record``
 in the same fresh clone at commit 459b122, on the recorded build of releases
@@ -635,9 +635,8 @@ gave SIGNOFF PASS, 30 checks passed with the record within its tolerance
 integration to build with; its hand-off set is ``build/pin_metal/handoff/``.
 For DRC over the whole die, release 1.3 changes 19 windows, which its own
 draws reached, all clean; every other window holds release 1.2's shapes,
-and the same 6 windows that release 1.2's draws did not reach are checked
-by ``make pin-metal-drc-rest`` on release 1.3's GDS (run record Pin metal
-(release 1.3), section DRC draws).
+which release 1.2's draws cover (run record Pin metal (release 1.3),
+section DRC draws).
 
 Release 1.2's hand-off abstract has been read by one chip-level tool,
 OpenROAD, in a trial chip with a stand-in of the filter (run record

@@ -317,14 +317,15 @@ fewer than 50 logic cells 0.034 times, against 0.368 for the 259 windows
 with 200 to 399. After 43 runs 43 windows were left, 35 of them with no
 logic cell; after 106 runs 18 were left and after 169 runs 6 are left, all
 with no logic cell: under the SRAM macros (column 10 in the upper half, 19
-in the lower half) and along the die's edges (0 1 and 3 22)
-(``eco/hidden_cut_drc_rest.txt``). At 0.023 a draw each, drawing each of
+in the lower half) and along the die's edges (0 1 and 3 22). At 0.023 a
+draw each, drawing each of
 the 6 once would take some 107 further draws (the sum of 1 / (k x 0.023)
 for k = 1 to 6), more if their own rate is lower, at about one core-hour
 each, some 107 core-hours. The 63 draws after seed 105 reached 12 of the 18
 windows then left, about what that rate predicts. This is
 an item of the tool, in ``signoff/pending`` as ``drc_windows_release_1.2``
-with a reason starting 'tool:'.
+with a reason starting 'tool:', until the screened seeds below reached the
+6.
 
 The own check ``make hidden-cut-drc-rest`` stands in for those windows only.
 It runs the flow's KLayout deck (the platform's ``drc/asap7.lydrc``, copied
@@ -363,11 +364,43 @@ were stopped by hand; with the gates 3 um round, each takes about 25
 seconds.
 
 Over the 169 runs, 437 of the 443 windows of the L were drawn at least once
-(certainly named), and the 6 others are the stand-in check's
-(``eco/hidden_cut_drc_rest.txt``). The earlier counts, 392 of 575 here and
-351 of 575 for release 1.1 (``runs/drc_seeds_release_1.1.txt``), came from
-the rounded centres and are superseded; release 1.1's draws were not named
-again.
+(certainly named), and the 6 others were the stand-in check's. The earlier
+counts, 392 of 575 here and 351 of 575 for release 1.1
+(``runs/drc_seeds_release_1.1.txt``), came from the rounded centres and are
+superseded; release 1.1's draws were not named again.
+
+Screened seeds
+~~~~~~~~~~~~~~
+
+A seed's draw depends on the seed and the windows' content only: the same
+seed drew the same windows on release 1.2 and on release 1.3, whose
+changed windows hold the same cells (run record Pin metal (release 1.3)),
+and the check writes all 115 window GDS files in its first two to three
+minutes, before the deck runs on any of them. So the seeds were screened
+before they were drawn. A scratch lane script, not in the project, started
+``signoff run signoff/vti_hidden_cut.toml -j 2 --only drc --seed N`` for
+each seed, waited for the 115 window files, named them with
+``scripts/drc_windows.py``'s own naming (a scratch wrapper that reads the
+window files without the run's report), stopped that run by its process
+and deleted its folder. Seed 150, screened first, gave the same 115
+windows as its full draw. Seeds 300 to 458 (159 seeds, ten lanes, 04:58 to
+05:51 UTC on 28 December) were screened; six of them drew the 6 windows:
+seed 356 window 10 15, seed 375 window 0 1, seed 388 window 10 16, seed 408
+windows 19 2 and 19 7, and seeds 434 and 437 window 3 22. None of the
+screened runs is counted as a draw. Those six seeds then ran in full
+(``signoff run signoff/vti_hidden_cut.toml -j 2 --only drc --seed N``, own
+``--out``, 05:29 to 06:16 UTC), as every other draw. Each passed with no
+marker of a judged rule, and ``scripts/drc_windows.py`` named the target
+windows from each draw's window files: 175 runs in all, and every one of
+the 443 windows of the L drawn at least once
+(``runs/drc_seeds_release_1.2.txt``). The rates above count only the draws
+of seeds that were not chosen by screening.
+
+``eco/hidden_cut_drc_rest.txt`` is now empty, so the stand-in check fails
+on it and has left the own checks, and the tool's item
+``drc_windows_release_1.2`` has left ``signoff/pending``. Each screening
+run was stopped by its own process id; one left a deck's marker file
+behind in its deleted folder, which was removed.
 
 Build from a fresh clone
 ------------------------

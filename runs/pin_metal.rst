@@ -148,8 +148,10 @@ database, and these:
   release 1.0's GDS with release 1.1's, whose cells differ, and must stop on
   the instances (``pin-metal-windows-fails``).
 * ``pin-metal-drc-rest``: the stand-in DRC of release 1.2's six windows
-  that no draw reached, on release 1.3's GDS; it first fails if one of them
-  differs from release 1.2.
+  that no draw had then reached, on release 1.3's GDS; it first fails if
+  one of them differs from release 1.2. It passed in the recorded run (6
+  windows, no marker of a judged rule) and has since left the own checks,
+  as the draws reached those windows (below).
 * The hand-off set (``pin-metal-handoff``, release 1.2's rules on
   ``build/pin_metal/``) and its chip-level trial
   (``pin-metal-abstract-read``, ``pin-metal-abstract-drc`` and their bad
@@ -228,13 +230,16 @@ one of the 19, and all passed:
    window 5 0: 48, 82, 165      window 15 11: seeds 48, 165
                                 window 22 0: seed 165
 
+Seeds 169 to 174 then ran on release 1.3 in the same lanes, all clean,
+and reached none of the six windows that release 1.2's 169 draws had left.
 The other 424 windows of the L hold the same shapes in both releases
 (``make pin-metal-windows``), so release 1.2's clean draws of them stand
-for release 1.3. The six windows that no draw reached on release 1.2 are
-among them; ``make pin-metal-drc-rest`` runs the stand-in on them in
-release 1.3's GDS. Further seeds from 169 on ran on release 1.3 in the same
-lanes, to reach those six; ``runs/drc_seeds_release_1.3.txt`` gives every
-draw and its result.
+for release 1.3. Those six are among them, and release 1.2's draws of
+screened seeds reached them, all clean (run record Hidden cut ECO (release
+1.2), section DRC draws). Counted together, the draws on release 1.3 and
+release 1.2's draws of unchanged windows reach all 443 windows of the L
+(``runs/drc_seeds_release_1.3.txt``, which gives every draw and its
+result).
 
 Seen and left alone
 -------------------

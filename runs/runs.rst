@@ -461,6 +461,22 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - none, DRC and LVS clean; 939 nets rerouted (one patch each), no cell changed
      - 23,658
+   * - Release 1.3, recorded ``make pin-metal-signoff`` in the fresh clone of the recorded build (459b122), 5d29a5b (recorded)
+     - sign-off of release 1.3 (SIGNOFF PASS, 29 checks passed) with every own check
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.32 (FF)
+     - 0
+     - none, DRC and LVS clean; 939 of 939 pins connected in the merged chip-level trial; final.def identical to the development build's
+     - 23,658
+   * - Release 1.3, release run ``signoff run signoff/vti_pin_metal.toml --release`` on the recorded build (clone at b52cdf7)
+     - sign-off with the release bars (SIGNOFF PASS, 30 checks passed)
+     - +11.6 (SS)
+     - 0
+     - +20.8 (SS), +5.32 (FF)
+     - 0
+     - none, DRC (default draw) and LVS clean
+     - 23,658
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -502,7 +518,8 @@ are ``signoff_clean_run_1.1.txt`` (2743e06), ``signoff_held_route_1.1.txt``
 ``signoff_development_1.2.txt``, the recorded run of all three releases
 ``signoff_record_1.2.txt``, its release run ``signoff_release_1.2.txt``, the
 DRC draws ``drc_seeds_release_1.2.txt``, the own stand-in check on the
-windows they do not reach ``drc_rest_release_1.2.txt``, and close-ups of
+windows that they had not reached before the screened seeds
+``drc_rest_release_1.2.txt``, and close-ups of
 release 1.1's and 1.2's GDS at the clock gate's cut
 ``layout_closeup_1.1.png`` and ``layout_closeup_1.2.png``. The chip-level
 read of the abstracts is the record Chip-level read of the abstract, with

@@ -13,10 +13,10 @@ Releases 1.0, 1.1 and 1.2 have SIGNOFF PASS: the recorded build of release
 run too. A chip-level trial merged with the block's GDS showed that the GDS
 of those releases draws only part of each signal pin as metal, so a chip
 wire that ends on the rest is open. Release 1.3 draws every signal pin as
-metal of its net and changes nothing else; it is the release to hand off
-(verdict under Releases). Sign-off's DRC draws have not reached 6 of the
-L's 443 windows, the same in releases 1.2 and 1.3, which an own stand-in
-check judges meanwhile (open items).
+metal of its net and changes nothing else; it has SIGNOFF PASS too and is
+the release to hand off. Sign-off's DRC draws have reached every one of the
+L's 443 windows on release 1.2, all clean, and release 1.3's own draws its
+19 changed windows (open items).
 
 ![routed layout of release 1.1; releases 1.2 and 1.3 give the same picture](runs/layout_final_1.1.png)
 
@@ -42,7 +42,7 @@ are estimates.
 | Port register skew | 47.2 ps from the mean | 29.6 ps at SS, 23.8 ps at TT, 22.7 ps at FF (none of 964 over) | 29.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF |
 | Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 307.8 ps at FF and 302.1 ps at SS, 11.0 fF | 302.1 ps at SS, 14.3 fF (a new cell), no pin over | as release 1.1 |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.11% VSS |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 168 further draws, 437 of the L's 443 windows drawn (see the open items), clean |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean, clean | none, clean, clean (see the open items for DRC) | none, clean in the run and in 174 further draws, every one of the L's 443 windows drawn, clean |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2, every pin and release 1.0 cell in place | 54,986 um2, every pin and cell in place |
 | Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) | none (`check-layers`) |
 | Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% | 14.3% and 12.1% |
@@ -60,16 +60,12 @@ Release 1.1's ECO met its goals, set before its first run: 1,757 cells
 added (at most 3,480), 1,369 removed (at most 2,972), none moved, 5,421 nets
 rerouted (at most 5,730), hold +5.32 ps at FF (at least +4.41 ps), clock pin
 slew 54.587 ps at TT (at most 57.281 ps) (run record Feedback enable ECO
-(release 1.1)). Release 1.2's goals, set before its first run, and its
-figures (`runs/signoff_record_1.2.txt`):
-
-| ECO figure | Goal | Release 1.2 |
-|---|---|---|
-| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
-| nets rerouted | at most 2 | 1 (`clknet_leaf_635_core_clk`) |
-| worst setup, before and after | none set | +11.6 ps before and after (SS, the same path) |
-| worst hold, before and after | at least +4.41 ps | +5.32 ps before and after (FF, the same path) |
-| clock pin slew at TT, before and after | at most 57.281 ps | 54.587 ps before, 54.583 ps after (the same pin) |
+(release 1.1)). Release 1.2's ECO met its goals, set before its first run:
+no cell added, removed, moved or resized, 1 net rerouted
+(`clknet_leaf_635_core_clk`, at most 2), hold +5.32 ps at FF and setup
++11.6 ps at SS before and after on the same paths, clock pin slew 54.587 ps
+before and 54.583 ps after (at most 57.281 ps) (`runs/signoff_record_1.2.txt`,
+run record Hidden cut ECO (release 1.2)).
 
 Release 1.3 reads as release 1.2 in every row of the targets table: its
 sign-off run's slack, clock, electrical, power and IR drop items are
@@ -92,8 +88,8 @@ metal (release 1.3)). Its goals, set before its first run, and its figures
 |---|---|---|---|
 | 1.0 | 9ed8582 (layout of 1eb2c23) | the frozen RTL through the full flow and two ECO rounds on the routed block | SIGNOFF PASS, `--release`, 29 checks, nothing open (`runs/signoff_release_1.0.txt`) |
 | 1.1 | 46044e0 (flow and layout of 4646a03) | release 1.0's database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS on both configurations with every own check (`--record`), then `--release`, 30 checks, nothing open (`runs/signoff_release_1.1.txt`) |
-| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS on all three configurations with every own check, from a fresh clone (`--record`, `runs/signoff_record_1.2.txt`), then `--release`, 30 checks (`runs/signoff_release_1.2.txt`, commit e2aa6de); not signed off as a release: DRC of every window not complete, pins partly drawn (open items) |
-| 1.3 | 5d29a5b (stage of 459b122) | release 1.2's database with each signal port's rectangle drawn as metal of its net, as a metal-only stage | SIGNOFF PASS from `make pin-metal-signoff` on the recorded build with every own check (`--record`, `runs/signoff_record_1.3.txt`), then `--release`, 30 checks (`runs/signoff_release_1.3.txt`, commit b52cdf7); the release to hand off; sign-off's DRC has not drawn the 6 windows of the tool's item (open items) |
+| 1.2 | 40c3de9 (flow and layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS on all three configurations with every own check, from a fresh clone (`--record`, `runs/signoff_record_1.2.txt`), then `--release`, 30 checks (`runs/signoff_release_1.2.txt`, commit e2aa6de); every window drawn by DRC, all clean (`runs/drc_seeds_release_1.2.txt`); its GDS draws the signal pins partly, so it is not the release to hand off (open items) |
+| 1.3 | 5d29a5b (stage of 459b122) | release 1.2's database with each signal port's rectangle drawn as metal of its net, as a metal-only stage | SIGNOFF PASS from `make pin-metal-signoff` on the recorded build with every own check (`--record`, `runs/signoff_record_1.3.txt`), then `--release`, 30 checks (`runs/signoff_release_1.3.txt`, commit b52cdf7); its 19 changed windows drawn by its own DRC draws, the others hold release 1.2's shapes; the release to hand off |
 
 The RTL is frozen at commit aa7934c and the outline at 244.188 x 225.180 um
 (interface specification, section Outline and RTL freeze). Release 1.0's RTL
@@ -112,43 +108,30 @@ in Runs.
 
 ## Open items
 
-`signoff/pending` has three rows, two items of the tool and one of
-release 1.2's hand-off:
+`signoff/pending` has one row, `abstract_pin_metal_release_1.2`. The GDS of
+releases 1.0 to 1.2 draws each signal port's 84 nm rectangle on the pin
+purpose only, and the block's wire covers only its inner 18 to 68 nm, while
+the abstract gives the whole rectangle. In a chip-level trial merged with
+release 1.2's GDS (`make hidden-cut-abstract-drc`, a listed miss of `make
+signoff`), the chip's wires of 542 of the 943 signal pins end where no
+metal is drawn: those pins are open, and the deck flags 221 of them
+(M5.S.2, 442 markers). Release 1.3 draws the rectangles, and the same trial
+passes on it; a chip wire to release 1.2 must reach the drawn part of each
+pin (integration notes, section Release 1.2).
 
-* `drc_windows_release_1.2` (tool). Sign-off's DRC draws a fifth of the
-  die's windows a run, by their content: over the 135 draws named from their
-  window GDS, windows with no logic cell came up 0.023 times a draw, those
-  with 200 to 399 logic cells 0.368 times (`scripts/drc_window_rates.py`).
-  169 runs on release 1.2 (the full run, its default draw again and seeds 2
-  to 168, all clean) reached 437 of the L's 443 windows. The 6 others hold
-  no logic cell (under the macros and along the edges); reaching each once
-  would take some 107 more draws, about 107 core-hours. The own check `make
-  hidden-cut-drc-rest` runs the flow's KLayout deck on those windows, finds
-  no marker of a rule that sign-off judges, and stands in for them
-  (`runs/drc_seeds_release_1.2.txt`, `runs/drc_rest_release_1.2.txt`, run
-  record Hidden cut ECO (release 1.2), section DRC draws).
-
-* `drc_windows_release_1.3` (tool). Release 1.3's GDS differs from release
-  1.2's in 19 windows (`make pin-metal-windows`). Sign-off's draws on
-  release 1.3 (the full run's default draw and seeds 48, 31, 82, 165
-  and 4, chosen as release 1.2's draws that reached them) reached all 19,
-  and all passed. The other 424
-  windows of the L hold the same shapes as in release 1.2, so release 1.2's
-  draws stand for them; the same 6 windows are left, and `make
-  pin-metal-drc-rest` stands in for them on release 1.3's GDS
-  (`runs/drc_seeds_release_1.3.txt`, run record Pin metal (release 1.3),
-  section DRC draws).
-
-* `abstract_pin_metal_release_1.2`. The GDS of releases 1.0 to 1.2 draws
-  each signal port's 84 nm rectangle on the pin purpose only, and the
-  block's wire covers only its inner 18 to 68 nm, while the abstract gives
-  the whole rectangle. In a chip-level trial merged with release 1.2's GDS
-  (`make hidden-cut-abstract-drc`, a listed miss of `make signoff`), the
-  chip's wires of 542 of the 943 signal pins end where no metal is drawn:
-  those pins are open, and the deck flags 221 of them (M5.S.2, 442
-  markers). Release 1.3 draws the rectangles, and the same trial passes on
-  it; a chip wire to release 1.2 must reach the drawn part of each pin
-  (integration notes, section Release 1.2).
+DRC over the whole die, closed: sign-off's DRC draws a fifth of the die's
+windows a run, by their content, and windows with no logic cell came up
+0.023 times a draw against 0.368 for those with 200 to 399 logic cells
+(`scripts/drc_window_rates.py`). After 169 runs on release 1.2, 6 windows
+with no logic cell were left. Seeds 300 to 458 were screened by starting
+each run only until its window files were written, and the six seeds that
+drew those windows ran in full: all 175 runs on release 1.2 are clean and
+together draw all 443 windows of the L. Release 1.3 changes 19 windows
+(`make pin-metal-windows`); its own draws (the full run's default draw and
+seeds 48, 31, 82, 165, 4 and 169 to 174) reached all 19, all clean, and its
+other windows hold release 1.2's shapes (`runs/drc_seeds_release_1.2.txt`,
+`runs/drc_seeds_release_1.3.txt`, run records Hidden cut ECO (release 1.2)
+and Pin metal (release 1.3), sections DRC draws).
 
 Weaknesses that remain:
 
