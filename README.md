@@ -119,17 +119,14 @@ metal is drawn: those pins are open, and the deck flags 221 of them
 passes on it; a chip wire to release 1.2 must reach the drawn part of each
 pin (integration notes, section Release 1.2).
 
-DRC over the whole die, closed: sign-off's DRC draws a fifth of the die's
-windows a run, by their content, and windows with no logic cell came up
-0.023 times a draw against 0.368 for those with 200 to 399 logic cells
-(`scripts/drc_window_rates.py`). After 169 runs on release 1.2, 6 windows
-with no logic cell were left. Seeds 300 to 458 were screened by starting
-each run only until its window files were written, and the six seeds that
-drew those windows ran in full: all 175 runs on release 1.2 are clean and
-together draw all 443 windows of the L. Release 1.3 changes 19 windows
-(`make pin-metal-windows`); its own draws (the full run's default draw and
-seeds 48, 31, 82, 165, 4 and 169 to 174) reached all 19, all clean, and its
-other windows hold release 1.2's shapes (`runs/drc_seeds_release_1.2.txt`,
+DRC over the whole die is closed. Sign-off draws a fifth of the windows a
+run, by content, and windows with no logic cell come up 0.023 times a draw
+(`scripts/drc_window_rates.py`), so 169 runs on release 1.2 left 6. Seeds
+300 to 458 were screened by running each only until its window files were
+written, and the six seeds that drew those windows ran in full: 175 runs,
+all clean, draw all 443 windows of the L. Release 1.3's own draws reached
+its 19 changed windows (`make pin-metal-windows`), all clean, and its other
+windows hold release 1.2's shapes (`runs/drc_seeds_release_1.2.txt`,
 `runs/drc_seeds_release_1.3.txt`, run records Hidden cut ECO (release 1.2)
 and Pin metal (release 1.3), sections DRC draws).
 
@@ -156,11 +153,6 @@ Weaknesses that remain:
   records Chip-level read of the abstract and Pin metal (release 1.3)).
   Chip-level timing, a chip grid's IR drop and DRC or LVS of the whole
   merged layout were not run.
-* In each build of release 1.3 so far, the views step streamed the GDS
-  once more from the unchanged database while the sign-off run was going
-  (the same records, dates aside, by `scripts/gds_compare.py`); release
-  1.2's recorded build shows the same file dates. The cause was not found
-  (run record Pin metal (release 1.3)).
 * The worst setup path at SS (+11.6 ps), from the core reset synchronizer
   `u_core_reset_sync.rst` to a payload clock gate's enable, is release 1.0's;
   it is the first path to work on for a faster speed grade.
