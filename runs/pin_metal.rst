@@ -38,7 +38,9 @@ and views.
    pin_metal: 939 patches on 939 nets; 4 ports without wire: qi_lod[0], qi_lod[1], qi_lod[2], qi_lod[3]
 
 The final DEF differs from release 1.2's in the wiring of those 939 nets
-alone: each gets one ``RECT`` line, 1,878 lines of ``diff`` in all.
+alone: each net's wiring ends in one more line, the patch (``RECT ( -12 -42
+12 42 )`` on M5 or ``RECT ( -42 -12 42 12 )`` on M4, in database units), so
+``diff`` replaces 939 lines by 1,878.
 ``scripts/window_changes.py`` compares the two GDS files: the top cell's
 instances and every other cell are equal, and the top cell's own shapes
 differ on two layers, inside the port rectangles only.
