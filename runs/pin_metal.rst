@@ -153,7 +153,9 @@ database, and these:
   that no draw had then reached, on release 1.3's GDS; it first fails if
   one of them differs from release 1.2. It passed in the recorded run (6
   windows, no marker of a judged rule) and has since left the own checks,
-  as the draws reached those windows (below).
+  as the draws reached those windows (below). Without it, ``make
+  pin-metal-checks`` ran again on the recorded build at commit c90c817
+  (06:33 to 06:57 UTC) and passed, each bad case refused.
 * The hand-off set (``pin-metal-handoff``, release 1.2's rules on
   ``build/pin_metal/``) and its chip-level trial
   (``pin-metal-abstract-read``, ``pin-metal-abstract-drc`` and their bad
