@@ -73,6 +73,7 @@
       "tb/vti_tb_tests_control.sv",
       "tb/vti_tb_tests_reset.sv",
       "tb/vti_tb_tests_random.sv",
+      "tb/vti_tb_tests_enable.sv",
       "tb/vti_tb.sv"
     ],
     "inc": [],
@@ -90,7 +91,8 @@
       "+test=both_resets",
       "+test=mips",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=feedback_enable"
     ]
   },
   "spec": "doc/plan.rst",

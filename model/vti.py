@@ -9,6 +9,11 @@ NUM_SETS = 128
 NUM_TABLES = 8
 ADDRESS_MASK = (1 << 40) - 1
 HIT_LATENCY = 8
+ID_VALUE = 0x56544902
+REG_ID = 0x000
+REG_FEEDBACK_ENABLE = 0x004
+REG_FEEDBACK_WORKING = 0x005
+ENABLE_MASK = (1 << NUM_TABLES) - 1
 
 
 def requested_mip(lod, last_mip):
@@ -230,12 +235,34 @@ class Vti:
     def __init__(self, tables=None):
         self.tables = tables or PageTables()
         self.cache = IndirectionCache()
+        self.core_reset()
+
+    def core_reset(self):
+        self.cache.clear()
         self.frame_number = 0
         self.counters = dict(quads=0, lookups=0, hits=0, reads=0, merges=0)
+        self.staged_feedback_enable = ENABLE_MASK
+        self.feedback_enable = ENABLE_MASK
 
     def frame_clear(self):
         self.cache.clear()
+        self.feedback_enable = self.staged_feedback_enable
         self.frame_number = (self.frame_number + 1) % 8
+
+    # only the registers that this model holds
+    def write_register(self, number, value):
+        if number == REG_FEEDBACK_ENABLE:
+            self.staged_feedback_enable = value & ENABLE_MASK
+
+    def read_register(self, number):
+        values = {REG_ID: ID_VALUE, REG_FEEDBACK_ENABLE: self.staged_feedback_enable,
+                  REG_FEEDBACK_WORKING: self.feedback_enable}
+        if number not in values:
+            raise ValueError(f"register {number:03x} is not held by the model")
+        return values[number]
+
+    def feedback_enabled(self, key):
+        return (self.feedback_enable >> (key >> 24)) & 1 == 1
 
     def translate(self, quad):
         mip, keys = quad_keys(quad, self.tables.last_mip)
@@ -273,7 +300,7 @@ class Vti:
 
         candidates = []
         for key, entry in zip(lanes, entries):
-            if is_candidate(mip, entry):
+            if is_candidate(mip, entry) and self.feedback_enabled(key):
                 candidates.append(feedback_word(key, entry.mip, self.frame_number))
 
         self.counters["quads"] += 1
@@ -408,6 +435,17 @@ def self_test():
     result = Vti(PageTables()).translate(quad)
     check("unmapped", result.fo_data == 0 and result.candidates == [2 << 24],
           f"fo_data {result.fo_data:060x} candidates {[f'{word:09x}' for word in result.candidates]}")
+
+    # feedback enable, staged until a frame clear
+    tables = PageTables()
+    quads = [same_page_quad(0x00_0000, 0x00_0000, 0x00, pt_sel) for pt_sel in range(NUM_TABLES)]
+    model = Vti(tables)
+    model.write_register(REG_FEEDBACK_ENABLE, 0xFFFF_FF5A)
+    before = [len(model.translate(quad).candidates) for quad in quads]
+    model.frame_clear()
+    after = [len(model.translate(quad).candidates) for quad in quads]
+    check("feedback enable", before == [1] * 8 and after == [0, 1, 0, 1, 1, 0, 1, 0] and model.read_register(REG_FEEDBACK_WORKING) == 0x5A,
+          f"candidates before the frame clear {before}, after {after}")
 
     # three lines in one set of every bank
     cache = IndirectionCache()

@@ -9,6 +9,7 @@ module agu
   input  quad_payload_t cq_out_payload,
   input  lane_t [NUM_LANES-1:0] cq_out_lane,
   input  logic [NUM_LANES-1:0][ENTRY_W-1:0] cq_out_entry,
+  input  logic [NUM_TABLES-1:0] feedback_enable,
 
   output logic fo_valid,
   output logic [NUM_PIXELS*PIXEL_OUT_W-1:0] fo_data,
@@ -47,12 +48,17 @@ module agu
     end
   end
 
-  // feedback candidates per lookup
+  // feedback candidates per lookup, from enabled page tables only
   logic [NUM_LANES-1:0] candidate;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      candidate[l] = cq_out_valid & cq_out_lane[l].valid & (~cq_out_entry[l][24] | (cq_out_entry[l][23:20] > cq_out_payload.mip));
+      logic [2:0] select;
+      logic missing;
+
+      select = cq_out_lane[l].key[KEY_W-1:KEY_W-3];
+      missing = ~cq_out_entry[l][24] | (cq_out_entry[l][23:20] > cq_out_payload.mip);
+      candidate[l] = cq_out_valid & cq_out_lane[l].valid & missing & feedback_enable[select];
     end
   end
 

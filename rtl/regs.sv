@@ -20,6 +20,7 @@ module regs
   output logic [2:0] frame_number,
   output logic [NUM_TABLES-1:0][ADDR_W-1:0] base,
   output logic [NUM_TABLES-1:0][3:0] last_mip,
+  output logic [NUM_TABLES-1:0] feedback_enable,
 
   input  logic ev_quad,
   input  logic [2:0] ev_lookups,
@@ -36,6 +37,8 @@ module regs
   localparam logic [9:0] REG_CONTROL = 10'h001;
   localparam logic [9:0] REG_STATUS = 10'h002;
   localparam logic [9:0] REG_CONFIG = 10'h003;
+  localparam logic [9:0] REG_FEEDBACK_ENABLE = 10'h004;
+  localparam logic [9:0] REG_FEEDBACK_WORKING = 10'h005;
   localparam logic [9:0] REG_STAGED = 10'h010;
   localparam logic [9:0] REG_WORKING = 10'h030;
   localparam logic [9:0] REG_COUNTER = 10'h080;
@@ -62,6 +65,9 @@ module regs
   logic [NUM_TABLES-1:0][7:0] staged_base_high;
   logic [NUM_TABLES-1:0][3:0] staged_last_mip;
   logic [NUM_TABLES-1:0] staged_write;
+  logic enable_write;
+  logic enable_clk;
+  logic [NUM_TABLES-1:0] staged_feedback_enable;
   logic working_clk;
 
   logic [COUNTERS-1:0][2:0] event_count;
@@ -160,7 +166,25 @@ module regs
     assign staged_last_mip[s] = mip;
   end
 
-  // working descriptors
+  // staged feedback enable
+  assign enable_write = request_valid && request_write && request_reg == REG_FEEDBACK_ENABLE;
+
+  vti_clock_gate u_enable_gate (
+    .clk(core_clk),
+    .enable(enable_write || rst),
+    .test_enable(scan_en),
+    .gated_clk(enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
+    if (rst) begin
+      staged_feedback_enable <= '1;
+    end else begin
+      staged_feedback_enable <= request_data[NUM_TABLES-1:0];
+    end
+  end
+
+  // working descriptors and feedback enable
   vti_clock_gate u_working_gate (
     .clk(core_clk),
     .enable(apply || rst),
@@ -172,7 +196,9 @@ module regs
     if (rst) begin
       base <= '0;
       last_mip <= '0;
+      feedback_enable <= '1;
     end else begin
+      feedback_enable <= staged_feedback_enable;
       for (int s = 0; s < NUM_TABLES; s++) begin
         base[s] <= {staged_base_high[s], staged_base_low[s]};
         last_mip[s] <= staged_last_mip[s];
@@ -235,6 +261,12 @@ module regs
     end
     if (request_reg == REG_CONFIG) begin
       read_value = 32'(MQ_ENTRIES);
+    end
+    if (request_reg == REG_FEEDBACK_ENABLE) begin
+      read_value = 32'(staged_feedback_enable);
+    end
+    if (request_reg == REG_FEEDBACK_WORKING) begin
+      read_value = 32'(feedback_enable);
     end
     if (staged_hit && field == 2'd0) begin
       read_value = staged_base_low[table_index];

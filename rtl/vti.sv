@@ -59,6 +59,7 @@ module vti
   // descriptors and frame control
   logic [NUM_TABLES-1:0][ADDR_W-1:0] base;
   logic [NUM_TABLES-1:0][3:0] last_mip;
+  logic [NUM_TABLES-1:0] feedback_enable;
   logic [2:0] frame_number;
   logic frame_clear_req;
   logic frame_clear_done;
@@ -290,6 +291,7 @@ module vti
     .cq_out_payload(cq_out_payload),
     .cq_out_lane(cq_out_lane),
     .cq_out_entry(cq_out_entry),
+    .feedback_enable(feedback_enable),
     .fo_valid(fo_valid),
     .fo_data(fo_data),
     .cand_valid(cand_valid),
@@ -350,6 +352,7 @@ module vti
     .frame_number(frame_number),
     .base(base),
     .last_mip(last_mip),
+    .feedback_enable(feedback_enable),
     .ev_quad(ev_quad),
     .ev_lookups(ev_lookups),
     .ev_hits(ev_hits),

@@ -27,7 +27,7 @@ package vti_pkg;
   // after a core reset, no L2 read for the fabric's maximum response time
   localparam int L2_MAX_RESPONSE_CYCLES = 512;
 
-  localparam logic [31:0] ID_VALUE = 32'h5654_4901;
+  localparam logic [31:0] ID_VALUE = 32'h5654_4902;
 
   // page key: {pt_sel, mip, page y, page x}
   function automatic logic [2:0] key_bank(input logic [KEY_W-1:0] key);

@@ -52,6 +52,8 @@ module vti_tb;
   logic [39:0] working_base [8];
   logic [3:0] staged_mip [8];
   logic [3:0] working_mip [8];
+  logic [7:0] staged_enable;
+  logic [7:0] working_enable;
   int frame = 0;
   bit clear_pending = 1'b0;
   int mq_entries = 24;
@@ -135,6 +137,7 @@ module vti_tb;
   vti_tb_tests_control u_tests_control ();
   vti_tb_tests_reset u_tests_reset ();
   vti_tb_tests_random u_tests_random ();
+  vti_tb_tests_enable u_tests_enable ();
 
   // both pins fall at the start, so that the resets are asserted by an edge
   initial begin
@@ -312,8 +315,17 @@ module vti_tb;
   end
 
   initial begin
+    #(0.01);
+    if (test_name == "feedback_enable") begin
+      watchdog_cycles = 60000;
+      u_tests_enable.feedback_enable();
+      finish();
+    end
+  end
+
+  initial begin
     string runs [$] = '{"workload", "latency", "misses", "mips", "feedback", "ring", "core_reset", "ring_reset",
-                        "both_resets", "random"};
+                        "both_resets", "random", "feedback_enable"};
     bit known;
     #(0.01);
     known = 1'b0;

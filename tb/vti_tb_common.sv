@@ -33,6 +33,8 @@ module vti_tb_common;
       vti_tb.staged_mip[index] = '0;
       vti_tb.working_mip[index] = '0;
     end
+    vti_tb.staged_enable = 8'hff;
+    vti_tb.working_enable = 8'hff;
     vti_tb.frame = 0;
     vti_tb.clear_pending = 1'b0;
   endfunction
@@ -87,6 +89,12 @@ module vti_tb_common;
     else if (register == REG_CONFIG) begin
       known = 1'b0;
     end
+    else if (register == REG_FEEDBACK_ENABLE) begin
+      value = {24'b0, vti_tb.staged_enable};
+    end
+    else if (register == REG_FEEDBACK_WORKING) begin
+      value = {24'b0, vti_tb.working_enable};
+    end
     else if (register >= 10'h010 && register < 10'h030 && register[1:0] != 2'd3) begin
       case (register[1:0])
         2'd0: value = vti_tb.staged_base[index][31:0];
@@ -109,6 +117,9 @@ module vti_tb_common;
   function automatic void apply_write(logic [9:0] register, logic [31:0] data);
     int index;
     index = int'(register[4:2] + 3'd4);
+    if (register == REG_FEEDBACK_ENABLE) begin
+      vti_tb.staged_enable = data[7:0];
+    end
     if (register >= 10'h010 && register < 10'h030) begin
       case (register[1:0])
         2'd0: vti_tb.staged_base[index][31:0] = data;
@@ -178,6 +189,7 @@ module vti_tb_common;
         vti_tb.working_base[index] = vti_tb.staged_base[index];
         vti_tb.working_mip[index] = vti_tb.staged_mip[index];
       end
+      vti_tb.working_enable = vti_tb.staged_enable;
       vti_tb.frame++;
       vti_tb.u_quad.forget_resident();
     end

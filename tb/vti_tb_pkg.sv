@@ -5,8 +5,10 @@ package vti_tb_pkg;
   localparam logic [9:0] REG_CONTROL = 10'h001;
   localparam logic [9:0] REG_STATUS = 10'h002;
   localparam logic [9:0] REG_CONFIG = 10'h003;
+  localparam logic [9:0] REG_FEEDBACK_ENABLE = 10'h004;
+  localparam logic [9:0] REG_FEEDBACK_WORKING = 10'h005;
   localparam logic [9:0] REG_COUNTER = 10'h080;
-  localparam logic [31:0] ID_EXPECTED = 32'h5654_4901;
+  localparam logic [31:0] ID_EXPECTED = 32'h5654_4902;
 
   // packet kinds
   localparam logic [1:0] KIND_READ = 2'd0;

@@ -129,11 +129,17 @@ module vti_tb_quad
     table_index = int'(quad.pt_sel);
     if (vti_tb.clear_pending) begin
       check(vti_tb.staged_base[table_index] == vti_tb.working_base[table_index]
-            && vti_tb.staged_mip[table_index] == vti_tb.working_mip[table_index], "bench_neutral_quads",
+            && vti_tb.staged_mip[table_index] == vti_tb.working_mip[table_index]
+            && vti_tb.staged_enable[table_index] == vti_tb.working_enable[table_index], "bench_neutral_quads",
             $sformatf("quad on table %0d accepted during a frame clear that changes it", table_index));
     end
     item = translate(quad, vti_tb.working_base[table_index], vti_tb.working_mip[table_index]);
     item.accept_cycle = vti_tb.cycle;
+
+    // a disabled select makes no candidate
+    for (int lane = 0; lane < 4; lane++) begin
+      item.candidate[lane] = item.candidate[lane] && vti_tb.working_enable[table_index];
+    end
     item.frame_low = vti_tb.frame;
     item.frame_high = vti_tb.clear_pending ? vti_tb.frame + 1 : vti_tb.frame;
 

@@ -564,7 +564,7 @@ module vti_tb_tests_control;
     longint take_cycle;
     int retries;
     bit done;
-    logic [9:0] unlisted [$] = '{10'h004, 10'h00f, 10'h013, 10'h02f, 10'h04f, 10'h07f, 10'h088, 10'h3ff};
+    logic [9:0] unlisted [$] = '{10'h006, 10'h00f, 10'h013, 10'h02f, 10'h04f, 10'h07f, 10'h088, 10'h3ff};
     vti_tb.u_common.start('{1, 5, 2}, '{40'h00_0400_0000, 40'h30_1000_0000, 40'h20_0800_0000}, '{4'd15, 4'd15, 4'd15});
 
     // registers
@@ -691,6 +691,7 @@ module vti_tb_tests_control;
       vti_tb.working_base[index] = vti_tb.staged_base[index];
       vti_tb.working_mip[index] = vti_tb.staged_mip[index];
     end
+    vti_tb.working_enable = vti_tb.staged_enable;
     vti_tb.frame++;
     vti_tb.u_quad.forget_resident();
     vti_tb.clear_pending = 1'b0;

@@ -56,7 +56,8 @@ module vti_tb_tests_random;
 
   function automatic bit neutral(int table_index);
     return vti_tb.staged_base[table_index] == vti_tb.working_base[table_index]
-           && vti_tb.staged_mip[table_index] == vti_tb.working_mip[table_index];
+           && vti_tb.staged_mip[table_index] == vti_tb.working_mip[table_index]
+           && vti_tb.staged_enable[table_index] == vti_tb.working_enable[table_index];
   endfunction
 
   task automatic random();
@@ -85,6 +86,8 @@ module vti_tb_tests_random;
     vti_tb.u_common.write(10'h024, {$urandom_range(0, 63) << 26});
     vti_tb.u_common.write(10'h025, {24'b0, 4'(4 + vti_tb.seed), 4'($urandom)});
     vti_tb.u_common.write(10'h01e, {28'b0, 4'($urandom_range(0, 15))});
+    vti_tb.u_common.write(REG_FEEDBACK_ENABLE, {24'($urandom), 8'($urandom) | 8'b1000_0101});
+    $display("random: feedback enable %02h staged for the next frame", vti_tb.staged_enable);
     push_quads(300, tables);
 
     // frame clear in mid-traffic, with quads meanwhile on the tables it leaves alone
