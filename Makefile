@@ -19,10 +19,10 @@ include formal/formal.mk
 test:
 	$(PYTHON) -m pytest -q tests
 
-# bench and design rules
+# bench, design rules and coverage
 # Sign-off reads the reduced platform's extraction rules even for the bench.
 bench: $(PLATFORM_DIR)/.done
-	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants: $(PLATFORM_DIR)/.done
 	signoff run signoff/vti.toml -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants

@@ -7,7 +7,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach ram,fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(ram).lef)
 
-.PHONY: scan_stitch cts cts_repair global_route detail_route eco eco_fix final gds check-layers check-straps \
+.PHONY: scan_stitch cts cts_repair global_route detail_route eco eco_fix pin_metal final gds check-layers check-straps \
 	check-layers-fails check-straps-fails flow-route layout-final
 
 $(STAMPS)/scan_stitch: $(BUILD)/detail_place.odb stamp-always
@@ -68,6 +68,18 @@ $(STAMPS)/extract_eco: $(BUILD)/eco.odb stamp-always
 $(BUILD)/eco.spef: $(STAMPS)/extract_eco
 	$(FLOW_ENV) EXTRACT_STAGE=eco $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract_eco.log 2>&1 || (tail -40 $(BUILD)/extract_eco.log; exit 1)
 
+# each signal port's rectangle as a patch of its net's wire
+PIN_METAL_ALLOW := $(VTI_ROOT)/tests/cases/abstract_unconnected_pins.txt
+
+$(STAMPS)/pin_metal: $(BUILD)/eco_fix.odb stamp-always
+	$(call content_stamp,$< $(VTI_ROOT)/flow/pin_metal.tcl $(PIN_METAL_ALLOW))
+
+$(BUILD)/pin_metal.odb: $(STAMPS)/pin_metal
+	PIN_METAL_IN=$(BUILD)/eco_fix.odb PIN_METAL_OUT=$@.part.odb PIN_METAL_ALLOW=$(PIN_METAL_ALLOW) \
+		$(OPENROAD) $(VTI_ROOT)/flow/pin_metal.tcl > $(BUILD)/pin_metal.log 2>&1 || (tail -20 $(BUILD)/pin_metal.log; exit 1)
+	grep "^pin_metal:" $(BUILD)/pin_metal.log
+	mv $@.part.odb $@
+
 $(STAMPS)/final: $(BUILD)/$(FINAL_INPUT).odb stamp-always
 	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/final.tcl)
 
@@ -82,6 +94,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_fix: $(BUILD)/eco_fix.odb
+pin_metal: $(BUILD)/pin_metal.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 

@@ -11,9 +11,9 @@ STAMP := $(VTI_ROOT)/scripts/content_stamp
 # another folder reads the same stamps.
 content_stamp = @cd $(VTI_ROOT) && $(STAMP) $@ $(patsubst $(VTI_ROOT)/%,%,$(1))
 OPENROAD := openroad -no_init -no_splash -exit
-# The final views are written from the second ECO round's database;
-# FINAL_INPUT=detail_route or eco gives the views of an earlier stage.
-FINAL_INPUT ?= eco_fix
+# The final views are written from the database with the pin patches;
+# FINAL_INPUT=detail_route, eco or eco_fix gives the views of an earlier stage.
+FINAL_INPUT ?= pin_metal
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) DONT_USE="$(DONT_USE)" FINAL_INPUT=$(FINAL_INPUT)
 STAGE_SCRIPTS := $(VTI_ROOT)/flow/load.tcl $(VTI_ROOT)/flow/vti.sdc $(VTI_ROOT)/flow/config.mk
 

@@ -1,19 +1,12 @@
-# Release 1.3: each signal port's rectangle drawn as metal of its own net
-#
-# The GDS of releases 1.0 to 1.2 draws a port's rectangle on the pin purpose
-# only, and the block's wire covers the inner 18 to 68 nm of its 84 nm, so a
-# chip wire that ends on the rest of the pin meets no metal (run record
-# Chip-level read of the abstract). This stage adds the port's rectangle, on
-# its layer, to the routed wire of the port's net as a patch, which the DEF
-# writes as a RECT of the net's wiring and the GDS streams as drawn metal.
-# Nothing else changes: no cell, placement, port, pin or other wire. The
-# nets stay regular nets, so the router's and sign-off's checks see the
-# patches with the net's other wires.
-#
-# Inputs: PIN_METAL_IN (release 1.2's final database), PIN_METAL_OUT (the
-# database to write), PIN_METAL_ALLOW (ports whose net has no wire in the
-# block). A port without wire that the list does not name, or a named one
-# with wire, stops the stage.
+# each signal port's rectangle drawn as metal of its own net
+# The router's wire covers only part of a port's rectangle, and the GDS draws
+# the rest on the pin purpose alone, so a chip wire that ends there would meet
+# no metal. The rectangle is added to the routed wire of the port's net as a
+# patch, which the DEF writes as a RECT of the net's wiring and the GDS
+# streams as drawn metal. The nets stay regular, so the router's and
+# sign-off's checks see the patches with the other wires. A port without wire
+# that PIN_METAL_ALLOW does not name, or a named one with wire, stops the
+# stage.
 
 read_db $::env(PIN_METAL_IN)
 set block [ord::get_db_block]
