@@ -37,21 +37,39 @@ and ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops a run that hangs.
        deferred lookups, the completion queue depth, single misses with a
        fixed round trip, one read per line around fills, a merge in the cycle
        that would release its entry (R8), a waiting lookup taking a freed
-       entry, and the order of read IDs
+       entry, the order of read IDs, and the sustained miss rate with round
+       trips of 20, 40 and 400 cycles, checked against ``MQ_ENTRIES`` over
+       the round trip and 30 cycles (figures ``miss_reads_per_kcycle_a_L``
+       with four reads a quad and ``miss_reads_per_kcycle_b_L`` with one)
    * - ``mips``
      - every mip, clamps to the last mip, fallback, unmapped entries and a
        base that wraps at 2^40
    * - ``feedback``
      - one request per key, funnel drops, ``fb_ready`` low until the FIFO is
-       full, the recent-miss and hash set rules, counters cleared by writes
+       full, the recent-miss and hash set rules, counters cleared by writes,
+       and a frame clear written with the FIFO full and ``fb_ready`` held low
    * - ``ring``
      - every register, hop counts, retries, packets passing through, the
        first empty slot, descriptor halves written in mid-traffic, a frame
        clear in mid-traffic, all eight frame numbers, descriptors with base
        bits ``[4:0]`` set
-   * - ``core_reset``, ``ring_reset``, ``both_resets``
-     - each reset alone and both together, in mid-traffic and in mid-access,
-       at the minimum lengths, with an access in the first cycle after each
+   * - ``core_reset``
+     - the core reset in mid-traffic and in mid-access, and alone in each
+       core cycle of a register write and of a register read, from the ring
+       edge that takes the request until the answer leaves, each after random
+       traffic, with reads in the first six ring slots after the release and
+       a quad waiting from it, and a frame clear written at ten points of the
+       walks and the response drain after a core reset
+   * - ``ring_reset``
+     - the ring reset in mid-access and around its release, and alone in
+       each ring cycle of the same write and read, from three cycles before
+       the take until the answer has left, with requests in the two slots lost
+       after the release and in the first slot taken, then two frame clears
+       that meet a ring reset, each followed by a write that waits for the
+       clear
+   * - ``both_resets``
+     - both resets together in mid-traffic and in each core cycle of a
+       register write, with an access in the first cycle after each
    * - ``random``, seeds 1 and 2
      - random quads, L2 latencies, ``fb_ready`` and ring traffic, with frame
        clears
@@ -91,6 +109,30 @@ only by chance. The check names are those printed in the run's table.
        allocation, so that it waits with nothing older waiting, and an entry
        is then freed by a quad's last line-buffer read.
      - ``waiting_lookup_takes_entry`` (test=misses)
+   * - The core reset ends an access in progress with error 2 or lets it
+       finish, and no access is made after it.
+     - A write and a read of 0x018 meet the core reset, 32 cycles long, in
+       each core cycle from the take of the request until its answer leaves,
+       each after random quads, misses and ring accesses. Reads follow in each
+       of the first six ring slots after the release, and a quad waits at
+       the port from it.
+     - ``core_sweep_answer``, ``core_sweep_stale_access``,
+       ``core_sweep_first_slot``, ``core_sweep_first_quad`` (test=core_reset)
+   * - A ring reset makes the write whole or not at all, sends no answer for
+       it, and loses only the two slots after its release.
+     - The same write and read meet the ring reset, 4 cycles long, in each
+       ring cycle from three before the take until the answer has left, with
+       requests in the three slots after the release.
+     - ``ring_sweep_no_answer``, ``ring_sweep_whole_value``,
+       ``ring_sweep_lost_slots``, ``ring_sweep_first_slot`` (test=ring_reset)
+   * - A write taken after a ring reset that met a frame clear is made after
+       the clear and used from the next one.
+     - A frame clear is held open by reads that L2 holds back and meets a
+       ring reset. A write to ``PT_BASE_HI[6]``, and in a second round to
+       ``FEEDBACK_ENABLE``, follows in the first slot taken.
+     - ``clear_ring_reset_waits``, ``clear_ring_reset_taken``,
+       ``clear_ring_reset_answer``, ``clear_ring_reset_next_clear``
+       (test=ring_reset)
 
 The R8 sweep reaches the release cycle with the merge still resolving in 4 of
 its 12 steps, and with the count update pending in 4 more. In the
@@ -103,6 +145,14 @@ of commit 8c9ee10, which fails it only in random seed 2, and fails the
 current misses run. In the same way, a ring node that skips the first empty
 slot and a fill unit that puts base bits ``[4:0]`` into ``l2_req_addr`` pass
 every run of commit 8c9ee10 and fail the current ring run.
+
+On the present RTL the core reset sweep ends the access with error 2 when the
+pin falls up to 8 core cycles after the take and lets it finish from 9 cycles
+on, of the 32 until the answer leaves. The first read after the release is
+taken in the third or fourth ring slot, and the waiting quad 516 cycles after
+the release. In the ring reset sweep the request is lost when the reset acts at
+the edge that would take it, the write is made in every later step, and an
+answer leaves only when the pin falls three or fewer edges before it.
 
 Formal proofs
 -------------
@@ -188,6 +238,17 @@ Weaknesses
   this way, not an answer with error 2 during a core reset.
 * The random runs use bases with bits ``[4:0]`` zero. Only the 32 quads of the
   ring run's descriptor case read lines with those bits set.
+* The specification does not give the cycle in which the ring node sees a
+  core reset, so the core reset sweep accepts error 2 or the finished answer
+  in every step and checks only that the outcome is one of them. Each step
+  meets the two clocks at one phase, set by the random traffic before it.
+* The ports cannot show whether a request had crossed when a ring reset came,
+  so the ring reset sweep accepts a write made or not made in every step, as
+  long as the value is whole.
+* The reset sweeps keep the ring empty, so a finished access that waits for an
+  empty slot when a core reset comes is not tested. The reset terms of the
+  handshake that matter only while the core holds an access open are reached
+  only by the frame clear case.
 
 Release 1.1
 -----------
@@ -230,5 +291,5 @@ pointer after a clear.
 The working copy's reset value is checked only by reads of 0x005, since
 after a core reset every descriptor is 0 and no page table can make a
 candidate before a frame clear, which copies the staged 0xFF anyway. The
-case of a ring reset during a frame clear followed by a write to 0x004 is
-stated in the interface specification but has no directed test.
+case of a ring reset during a frame clear followed by a write to 0x004 is a
+directed case of the ring_reset run.

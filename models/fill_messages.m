@@ -64,7 +64,7 @@ var
   way: array [way_t] of way_rec;
   pointer: way_t;
   fabric: array [entry_t] of read_rec;
-  fill_busy: boolean;
+  fills: 0..2;
   clear_pending: boolean;
   draining: boolean;
   resets_left: 0..RESETS;
@@ -176,7 +176,7 @@ begin
     undefine fabric[e];
     fabric[e].valid := false;
   end;
-  fill_busy := false;
+  fills := 0;
   clear_pending := false;
   draining := false;
   resets_left := RESETS;
@@ -293,11 +293,11 @@ end;
 -- fill into the set, one at a time
 ruleset e: entry_t do
 rule "fill booked"
-  entry[e].state = returned & !fill_busy
+  entry[e].state = returned & fills < 2
 ==>
 begin
   entry[e].state := filling;
-  fill_busy := true;
+  fills := fills + 1;
 end;
 
 rule "fill written"
@@ -306,7 +306,7 @@ rule "fill written"
 var chosen: way_t;
 var found: boolean;
 begin
-  assert fill_busy "fill written without a booking";
+  assert fills > 0 "fill written without a booking";
   assert entry[e].data = entry[e].line "fill writes another line's data";
   found := false;
   for w: way_t do
@@ -331,7 +331,7 @@ begin
   way[chosen].version := 0;
   entry[e].state := filled;
   entry[e].window := lanes_in(compare);
-  fill_busy := false;
+  fills := fills - 1;
 end;
 
 rule "entry released"
@@ -386,7 +386,7 @@ begin
 end;
 
 rule "frame clear walk and acknowledge"
-  clear_pending & !fill_busy &
+  clear_pending & fills = 0 &
   forall e: entry_t do entry[e].state = free end &
   (CLEAR_WAITS_PIPE = 1 -> quads = 0) &
   forall i: slot_t do forall j: lane_t do
@@ -410,7 +410,7 @@ begin
   quads := 0;
   for e: entry_t do free_entry(e); end;
   invalidate_tags();
-  fill_busy := false;
+  fills := 0;
   clear_pending := false;
   draining := RESET_DRAIN = 1 & exists e: entry_t do fabric[e].valid end;
   resets_left := resets_left - 1;

@@ -17,6 +17,8 @@ const
   CLEAR_WAITS_PIPE: 1;
   RESET_DRAIN: 1;
   SLOT_RETRY: 1;
+  FILL_OVERLAP: 1;
+  HEAD_LINE_READ: 1;
 
 type
   line_t: scalarset(LINES);
@@ -30,6 +32,7 @@ type
   version_t: 0..1;
   way_t: 0..1;
   window_t: 0..3;
+  fill_slot_t: 0..1;
 
   data_t: record
     line: line_t;
@@ -100,8 +103,8 @@ var
   way: array [way_t] of way_rec;
   pointer: way_t;
   fabric: array [entry_t] of read_rec;
-  fill_entry: entry_t;
-  fill_wait: 0..BOOK_AHEAD+1;
+  fill_entry: array [fill_slot_t] of entry_t;
+  fill_wait: array [fill_slot_t] of 0..BOOK_AHEAD+1;
   clear_pending: boolean;
   draining: boolean;
   resets_left: 0..RESETS;
@@ -146,16 +149,37 @@ begin
   return exists e: entry_t do entry[e].state = request end;
 end;
 
-function booking_now(): boolean;
+function fill_booked(e: entry_t): boolean;
 begin
-  return fill_wait = 0 & !draining &
-         exists e: entry_t do entry[e].state = returned & !entry[e].filled end;
+  for s: fill_slot_t do
+    if fill_wait[s] > 0 then
+      if fill_entry[s] = e then return true; endif;
+    endif;
+  end;
+  return false;
 end;
 
--- issue slots whose lookups could sample in the fill's read or write cycle
+function fills_idle(): boolean;
+begin
+  return forall s: fill_slot_t do fill_wait[s] = 0 end;
+end;
+
+-- a second fill is booked no earlier than the grant cycle of the one before, two cycles
+-- after that one's booking
+function booking_now(): boolean;
+begin
+  return !draining &
+         (exists s: fill_slot_t do fill_wait[s] = 0 end) &
+         (forall s: fill_slot_t do fill_wait[s] = 0 | (FILL_OVERLAP = 1 & fill_wait[s] <= BOOK_AHEAD) end) &
+         exists e: entry_t do entry[e].state = returned & !entry[e].filled & !fill_booked(e) end;
+end;
+
+-- issue slots whose lookups could sample in a fill's read or write cycle
 function fill_blocks(): boolean;
 begin
-  return fill_wait >= 2 & fill_wait <= 3 + KMAX & fill_wait <= BOOK_AHEAD;
+  return exists s: fill_slot_t do
+    fill_wait[s] >= 2 & fill_wait[s] <= 3 + KMAX & fill_wait[s] <= BOOK_AHEAD
+  end;
 end;
 
 function holding(): boolean;
@@ -172,7 +196,7 @@ end;
 
 function clear_can_walk(): boolean;
 begin
-  return clear_pending & cq_count = 0 & fill_wait = 0 &
+  return clear_pending & cq_count = 0 & fills_idle() &
          (pipe_count() = 0 | CLEAR_WAITS_PIPE = 0) &
          forall e: entry_t do entry[e].state = free end;
 end;
@@ -275,7 +299,7 @@ begin
     fabric[e].valid := false;
   end;
   undefine fill_entry;
-  fill_wait := 0;
+  for s: fill_slot_t do fill_wait[s] := 0; end;
   clear_pending := false;
   draining := false;
   resets_left := RESETS;
@@ -295,11 +319,16 @@ var
   head_blocked: boolean;
   serving: boolean;
   merges: entry_counts;
-  reads: array [entry_t] of 0..1;
+  reads: array [entry_t] of 0..2;
   taken: entry_flags;
   open: entry_flags;
   hold: boolean;
   writing: boolean;
+  write_slot: fill_slot_t;
+  old_wait: array [fill_slot_t] of 0..BOOK_AHEAD+1;
+  head_entry: entry_t;
+  book_entry: entry_t;
+  book_slot: fill_slot_t;
   booking: boolean;
   walking: boolean;
   new_window: window_t;
@@ -320,7 +349,30 @@ begin
   head_blocked := cq_count = 0 | slot_deferred(0);
   serving := walker = walker_issue;
   booking := booking_now();
-  writing := fill_wait = 1;
+  if booking then
+    found := false;
+    for e: entry_t do
+      if !found & entry[e].state = returned & !entry[e].filled & !fill_booked(e) then
+        found := true;
+        book_entry := e;
+      endif;
+    end;
+    found := false;
+    for s: fill_slot_t do
+      if !found & fill_wait[s] = 0 then
+        found := true;
+        book_slot := s;
+      endif;
+    end;
+  endif;
+  writing := false;
+  for s: fill_slot_t do
+    old_wait[s] := fill_wait[s];
+    if fill_wait[s] = 1 then
+      writing := true;
+      write_slot := s;
+    endif;
+  end;
   walking := clear_can_walk();
   for e: entry_t do
     merges[e] := 0;
@@ -341,7 +393,8 @@ begin
   -- tag read at edge 3
   hold := false;
   if stage[2].valid then
-    assert fill_wait != 1 & fill_wait != 2 "lookup samples the macros in a booked fill cycle";
+    assert forall s: fill_slot_t do fill_wait[s] != 1 & fill_wait[s] != 2 end
+      "lookup samples the macros in a booked fill cycle";
     assert !walking "lookup samples the macros during the tag walk";
     q := stage[2];
     if !q.collide then
@@ -389,10 +442,10 @@ begin
 
   -- fill write into the set, way holding the line, else invalid, else pointer
   if writing then
-    assert entry[fill_entry].data.line = entry[fill_entry].line "fill writes another line's data";
+    assert entry[fill_entry[write_slot]].data.line = entry[fill_entry[write_slot]].line "fill writes another line's data";
     found := false;
     for w: way_t do
-      if !found & way[w].valid & way[w].line = entry[fill_entry].line then
+      if !found & way[w].valid & way[w].line = entry[fill_entry[write_slot]].line then
         found := true;
         chosen := w;
       endif;
@@ -408,24 +461,21 @@ begin
       pointer := 1 - chosen;
     endif;
     way[chosen].valid := true;
-    way[chosen].line := entry[fill_entry].line;
-    way[chosen].data := entry[fill_entry].data;
-    entry[fill_entry].filled := true;
-    undefine fill_entry;
+    way[chosen].line := entry[fill_entry[write_slot]].line;
+    way[chosen].data := entry[fill_entry[write_slot]].data;
+    entry[fill_entry[write_slot]].filled := true;
+    undefine fill_entry[write_slot];
   endif;
 
   -- fill booking
-  if fill_wait > 0 then
-    fill_wait := fill_wait - 1;
-  elsif booking then
-    found := false;
-    for e: entry_t do
-      if !found & old_entry[e].state = returned & !old_entry[e].filled then
-        found := true;
-        fill_entry := e;
-      endif;
-    end;
-    fill_wait := BOOK_AHEAD + 1;
+  for s: fill_slot_t do
+    if fill_wait[s] > 0 then
+      fill_wait[s] := fill_wait[s] - 1;
+    endif;
+  end;
+  if booking then
+    fill_entry[book_slot] := book_entry;
+    fill_wait[book_slot] := BOOK_AHEAD + 1;
   endif;
 
   -- walker issue, every deferred lookup of its slot through the compare together
@@ -439,23 +489,31 @@ begin
     end;
   endif;
 
-  -- completion queue head, lanes in order, one line-buffer read per cycle
+  -- completion queue head, one line buffer per cycle: the first waiting lane's entry,
+  -- read by every waiting lane on that entry
   if !head_blocked then
     found := false;
     for j: lane_t do
       if !found & cq[0].lookup[j].state = waiting then
         found := true;
-        if old_entry[cq[0].lookup[j].entry].state = returned then
-          assert old_entry[cq[0].lookup[j].entry].line = cq[0].lookup[j].line
-            "lookup reads the line buffer of another line";
-          assert old_entry[cq[0].lookup[j].entry].data.line = cq[0].lookup[j].line
-            "lookup completes with another line's data";
-          assert old_entry[cq[0].lookup[j].entry].data.version = cq[0].version
-            "lookup completes with another frame's data";
-          reads[cq[0].lookup[j].entry] := 1;
-          cq[0].lookup[j].state := done;
-          undefine cq[0].lookup[j].entry;
-          undefine cq[0].lookup[j].line;
+        head_entry := cq[0].lookup[j].entry;
+        if old_entry[head_entry].state = returned then
+          for k: lane_t do
+            if cq[0].lookup[k].state = waiting & (k = j | HEAD_LINE_READ = 1) then
+              if cq[0].lookup[k].entry = head_entry then
+                assert old_entry[head_entry].line = cq[0].lookup[k].line
+                  "lookup reads the line buffer of another line";
+                assert old_entry[head_entry].data.line = cq[0].lookup[k].line
+                  "lookup completes with another line's data";
+                assert old_entry[head_entry].data.version = cq[0].version
+                  "lookup completes with another frame's data";
+                reads[head_entry] := reads[head_entry] + 1;
+                cq[0].lookup[k].state := done;
+                undefine cq[0].lookup[k].entry;
+                undefine cq[0].lookup[k].line;
+              endif;
+            endif;
+          end;
         endif;
       endif;
     end;
@@ -681,7 +739,7 @@ begin
   end;
   pointer := 0;
   undefine fill_entry;
-  fill_wait := 0;
+  for s: fill_slot_t do fill_wait[s] := 0; end;
   clear_pending := false;
   draining := RESET_DRAIN = 1 & exists e: entry_t do fabric[e].valid end;
   walker := walker_idle;

@@ -33,9 +33,9 @@ module cq
   input  logic deferred_any,
 
   output logic [MQ_ID_W-1:0] read_entry,
-  output logic [2:0] read_bank,
   output logic read_take,
-  input  logic [ENTRY_W-1:0] read_data,
+  output logic [2:0] read_count,
+  input  logic [LINE_W-1:0] read_line,
   input  logic [MQ_ENTRIES-1:0] line_ready
 );
 
@@ -91,14 +91,20 @@ module cq
   logic [NUM_LANES-1:0][ENTRY_W-1:0] head_slot_entry;
   logic [NUM_LANES-1:0][1:0] head_slot_state;
   logic head_load;
+  logic head_free;
   logic read_valid;
-  logic [1:0] read_lane;
-  logic first_found;
-  logic [1:0] first_lane;
-  logic second_found;
-  logic [1:0] second_lane;
+  logic [NUM_LANES-1:0] read_lanes;
+  logic peek_ready;
+  logic [NUM_LANES-1:0] peek_waiting;
+  logic [NUM_LANES-1:0][MQ_ID_W-1:0] peek_number;
+  logic [2:0][NUM_LANES-1:0] setup_waiting;
+  logic [2:0][NUM_LANES-1:0][MQ_ID_W-1:0] setup_number;
+  logic [2:0] setup_valid;
+  logic [2:0][NUM_LANES-1:0] setup_lanes;
+  logic [2:0][MQ_ID_W-1:0] setup_entry;
+  logic [2:0][2:0] setup_count;
   logic read_data_valid;
-  logic [1:0] read_data_lane;
+  logic [NUM_LANES-1:0] read_data_lanes;
   logic [NUM_LANES-1:0][ENTRY_W-1:0] head_entry_read;
   logic head_clock;
   logic head_entry_clock;
@@ -275,24 +281,62 @@ module cq
   end
 
   assign head_done = head_valid && head_state == '0;
-  assign head_load = slot_ready && (!head_valid || head_done);
+  assign head_free = !head_valid || head_done;
+  assign head_load = slot_ready && head_free;
   assign head_valid_next = head_load || (head_valid && !head_done);
 
-  // one line buffer word per cycle, lanes in order
-  // The lane to read, its entry and its bank are registered one cycle ahead, and the fill
-  // unit registers the word it reads, so the word reaches the head entry one cycle after
-  // the take. A take moves the read to the next waiting lane.
+  // one line buffer per cycle, every waiting lane on it at once
+  // The first read of a slot is set up from a copy of its waiting lanes taken in the cycle
+  // before, which keeps the slot select off the read registers. A ready slot no longer
+  // changes, so the copy holds if the slot was ready then and the head was busy, and the
+  // slot is then taken as soon as the head is free; otherwise the first read waits one cycle.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      peek_ready <= 1'b0;
+    end else begin
+      peek_ready <= slot_ready && !head_free;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < NUM_LANES; j++) begin
+      peek_waiting[j] <= head_slot_state[j] == LANE_WAITING;
+      peek_number[j] <= head_slot_entry[j][MQ_ID_W-1:0];
+    end
+  end
+
   always_comb begin
-    first_found = 1'b0;
-    first_lane = '0;
-    second_found = 1'b0;
-    second_lane = '0;
-    for (int j = NUM_LANES - 1; j >= 0; j--) begin
-      if (head_state[j] == LANE_WAITING) begin
-        second_found = first_found;
-        second_lane = first_lane;
-        first_found = 1'b1;
-        first_lane = 2'(j);
+    for (int j = 0; j < NUM_LANES; j++) begin
+      setup_waiting[0][j] = peek_waiting[j];
+      setup_number[0][j] = peek_number[j];
+      setup_waiting[1][j] = head_state[j] == LANE_WAITING && !read_lanes[j];
+      setup_number[1][j] = head_entry[j][MQ_ID_W-1:0];
+      setup_waiting[2][j] = head_state[j] == LANE_WAITING;
+      setup_number[2][j] = head_entry[j][MQ_ID_W-1:0];
+    end
+  end
+
+  // first waiting lane and the lanes that share its entry
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      logic [NUM_LANES-1:0] first;
+      logic seen;
+      seen = 1'b0;
+      setup_entry[p] = '0;
+      for (int i = 0; i < NUM_LANES; i++) begin
+        first[i] = setup_waiting[p][i] && !seen;
+        seen = seen || setup_waiting[p][i];
+        setup_entry[p] = setup_entry[p] | (first[i] ? setup_number[p][i] : '0);
+      end
+      setup_valid[p] = seen;
+      setup_count[p] = '0;
+      for (int j = 0; j < NUM_LANES; j++) begin
+        setup_lanes[p][j] = 1'b0;
+        for (int i = 0; i < NUM_LANES; i++) begin
+          setup_lanes[p][j] = setup_lanes[p][j] || (first[i] && setup_number[p][i] == setup_number[p][j]);
+        end
+        setup_lanes[p][j] = setup_lanes[p][j] && setup_waiting[p][j];
+        setup_count[p] = setup_count[p] + 3'(setup_lanes[p][j]);
       end
     end
   end
@@ -302,37 +346,42 @@ module cq
   always_ff @(posedge core_clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_lane <= '0;
+      read_lanes <= '0;
       read_entry <= '0;
-      read_bank <= '0;
+      read_count <= '0;
+    end else if (head_free) begin
+      read_valid <= peek_ready && setup_valid[0];
+      read_lanes <= setup_lanes[0];
+      read_entry <= setup_entry[0];
+      read_count <= setup_count[0];
     end else if (read_take) begin
-      read_valid <= second_found;
-      read_lane <= second_lane;
-      read_entry <= head_entry[second_lane][MQ_ID_W-1:0];
-      read_bank <= key_bank(head_lane[second_lane].key);
+      read_valid <= setup_valid[1];
+      read_lanes <= setup_lanes[1];
+      read_entry <= setup_entry[1];
+      read_count <= setup_count[1];
     end else begin
-      read_valid <= first_found;
-      read_lane <= first_lane;
-      read_entry <= head_entry[first_lane][MQ_ID_W-1:0];
-      read_bank <= key_bank(head_lane[first_lane].key);
+      read_valid <= setup_valid[2];
+      read_lanes <= setup_lanes[2];
+      read_entry <= setup_entry[2];
+      read_count <= setup_count[2];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       read_data_valid <= 1'b0;
-      read_data_lane <= '0;
+      read_data_lanes <= '0;
     end else begin
       read_data_valid <= read_take;
-      read_data_lane <= read_lane;
+      read_data_lanes <= read_lanes;
     end
   end
 
-  // head entries with the word read in the previous cycle
+  // head entries with the words read in the previous cycle
   always_comb begin
     for (int j = 0; j < NUM_LANES; j++) begin
-      if (read_data_valid && read_data_lane == 2'(j)) begin
-        head_entry_read[j] = read_data;
+      if (read_data_valid && read_data_lanes[j]) begin
+        head_entry_read[j] = read_line[key_bank(head_lane[j].key) * ENTRY_W +: ENTRY_W];
       end else begin
         head_entry_read[j] = head_entry[j];
       end
@@ -375,7 +424,11 @@ module cq
       if (head_load) begin
         head_state <= head_slot_state;
       end else if (read_take) begin
-        head_state[read_lane] <= LANE_DONE;
+        for (int j = 0; j < NUM_LANES; j++) begin
+          if (read_lanes[j]) begin
+            head_state[j] <= LANE_DONE;
+          end
+        end
       end
     end
   end

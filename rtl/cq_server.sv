@@ -32,16 +32,20 @@ module cq_server
 
   server_state_t state;
   logic found;
+  logic retry;
   logic [CQ_ID_W-1:0] slot_next;
   logic line_load;
   logic line_clock;
 
   assign found = view_deferred != '0;
+  assign retry = state == CHECK && resolve_deferred != '0;
   assign slot_next = slot == CQ_ID_W'(CQ_DEPTH - 1) ? '0 : slot + 1'b1;
 
   // oldest slot with deferred lookups, all of its deferred lanes through the miss queue compare at once
   // issue is a register of its own beside the state, because it selects the lookup line
-  // in front of the miss queue compare.
+  // in front of the miss queue compare. The view moves to the next slot while an issue
+  // resolves, so that slot can issue straight after the check, and a retry takes its slot
+  // back from the resolve stage.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       state <= IDLE;
@@ -57,11 +61,14 @@ module cq_server
             state <= SCAN;
           end
         end
-        SCAN: begin
-          if (!view_occupied || view_pending != '0) begin
-            if (!deferred_any) begin
-              state <= IDLE;
-            end
+        SCAN, CHECK: begin
+          if (retry) begin
+            lanes <= resolve_deferred;
+            issue <= 1'b1;
+            slot <= resolve_slot;
+            state <= ISSUE;
+          end else if (!view_occupied || view_pending != '0) begin
+            state <= deferred_any ? SCAN : IDLE;
           end else if (found) begin
             lanes <= view_deferred;
             issue <= 1'b1;
@@ -70,23 +77,15 @@ module cq_server
             state <= IDLE;
           end else begin
             slot <= slot_next;
+            state <= SCAN;
           end
         end
         ISSUE: begin
+          slot <= slot_next;
           state <= WAIT;
         end
         WAIT: begin
           state <= CHECK;
-        end
-        CHECK: begin
-          if (resolve_deferred != '0) begin
-            lanes <= resolve_deferred;
-            issue <= 1'b1;
-            state <= ISSUE;
-          end else begin
-            slot <= slot_next;
-            state <= SCAN;
-          end
         end
         default: begin
           state <= IDLE;
@@ -95,7 +94,7 @@ module cq_server
     end
   end
 
-  assign line_load = state == SCAN && view_occupied && view_pending == '0 && found;
+  assign line_load = (state == SCAN || state == CHECK) && !retry && view_occupied && view_pending == '0 && found;
 
   vti_clock_gate u_line_gate (
     .clk(core_clk),

@@ -10,6 +10,7 @@ module fdd
   input  logic [NUM_LANES-1:0][3:0] cand_mip,
   input  logic [2:0] frame_number,
   input  logic fdd_clear,
+  input  logic clear_waiting,
 
   output logic fb_valid,
   input  logic fb_ready,
@@ -25,6 +26,9 @@ module fdd
   logic [KEY_W-1:0] head_key;
   logic [3:0] head_mip;
   logic head_pop;
+  logic head_drop;
+  logic head_drop_q;
+  logic [2:0] funnel_drops;
 
   logic cam_match;
   logic cam_insert;
@@ -51,14 +55,19 @@ module fdd
     .head_valid(head_valid),
     .head_key(head_key),
     .head_mip(head_mip),
-    .drop_count(ev_fb_drop)
+    .drop_count(funnel_drops)
   );
 
   // a head found in the recent-miss set is dropped at once; a new key also needs the
   // hash port free and fifo room that counts a push still in the compare stage
   assign room = compare_busy ? room_for_two : room_for_one;
   assign cam_insert = head_valid && !walk_busy && !cam_match && !read_busy && room;
-  assign head_pop = (head_valid && !walk_busy && cam_match) || cam_insert;
+
+  // A new key with no fifo room is dropped while a frame clear waits, so the clear never
+  // waits for fb_ready. It is recorded nowhere and counted with the funnel drops, from a
+  // register, which keeps the counter off the compare path.
+  assign head_drop = head_valid && !walk_busy && !cam_match && !room && clear_waiting;
+  assign head_pop = (head_valid && !walk_busy && cam_match) || cam_insert || head_drop;
 
   fdd_cam u_cam (
     .clk(core_clk),
@@ -107,9 +116,13 @@ module fdd
   always_ff @(posedge core_clk) begin
     if (rst) begin
       ev_fb_push <= 1'b0;
+      head_drop_q <= 1'b0;
     end else begin
       ev_fb_push <= push;
+      head_drop_q <= head_drop;
     end
   end
+
+  assign ev_fb_drop = funnel_drops + 3'(head_drop_q);
 
 endmodule

@@ -6,6 +6,7 @@ module fill
   input  logic scan_en,
 
   input  logic frame_clear_req,
+  input  logic request_pending,
   input  logic pipe_empty,
   input  logic cq_empty,
   input  logic fdd_idle,
@@ -16,9 +17,11 @@ module fill
   output logic tag_walk_start,
   output logic fdd_clear,
   output logic frame_clear_done,
+  output logic clear_waiting,
   output logic mq_empty,
 
   output logic fill_req,
+  output logic fill_next,
   output logic fill_op_valid,
   input  logic fill_grant,
   output logic [6:0] fill_set,
@@ -49,9 +52,9 @@ module fill
   output logic deferred_any,
 
   input  logic [MQ_ID_W-1:0] read_entry,
-  input  logic [2:0] read_bank,
   input  logic read_take,
-  output logic [ENTRY_W-1:0] read_data,
+  input  logic [2:0] read_count,
+  output logic [LINE_W-1:0] read_line,
   output logic [MQ_ENTRIES-1:0] line_ready,
 
   output logic ev_l2_read,
@@ -74,7 +77,7 @@ module fill
   logic [MQ_ENTRIES-1:0] entry_fill_pick;
   logic [MQ_ENTRIES-1:0] entry_fill_granted;
   logic [MQ_ENTRIES-1:0][2:0] entry_increment;
-  logic [MQ_ENTRIES-1:0] entry_decrement;
+  logic [MQ_ENTRIES-1:0][2:0] entry_decrement;
   logic [MQ_ENTRIES-1:0] entry_release_block;
   logic draining;
 
@@ -105,6 +108,7 @@ module fill
   logic [2:0] merge_count;
   logic decrement_valid;
   logic [MQ_ID_W-1:0] decrement_entry;
+  logic [2:0] decrement_count;
   logic [2:0] deferral_count;
   logic [2:0] resolved_count;
 
@@ -135,7 +139,7 @@ module fill
   logic [LINE_W-1:0] response_data;
   logic response_clock;
 
-  logic read_data_clock;
+  logic read_line_clock;
 
   logic fill_grant_valid;
   logic [MQ_ID_W-1:0] fill_grant_index;
@@ -311,7 +315,7 @@ module fill
     end
   end
 
-  // a read at the head lowers the count one cycle later, which only delays a release
+  // a read at the head lowers the count by its lanes one cycle later, which only delays a release
   always_ff @(posedge core_clk) begin
     if (rst) begin
       decrement_valid <= 1'b0;
@@ -322,6 +326,7 @@ module fill
 
   always_ff @(posedge core_clk) begin
     decrement_entry <= read_entry;
+    decrement_count <= read_count;
   end
 
   // waiting counts and release
@@ -331,7 +336,7 @@ module fill
       for (int j = 0; j < NUM_LANES; j++) begin
         entry_increment[e] = entry_increment[e] + 3'(stage3_ok[j] && resolve_entry[j] == MQ_ID_W'(e));
       end
-      entry_decrement[e] = decrement_valid && decrement_entry == MQ_ID_W'(e);
+      entry_decrement[e] = (decrement_valid && decrement_entry == MQ_ID_W'(e)) ? decrement_count : 3'd0;
     end
   end
 
@@ -472,7 +477,7 @@ module fill
     end
   end
 
-  // fill, one at a time
+  // fill, one at a time, the next loaded at the grant
   fill_arbiter #(
     .WIDTH(MQ_ENTRIES),
     .INDEX_W(MQ_ID_W)
@@ -483,7 +488,7 @@ module fill
     .grant_index(fill_grant_index)
   );
 
-  assign fill_load = !fill_req && fill_grant_valid;
+  assign fill_load = (!fill_req || fill_grant) && fill_grant_valid;
 
   always_comb begin
     for (int e = 0; e < MQ_ENTRIES; e++) begin
@@ -492,13 +497,17 @@ module fill
     end
   end
 
+  // Grants are never in successive cycles, so in a grant cycle fill_next shows exactly
+  // whether a returned line is loaded as the next fill at that edge.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       fill_req <= 1'b0;
-    end else if (fill_req) begin
-      fill_req <= !fill_grant;
+      fill_next <= 1'b0;
     end else begin
-      fill_req <= fill_grant_valid;
+      if (!fill_req || fill_grant) begin
+        fill_req <= fill_grant_valid;
+      end
+      fill_next <= fill_grant_valid;
     end
   end
 
@@ -522,16 +531,16 @@ module fill
   assign fill_op_valid = fill_req;
   assign fill_line = entry_line[fill_index];
 
-  // line buffer read for the completion queue head, registered
-  vti_clock_gate u_read_data_gate (
+  // whole line buffer for the completion queue head, registered; the head picks the words
+  vti_clock_gate u_read_line_gate (
     .clk(core_clk),
     .enable(read_take | rst),
     .test_enable(scan_en),
-    .gated_clk(read_data_clock)
+    .gated_clk(read_line_clock)
   );
 
-  always_ff @(posedge read_data_clock) begin
-    read_data <= entry_line[read_entry][read_bank * ENTRY_W +: ENTRY_W];
+  always_ff @(posedge read_line_clock) begin
+    read_line <= entry_line[read_entry];
   end
 
   // status
@@ -547,6 +556,7 @@ module fill
     .core_clk(core_clk),
     .rst(rst),
     .frame_clear_req(frame_clear_req),
+    .request_pending(request_pending),
     .pipe_empty(pipe_empty),
     .cq_empty(cq_empty),
     .mq_empty(mq_empty),
@@ -557,6 +567,7 @@ module fill
     .tag_walk_start(tag_walk_start),
     .fdd_clear(fdd_clear),
     .frame_clear_done(frame_clear_done),
+    .clear_waiting(clear_waiting),
     .draining(draining)
   );
 

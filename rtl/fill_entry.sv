@@ -14,7 +14,7 @@ module fill_entry
   input  logic fill_pick,
   input  logic fill_granted,
   input  logic [2:0] increment,
-  input  logic decrement,
+  input  logic [2:0] decrement,
   input  logic release_block,
 
   output logic busy,

@@ -5,6 +5,7 @@ module fill_sequencer
   input  logic rst,
 
   input  logic frame_clear_req,
+  input  logic request_pending,
   input  logic pipe_empty,
   input  logic cq_empty,
   input  logic mq_empty,
@@ -16,6 +17,7 @@ module fill_sequencer
   output logic tag_walk_start,
   output logic fdd_clear,
   output logic frame_clear_done,
+  output logic clear_waiting,
   output logic draining
 );
 
@@ -54,6 +56,9 @@ module fill_sequencer
 
   assign draining = drain_count != '0;
 
+  // the deduplicator drops a funnel head that has no fifo room while a clear waits
+  assign clear_waiting = state == CLEAR_QUIET;
+
   // reset walk and frame clear
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -79,10 +84,17 @@ module fill_sequencer
             state <= BOOT_WALK;
           end
         end
+        // A ring request still in the crossing may be a clear, so acceptance waits until
+        // it has been decoded.
         BOOT_WALK: begin
           if (walks_done && !draining) begin
-            accept_enable <= 1'b1;
-            state <= RUN;
+            if (frame_clear_req) begin
+              quiet_count <= '0;
+              state <= CLEAR_QUIET;
+            end else if (!request_pending) begin
+              accept_enable <= 1'b1;
+              state <= RUN;
+            end
           end
         end
         RUN: begin
@@ -110,8 +122,13 @@ module fill_sequencer
             state <= CLEAR_RELEASE;
           end
         end
+        // The request of the clear just done is still high in the cycle of its done pulse.
+        // A request seen after that is the next clear.
         CLEAR_RELEASE: begin
-          if (!frame_clear_req) begin
+          if (!frame_clear_done && frame_clear_req) begin
+            quiet_count <= '0;
+            state <= CLEAR_QUIET;
+          end else if (!frame_clear_done && !request_pending) begin
             accept_enable <= 1'b1;
             state <= RUN;
           end

@@ -16,6 +16,7 @@ module qfe
   input  logic accept_enable,
   input  logic [CQ_ID_W:0] cq_free_slots,
   input  logic fill_req,
+  input  logic fill_next,
   input  logic e5_valid,
 
   output logic fill_grant,
@@ -362,7 +363,8 @@ module qfe
   logic credit_open_idle;
   logic [2:0] inflight_idle;
 
-  assign book_now = fill_req & ~booked_q & ~grant_q;
+  // the next fill is booked in the grant cycle of the one before, so fills can be two cycles apart
+  assign book_now = fill_req & ~booked_q & (~grant_q | fill_next);
   assign grant_now = booked_q & (tail_q <= 3'd2);
   assign common_open = accept_enable & ~book_now & (~booked_q | grant_now);
 

@@ -17,6 +17,7 @@ module regs
   input  logic cq_empty,
   input  logic frame_clear_done,
   output logic frame_clear_req,
+  output logic request_pending,
   output logic [2:0] frame_number,
   output logic [NUM_TABLES-1:0][ADDR_W-1:0] base,
   output logic [NUM_TABLES-1:0][3:0] last_mip,
@@ -43,6 +44,7 @@ module regs
   localparam logic [9:0] REG_WORKING = 10'h030;
   localparam logic [9:0] REG_COUNTER = 10'h080;
 
+  logic request_waiting;
   logic request_valid;
   logic request_write;
   logic [9:0] request_reg;
@@ -89,6 +91,7 @@ module regs
     .cross_ack_toggle(cross_ack_toggle),
     .cross_ack_data(cross_ack_data),
     .hold(frame_clear_req),
+    .request_waiting(request_waiting),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_reg(request_reg),
@@ -125,6 +128,9 @@ module regs
 
   // a frame clear write is acknowledged when the clear is done
   assign respond = (request_valid && !clear_write) || apply;
+
+  // a ring request not yet decoded may still start a clear
+  assign request_pending = request_waiting || request_valid;
 
   // staged descriptors
   for (genvar s = 0; s < NUM_TABLES; s++) begin : g_staged

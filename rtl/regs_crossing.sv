@@ -12,6 +12,7 @@ module regs_crossing (
   output logic [31:0] cross_ack_data,
 
   input  logic hold,
+  output logic request_waiting,
   output logic request_valid,
   output logic request_write,
   output logic [9:0] request_reg,
@@ -50,7 +51,8 @@ module regs_crossing (
     .q(request_sync)
   );
 
-  assign capture = request_sync != request_seen && !hold;
+  assign request_waiting = request_sync != request_seen;
+  assign capture = request_waiting && !hold;
 
   always_ff @(posedge clk) begin
     if (pair_rst) begin

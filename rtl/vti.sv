@@ -63,11 +63,13 @@ module vti
   logic [2:0] frame_number;
   logic frame_clear_req;
   logic frame_clear_done;
+  logic request_pending;
 
   // front end and cache
   logic accept_enable;
   logic [CQ_ID_W:0] cq_free_slots;
   logic fill_req;
+  logic fill_next;
   logic fill_grant;
   logic pipe_empty;
   logic issue_valid;
@@ -110,9 +112,9 @@ module vti
   logic [NUM_LANES-1:0][MQ_ID_W-1:0] resolve_entry;
   logic deferred_any;
   logic [MQ_ID_W-1:0] read_entry;
-  logic [2:0] read_bank;
   logic read_take;
-  logic [ENTRY_W-1:0] read_data;
+  logic [2:0] read_count;
+  logic [LINE_W-1:0] read_line;
   logic [MQ_ENTRIES-1:0] line_ready;
 
   // feedback
@@ -120,6 +122,7 @@ module vti
   logic [NUM_LANES-1:0][KEY_W-1:0] cand_key;
   logic [NUM_LANES-1:0][3:0] cand_mip;
   logic fdd_clear;
+  logic clear_waiting;
   logic fdd_idle;
   logic fdd_clear_busy;
 
@@ -155,6 +158,7 @@ module vti
     .accept_enable(accept_enable),
     .cq_free_slots(cq_free_slots),
     .fill_req(fill_req),
+    .fill_next(fill_next),
     .e5_valid(e5_valid),
     .fill_grant(fill_grant),
     .pipe_empty(pipe_empty),
@@ -225,9 +229,9 @@ module vti
     .resolve_entry(resolve_entry),
     .deferred_any(deferred_any),
     .read_entry(read_entry),
-    .read_bank(read_bank),
     .read_take(read_take),
-    .read_data(read_data),
+    .read_count(read_count),
+    .read_line(read_line),
     .line_ready(line_ready)
   );
 
@@ -236,6 +240,7 @@ module vti
     .rst(core_rst),
     .scan_en(scan_en),
     .frame_clear_req(frame_clear_req),
+    .request_pending(request_pending),
     .pipe_empty(pipe_empty),
     .cq_empty(cq_empty),
     .fdd_idle(fdd_idle),
@@ -246,8 +251,10 @@ module vti
     .tag_walk_start(tag_walk_start),
     .fdd_clear(fdd_clear),
     .frame_clear_done(frame_clear_done),
+    .clear_waiting(clear_waiting),
     .mq_empty(mq_empty),
     .fill_req(fill_req),
+    .fill_next(fill_next),
     .fill_op_valid(fill_op_valid),
     .fill_grant(fill_grant),
     .fill_set(fill_set),
@@ -275,9 +282,9 @@ module vti
     .resolve_entry(resolve_entry),
     .deferred_any(deferred_any),
     .read_entry(read_entry),
-    .read_bank(read_bank),
     .read_take(read_take),
-    .read_data(read_data),
+    .read_count(read_count),
+    .read_line(read_line),
     .line_ready(line_ready),
     .ev_l2_read(ev_l2_read),
     .ev_merges(ev_merges)
@@ -308,6 +315,7 @@ module vti
     .cand_mip(cand_mip),
     .frame_number(frame_number),
     .fdd_clear(fdd_clear),
+    .clear_waiting(clear_waiting),
     .fb_valid(fb_valid),
     .fb_ready(fb_ready),
     .fb_page(fb_page),
@@ -349,6 +357,7 @@ module vti
     .cq_empty(cq_empty),
     .frame_clear_done(frame_clear_done),
     .frame_clear_req(frame_clear_req),
+    .request_pending(request_pending),
     .frame_number(frame_number),
     .base(base),
     .last_mip(last_mip),

@@ -157,3 +157,30 @@ reason = "request words held by the ring side from the toggle until the acknowle
 scheme = "qualified"
 from = ["u_regs.u_crossing.cross_ack_data"]
 reason = "response word held by the core side until the next request; the ring captures it through a clock gate enabled by the synchronized acknowledge toggle"
+
+# sustained miss rate, MQ_ENTRIES = 16 over the round trip and 30 cycles, at
+# round trips of 20, 40 and 400 cycles, with four reads a quad (a) and with
+# one read for four lookups (b); reads per 1,000 cycles, rounded down
+[[goal]]
+figure = "bench_miss_reads_per_kcycle_a_20"
+min = 320
+
+[[goal]]
+figure = "bench_miss_reads_per_kcycle_b_20"
+min = 320
+
+[[goal]]
+figure = "bench_miss_reads_per_kcycle_a_40"
+min = 228
+
+[[goal]]
+figure = "bench_miss_reads_per_kcycle_b_40"
+min = 228
+
+[[goal]]
+figure = "bench_miss_reads_per_kcycle_a_400"
+min = 37
+
+[[goal]]
+figure = "bench_miss_reads_per_kcycle_b_400"
+min = 37

@@ -252,6 +252,7 @@ module vti_tb;
   initial begin
     #(0.01);
     if (test_name == "misses") begin
+      watchdog_cycles = 60000;
       u_tests_path.misses();
       finish();
     end

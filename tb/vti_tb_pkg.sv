@@ -28,6 +28,12 @@ package vti_tb_pkg;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
   localparam int WAITING_READ_CYCLES = 8;
+  localparam int MQ_ENTRIES = 16;
+  localparam int FB_WAITING_REQUESTS = 258;
+
+  // The turnaround of a miss queue entry is the L2 round trip and about 20 cycles, which the
+  // bench takes as at most 30.
+  localparam int TURNAROUND_EXTRA_CYCLES = 30;
 
   // Each reset pin passes a two-flop synchronizer before it acts, so the outputs are low
   // from the fourth edge after the pin falls. Transfers on the edges before that are

@@ -4,6 +4,9 @@ module vti_tb_tests_control;
   bit traffic_on = 1'b0;
   int traffic_tables [$];
 
+  // longest wait for a clear while fb_ready is low
+  localparam int CLEAR_WAIT_CYCLES = 3000;
+
   task automatic wait_feedback_drained();
       int quiet;
     quiet = 0;
@@ -128,7 +131,197 @@ module vti_tb_tests_control;
     hash_sets();
     vti_tb.u_common.check_counters();
     counters_restart();
+    clear_with_fifo_full();
+    vti_tb.u_common.check_counters();
   endtask
+
+  // one unmapped page of table 3 for each index, eight pages to a line
+  function automatic quad_t held_quad(int index);
+    int lines_x [4];
+    int lines_y [4];
+    int banks [4];
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      lines_x[pixel] = index / 8;
+      lines_y[pixel] = 40;
+      banks[pixel] = index % 8;
+    end
+    return quad_of_lines(3, 4'd0, lines_x, lines_y, banks);
+  endfunction
+
+  function automatic logic [26:0] held_key(int index);
+    expect_t item;
+    item = translate(held_quad(index), vti_tb.working_base[3], vti_tb.working_mip[3]);
+    return item.key[0];
+  endfunction
+
+  // With fb_ready low from an empty FIFO, new keys fill the request FIFO and its output stage,
+  // and one more waits at the funnel head. CONTROL is then written with fb_ready still low. The
+  // clear must finish, quads and ring accesses go on, and once fb_ready rises every held
+  // request leaves once with the frame number it was pushed with.
+  task automatic clear_with_fifo_full();
+    logic [31:0] pushes_start;
+    logic [31:0] drops_start;
+    logic [31:0] pushes_end;
+    logic [31:0] drops_end;
+    logic [47:0] response;
+    logic [26:0] head_key;
+    logic [26:0] again [$];
+    bit got;
+    bit acknowledged;
+    bit kept;
+    bit once;
+    int frame_start;
+    int taken_start;
+    int retries;
+    int accepted;
+    int head_sent;
+    longint write_cycle;
+    longint ack_cycle;
+    vti_tb.u_common.clear();
+    wait_feedback_drained();
+    vti_tb.u_feedback.clear_counts();
+    frame_start = vti_tb.frame;
+    vti_tb.u_feedback.ready_percent = 0;
+    vti_tb.u_common.core_cycles(2);
+    vti_tb.u_common.read(REG_COUNTER + 10'd5, pushes_start);
+    vti_tb.u_common.read(REG_COUNTER + 10'd6, drops_start);
+    taken_start = vti_tb.u_feedback.taken_pages.size();
+    for (int index = 0; index <= FB_WAITING_REQUESTS; index++) begin
+      vti_tb.u_quad.push(held_quad(index), 3);
+    end
+    vti_tb.u_common.wait_idle();
+    vti_tb.u_common.core_cycles(100);
+    vti_tb.u_common.read(REG_COUNTER + 10'd5, pushes_end);
+    vti_tb.u_common.read(REG_COUNTER + 10'd6, drops_end);
+    check(pushes_end - pushes_start == 32'(FB_WAITING_REQUESTS) && drops_end == drops_start && vti_tb.fb_valid === 1'b1,
+          "fb_full_setup", $sformatf("%0d new keys with fb_ready low: %0d pushed, %0d dropped by the funnel, fb_valid %b",
+                                     FB_WAITING_REQUESTS + 1, pushes_end - pushes_start, drops_end - drops_start,
+                                     vti_tb.fb_valid));
+
+    // The key at the head may be dropped and made again later, or pushed after the clear,
+    // when it takes the new frame number.
+    head_key = held_key(FB_WAITING_REQUESTS);
+    vti_tb.u_feedback.candidates[$].frame_high = frame_start + 1;
+
+    // clear with quads of table 4 offered and the ring probed
+    vti_tb.clear_pending = 1'b1;
+    vti_tb.u_quad.forget_resident();
+    traffic_tables = '{4};
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    vti_tb.u_common.core_cycles(20);
+    vti_tb.u_ring.send(packet(KIND_WRITE, 4'd2, REG_CONTROL, 32'h1));
+    write_cycle = vti_tb.cycle;
+    acknowledged = 1'b0;
+    retries = 0;
+    while (!acknowledged && vti_tb.cycle < write_cycle + CLEAR_WAIT_CYCLES) begin
+      vti_tb.u_ring.send(packet(KIND_READ, 4'd2, REG_STATUS, 32'h0));
+      vti_tb.u_ring.receive(NODE_DUT, 400, got, response);
+      if (got && response[41:32] == REG_CONTROL) begin
+        acknowledged = 1'b1;
+        ack_cycle = vti_tb.cycle;
+        check(response == packet(KIND_RESPONSE, DUT_RESPONSE_HOP, REG_CONTROL, 32'h1), "fb_full_clear_acknowledge",
+              packet_text(response));
+        vti_tb.u_ring.receive(NODE_DUT, 200, got, response);
+        check(got && response[41:32] == REG_STATUS && (response[47:46] == KIND_RESPONSE || response[31:0] == 32'd1),
+              "ring_retry_during_clear", $sformatf("probe after the acknowledge answered %0b %s", got, packet_text(response)));
+      end
+      else begin
+        check(got && response[47:46] == KIND_ERROR && response[31:0] == 32'd1, "ring_retry_during_clear",
+              $sformatf("access during the frame clear answered %s (got %0b)", packet_text(response), got));
+        retries++;
+      end
+    end
+    check(acknowledged, "fb_full_clear_done",
+          $sformatf("CONTROL write not acknowledged %0d cycles after it was sent, %0d probes retried, fb_ready low and fb_valid %b",
+                    vti_tb.cycle - write_cycle, retries, vti_tb.fb_valid));
+
+    // quads and ring accesses again while fb_ready stays low
+    if (acknowledged) begin
+      apply_clear();
+      accepted = vti_tb.u_quad.accepted;
+      while (vti_tb.u_quad.accepted == accepted && vti_tb.cycle < ack_cycle + 200) begin
+        @(negedge vti_tb.core_clk);
+      end
+      $display("feedback: clear with the request FIFO full acknowledged %0d cycles after the write, %0d probes retried",
+               ack_cycle - write_cycle, retries);
+      check(vti_tb.u_quad.accepted > accepted, "fb_full_quads_resume",
+            $sformatf("no quad taken in the %0d cycles after the clear, fb_ready low", vti_tb.cycle - ack_cycle));
+      vti_tb.u_ring.access(NODE_DUT, KIND_READ, REG_STATUS, 32'h0, response);
+      check(response[47:46] == KIND_RESPONSE && response[2:0] == 3'(vti_tb.frame), "fb_full_ring_after_clear",
+            $sformatf("STATUS read after the clear, fb_ready low: %s, frame %0d expected", packet_text(response),
+                      vti_tb.frame % 8));
+      traffic_on = 1'b0;
+      vti_tb.u_common.wait_idle();
+      vti_tb.u_common.core_cycles(200);
+      check(vti_tb.u_feedback.taken_pages.size() == taken_start && vti_tb.fb_valid === 1'b1, "fb_full_held",
+            "a request was taken or withdrawn while fb_ready was low");
+    end
+    else begin
+      // a clear still waiting ends once fb_ready rises
+      traffic_on = 1'b0;
+      vti_tb.u_feedback.ready_percent = 100;
+      vti_tb.u_ring.receive(NODE_DUT, 2000, got, response);
+      check(got && response == packet(KIND_RESPONSE, DUT_RESPONSE_HOP, REG_CONTROL, 32'h1), "fb_full_clear_acknowledge",
+            $sformatf("after fb_ready rose: %0b %s", got, packet_text(response)));
+      apply_clear();
+      vti_tb.u_common.wait_idle();
+    end
+    wait_feedback_drained();
+
+    kept = vti_tb.u_feedback.taken_pages.size() >= taken_start + FB_WAITING_REQUESTS;
+    for (int index = 0; kept && index < FB_WAITING_REQUESTS; index++) begin
+      logic [33:0] page;
+      page = vti_tb.u_feedback.taken_pages[taken_start + index];
+      if (page[26:0] != held_key(index) || int'(page[33:31]) != frame_start % 8) begin
+        kept = 1'b0;
+        $display("feedback: held request %0d left as key %07h frame %0d, expected key %07h frame %0d", index, page[26:0],
+                 page[33:31], held_key(index), frame_start % 8);
+      end
+    end
+    check(kept, "fb_full_requests_kept", $sformatf("%0d requests after fb_ready rose, the first %0d must be the held ones",
+                                                   vti_tb.u_feedback.taken_pages.size() - taken_start, FB_WAITING_REQUESTS));
+    head_sent = 0;
+    for (int index = taken_start; index < vti_tb.u_feedback.taken_pages.size(); index++) begin
+      head_sent += (vti_tb.u_feedback.taken_pages[index][26:0] == head_key) ? 1 : 0;
+    end
+    check(head_sent <= 1, "fb_full_head_once", $sformatf("key %07h that waited at the head sent %0d times", head_key, head_sent));
+
+    // the head key and fifteen held keys made again in the new frame are each sent exactly once
+    again.push_back(head_key);
+    for (int index = 0; index < 15; index++) begin
+      again.push_back(held_key(index));
+    end
+    vti_tb.u_quad.push(held_quad(FB_WAITING_REQUESTS), 3);
+    for (int index = 0; index < 15; index++) begin
+      vti_tb.u_quad.push(held_quad(index), 3);
+    end
+    vti_tb.u_common.wait_idle();
+    wait_feedback_drained();
+    once = vti_tb.u_feedback.repeated_keys(frame_start) == 0 && vti_tb.u_feedback.repeated_keys(frame_start + 1) == 0;
+    foreach (again[index]) begin
+      if (vti_tb.u_feedback.sent_count(frame_start + 1, again[index]) != 1) begin
+        once = 1'b0;
+        $display("feedback: key %07h sent %0d times in the frame after the clear", again[index],
+                 vti_tb.u_feedback.sent_count(frame_start + 1, again[index]));
+      end
+    end
+    check(once, "fb_full_once_per_frame", "a page was requested twice in one frame, or not again in the new frame");
+  endtask
+
+  // the register model after a clear that the bench sent itself
+  function automatic void apply_clear();
+    for (int index = 0; index < 8; index++) begin
+      vti_tb.working_base[index] = vti_tb.staged_base[index];
+      vti_tb.working_mip[index] = vti_tb.staged_mip[index];
+    end
+    vti_tb.working_enable = vti_tb.staged_enable;
+    vti_tb.frame++;
+    vti_tb.u_quad.forget_resident();
+    vti_tb.clear_pending = 1'b0;
+  endfunction
 
   // Each counter is written alone while nothing happens, and must read 0 while its neighbour
   // keeps its value. Afterwards all count again from 0.

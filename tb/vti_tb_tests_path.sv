@@ -6,6 +6,12 @@ module vti_tb_tests_path;
   int fresh_x = 0;
   int fresh_y = 100;
 
+  // round trips of the sustained miss cases, short and long
+  localparam int MISS_RATE_LATENCIES [3] = '{20, 40, 400};
+  localparam int MISS_RATE_TURNS = 6;
+
+  bit feeding = 1'b0;
+
   task automatic wait_accepted(int count);
       while (vti_tb.u_quad.accepted < count) begin
       @(negedge vti_tb.core_clk);
@@ -339,7 +345,67 @@ module vti_tb_tests_path;
     release_merge_same_cycle();
     waiting_lookup_service();
     read_order();
+    foreach (MISS_RATE_LATENCIES[index]) begin
+      miss_rate(MISS_RATE_LATENCIES[index], 1'b0);
+      miss_rate(MISS_RATE_LATENCIES[index], 1'b1);
+    end
     vti_tb.u_common.check_counters();
+  endtask
+
+  task automatic feed_fresh(bit one_line);
+    while (feeding) begin
+      if (vti_tb.u_quad.pending.size() < 4) begin
+        if (one_line) begin
+          int line_x;
+          int line_y;
+          fresh_line(1, 0, line_x, line_y);
+          vti_tb.u_quad.push(four_lines(1, '{line_x, line_x, line_x, line_x}, line_y));
+        end
+        else begin
+          push_fresh(4);
+        end
+      end
+      @(negedge vti_tb.core_clk);
+    end
+  endtask
+
+  // A quad at mip 0 on lines never read before is offered in every cycle, and every read is
+  // answered exactly latency cycles after it is taken. Case A has each pixel on its own line,
+  // case B four pages of one line. Reads come in bursts, so the rate is taken over whole turns
+  // of the miss queue, from read 3 * MQ_ENTRIES on, which is after three round trips.
+  task automatic miss_rate(int latency, bit one_line);
+    int reads_start;
+    longint window_start;
+    longint window_end;
+    int window_reads;
+    int figure;
+    string name;
+    vti_tb.u_l2.latency_min = latency;
+    vti_tb.u_l2.latency_max = latency;
+    vti_tb.u_l2.ready_percent = 100;
+    vti_tb.u_feedback.ready_percent = 100;
+    reads_start = vti_tb.u_l2.reads_total;
+    feeding = 1'b1;
+    fork
+      feed_fresh(one_line);
+    join_none
+
+    wait_reads(reads_start + 3 * MQ_ENTRIES);
+    window_start = vti_tb.u_l2.last_read_cycle;
+    wait_reads(reads_start + (3 + MISS_RATE_TURNS) * MQ_ENTRIES);
+    window_end = vti_tb.u_l2.last_read_cycle;
+    feeding = 1'b0;
+    window_reads = MISS_RATE_TURNS * MQ_ENTRIES;
+
+    name = $sformatf("miss_reads_per_kcycle_%s_%0d", one_line ? "b" : "a", latency);
+    figure = int'(longint'(window_reads) * 1000 / (window_end - window_start));
+    $display("FIGURE %s %0d", name, figure);
+    $display("misses: case %s, round trip %0d: %0d reads in %0d cycles, an entry turns in %0d cycles", one_line ? "B" : "A",
+             latency, window_reads, window_end - window_start, (window_end - window_start) * MQ_ENTRIES / window_reads);
+    check(longint'(window_reads) * (latency + TURNAROUND_EXTRA_CYCLES) >= longint'(MQ_ENTRIES) * (window_end - window_start),
+          "miss_rate", $sformatf("case %s, round trip %0d: %0d reads per 1000 cycles, below %0d/(%0d + %0d)",
+                                 one_line ? "B" : "A", latency, figure, MQ_ENTRIES, latency, TURNAROUND_EXTRA_CYCLES));
+    vti_tb.u_common.wait_idle(20000);
   endtask
 
   // quads of count lookups in all, each on a fresh line
