@@ -191,12 +191,12 @@ otherwise high. ``qi_ready`` never depends on the inputs of the same cycle.
 
    * - Condition
      - Effect on ``qi_ready``
-   * - ``core_rst_n`` low, and after its release until the tag walk, the hash walk and the 512-cycle response drain are done
+   * - ``core_rst_n`` low, and after its release until the tag walk, the hash walk and the 512-cycle response drain are done, and any frame clear written meanwhile is acknowledged
      - low
    * - a frame clear is in progress
      - low from at most three cycles after the write reaches the core until one cycle after the core acknowledges it; quads accepted before it goes low use the old descriptors and feedback enable
    * - a fill is booked
-     - low from the cycle after the fill is requested until it is granted, which is once no lookup of the quads already accepted is left to sample the macros after the next edge; beyond the slots low for a collision this costs one slot, or two when the fill is booked at an accepting edge or during a collision stall
+     - low from the cycle after the fill is booked until it is granted, which is once no lookup of the quads already accepted is left to sample the macros after the next edge; beyond the slots low for a collision this costs one slot, or two when the fill is booked at an accepting edge or during a collision stall
    * - the completion queue has no slot for one more quad beyond those accepted and not yet past the completion stage
      - low
 
@@ -343,7 +343,9 @@ and counted. The request FIFO holds 256 requests and its two-entry output
 stage two more, so 258 can wait for ``fb_ready``. When the FIFO is full,
 counting a push in flight, a new key at the head of the funnel waits, so a
 candidate that cannot be sent is recorded nowhere and is sent when it is next
-made. A head already in the recent-miss set is dropped even then. ``fb_ready`` low never stalls the quad path. ``fb_valid`` stays high,
+made. A head already in the recent-miss set is dropped even then. While a
+frame clear waits, a new key at the head with no FIFO room is dropped and
+counted in 0x086, so a clear completes while ``fb_ready`` is low. ``fb_ready`` low never stalls the quad path. ``fb_valid`` stays high,
 with ``fb_page`` unchanged, until the request is taken.
 
 Register ring
@@ -483,7 +485,7 @@ meets the mip condition is a candidate, and ``ID`` reads 0x56544901.
    * - 0x085
      - feedback requests pushed into the request FIFO
    * - 0x086
-     - feedback candidates dropped because the funnel was full
+     - feedback candidates dropped because the funnel was full, or at the funnel head during a frame clear because the request FIFO was full
    * - 0x087
      - cycles with ``qi_valid`` high and ``qi_ready`` low
 
@@ -496,12 +498,17 @@ Frame clear
 
 A write of 1 to ``CONTROL`` bit 0 lowers ``qi_ready`` and waits until the
 pipeline, the completion queue, the miss queue and the feedback funnel and
-compare stages have been empty for eight cycles in a row. It then invalidates every tag, empties the
+compare stages have been empty for eight cycles in a row. A new key that
+waits at the funnel head for FIFO room meanwhile is dropped, so the clear
+never waits for ``fb_ready``. It then invalidates every tag, empties the
 recent-miss set and the hash set, copies the staged descriptors and
 ``FEEDBACK_ENABLE`` into the working ones and increments the frame number. The write is acknowledged only
 then, so every ring access that reaches the node meanwhile is answered with
 retry. Requests already in the feedback request FIFO are kept, with the frame number
-they were pushed with.
+they were pushed with. ``qi_ready`` stays low from the write until one cycle
+after the acknowledge, also when the write arrives during the walks and the
+drain after a core reset, so the first quad after the clear uses the
+descriptors that it copies.
 
 Requests that meet
 ------------------
@@ -556,7 +563,7 @@ are low from then on. Both clocks must run while either reset is asserted.
      - What it does alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles
-     - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors, and sets both copies of ``FEEDBACK_ENABLE`` to 0xFF. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain.
+     - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors, and sets both copies of ``FEEDBACK_ENABLE`` to 0xFF. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain, or after a frame clear written meanwhile.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Clears the ring node and both halves of the request and acknowledge pair. Packets that arrive meanwhile, and in the two ``ring_clk`` cycles after ``ring_rst_n`` is released, are lost, and ``ring_out_valid`` is low. The core keeps its registers, and an access in progress completes in the core without a response.

@@ -111,15 +111,16 @@ no protocol state, so the booking and acceptance rules are shifted by two
 cycles. The quad's lookups sample the tags at edge 3, or at edges 3 and 4 when
 *k* is 1, and the quad waits in the issue register while the second lookup
 samples. The tag compare result travels with the quad to edge 6, where missing
-lookups are compared with the miss queue. A fill is booked when no fill is in
-progress and a returned entry has not been filled. It reads the set
+lookups are compared with the miss queue. A fill is booked when a returned
+entry has not been filled and at most one fill is in progress, the second no
+earlier than the grant cycle of the first, as in the design. It reads the set
 ``BOOK_AHEAD`` cycles after the booking (4) and writes it one cycle later. Quads
 whose lookups could sample in either cycle are not accepted.
 
 In each cycle the model applies, from the state at the start of the cycle:
 the tag reads, the L2 response into its entry's line buffer, the L2 request of
 the lowest entry that has one, the fill write, the fill booking, the walker's
-issue, one line-buffer read at the completion queue head, the compare at edge
+issue, one line-buffer read at the completion queue head for every waiting lookup on that line, the compare at edge
 6, and the release of entries. Stages then advance.
 
 The design compares at E6, resolves in the next cycle and changes the counts
@@ -368,8 +369,8 @@ the interface specification should state them in these terms.
 #. Deferred lookups are served oldest first, one completion queue slot at a time. All deferred lookups of the slot are compared together with the entries open at the start of the cycle and resolve in lane order. Each merges, or takes the lowest free entry, or stays deferred, and a lookup that stays deferred keeps every later lane of the slot deferred. The slot is issued again until none is deferred, and only then is the next slot served. In the cycle of an issue the misses of the quad at edge 6 are deferred without a compare. An entry freed in a cycle can be allocated from the next cycle. A lookup served in a cycle reads the line buffer no earlier than the next cycle.
 #. A deferred lookup is compared with the miss queue but not with the tags, so it can issue a second read of a line that was filled while it waited. The one-read-per-line check applies to lookups that did not wait. This is the case that the interface specification already allows.
 #. The compare at edge 6 sees the entries open at the start of the cycle and the entry allocated in that cycle by the other lookup of the same quad, in lane order.
-#. A quad bypasses the completion queue only when the queue is empty at the start of the cycle. One quad leaves per cycle. The head starts once none of its lookups is deferred, reads one line-buffer entry per cycle in lane order, each once its line has returned, and leaves in the cycle of its last read.
-#. An entry's count rises by one for each lookup that merges or allocates and falls by one for each line-buffer read. An entry is freed when its count with the merges and reads of the cycle is zero, its fill is written and its window has passed.
+#. A quad bypasses the completion queue only when the queue is empty at the start of the cycle. One quad leaves per cycle. The head starts once none of its lookups is deferred, reads one line buffer per cycle, that of its first waiting lookup once the line has returned, for every waiting lookup on that line, and leaves in the cycle of its last read.
+#. An entry's count rises by one for each lookup that merges or allocates and falls by the number of lookups that each line-buffer read serves. An entry is freed when its count with the merges and reads of the cycle is zero, its fill is written and its window has passed.
 #. ``MQ_ENTRIES`` must be at least the number of lookups of a quad (4), because a quad holds every entry of its missing lines until it leaves. The planned range of 16 to 28 meets this.
 #. A merge into an entry whose fill has already been written is allowed until its window has passed, and the lookup reads the line buffer, which stays valid until the entry is freed. After the window the entry takes no merges, so a later miss on its line allocates a new entry while the closed one is still held. At most one open entry holds a line.
 #. A response whose ID has no reading entry is dropped by the design, and the models treat it as an error outside the drain. With the 512-cycle bound on the fabric, such a response is seen only during the drain. The drain is modelled as lasting until the fabric holds no read from before the reset.

@@ -169,7 +169,7 @@ taken at the input by lowering ``qi_ready``, which is a registered output:
    collision flag from the inputs. The count *k* follows one edge later from
    the input register, which keeps it off the input path. ``qi_ready`` is low
    for the *k* cycles after the acceptance.
-#. A fill holds ``qi_ready`` low from the cycle after its request until its
+#. A fill holds ``qi_ready`` low from the cycle after its booking until its
    grant, as described below.
 #. The completion queue registers ``cq_free_slots``, which is its depth less
    the occupied slots. ``qi_ready`` is high only while that count leaves a
@@ -189,11 +189,16 @@ not depend on ``MQ_ENTRIES``.
 Fill booking
 ~~~~~~~~~~~~
 
-The fill unit fills one returned line at a time. It picks a returned entry
-round robin, holds its set, line key and line steady, and raises ``fill_req``.
-The line is written straight from the entry's line buffer. The front end books
-the request at the next edge, so ``qi_ready`` is low from the cycle after the
-request.
+The fill unit picks a returned entry round robin, holds its set, line key
+and line steady, and raises ``fill_req``. The line is written straight from
+the entry's line buffer. The front end books the request at the next edge, so
+``qi_ready`` is low from the cycle after the request. At the edge that ends a
+grant cycle the fill unit loads the next returned entry and keeps
+``fill_req`` high, and ``fill_next`` tells the front end that the request is
+a new one, which it books in that grant cycle. Fills are therefore granted
+every two cycles while no quad is accepted, and every three cycles while a
+quad is accepted between them, which is the rate of the macros' read and
+write cycles.
 
 The front end counts the macro edges still to be used by accepted quads. A
 quad accepted at edge *a* samples the macros at edges *a* + 3 to *a* + 3 +
@@ -211,8 +216,9 @@ A fill is therefore booked behind every lookup of every accepted quad,
 including the extra lookups of a colliding quad, so no quad has its lookups
 split around a fill. Beyond the slots already low for a collision, a fill
 costs one acceptance slot. It costs two when it is booked at the edge that
-accepts a quad, or while ``qi_ready`` is still low for that quad's collision. ``fill_req`` stays low for at least one cycle after each grant. The tag
-invalidation walk runs only while acceptance is off and the pipeline is
+accepts a quad, or while ``qi_ready`` is still low for that quad's collision.
+Two grants are never in successive cycles, so the cache has captured a fill's
+key and entries before the next grant. The tag invalidation walk runs only while acceptance is off and the pipeline is
 empty, so it books nothing.
 
 Misses and ordering
@@ -257,8 +263,9 @@ deadlocks.
 Deferred lookups are served oldest first, one slot at a time, by a walker in
 the completion queue. The walker sends every deferred lookup of the oldest
 such slot together through the compare and resolve stages, where they resolve
-in lane order as a new quad's lookups do. A slot takes four cycles, and three
-more for each retry. The walker tries the slot again while any of its lookups
+in lane order as a new quad's lookups do. The walker moves its view to the
+next slot while an issue resolves, so a slot takes three cycles, and three
+more for each retry, which takes the slot back from the resolve stage. The walker tries the slot again while any of its lookups
 is still deferred, and then moves to the next. In a cycle in which the walker
 uses the compare, the misses of a quad arriving at E6 are marked deferred at
 once.
@@ -304,13 +311,15 @@ states.
 
 A quad leaves the completion queue in order. The head register takes the
 oldest slot once none of its lookups is pending or deferred, which frees the
-slot. It then reads one 32-bit entry per cycle from the line buffers for its
-waiting lookups, in lane order and each once its line has returned, and each
-read lowers that entry's count one cycle later. The lane, entry and bank of
-each read are registered one cycle ahead, so the first read comes in the
-second cycle after the head takes the slot, and the fill unit registers the
-word it reads, which reaches the head register, or the output register on the
-last read, one cycle later. A quad bypassed at E6 is in
+slot. It then reads one whole line buffer per cycle, that of its first
+waiting lookup once the line has returned, and every waiting lookup on that
+entry takes its word by bank from it. The read lowers that entry's count by
+the number of lookups served, one cycle later. The entry of each read is
+registered one cycle ahead from a copy of the head slot's waiting lanes, so
+the first read comes in the first cycle after the head takes the slot, or the
+second when the slot became ready only in that cycle. The fill unit
+registers the line it reads, and its words reach the head register, or the
+output register on the last read, one cycle later. A quad bypassed at E6 is in
 the output register in the cycle after E5.
 
 Open window and release
@@ -412,7 +421,9 @@ are dropped and counted. The deduplicator never stalls the quad path.
        of its compare and passed on to the hash read stage. That needs the
        read stage empty, no walk running, and room in the FIFO for the key and
        for a push still in the compare stage. Otherwise the head waits and is
-       recorded nowhere (R4).
+       recorded nowhere (R4). While a frame clear waits, a new key with no
+       FIFO room is dropped instead, recorded nowhere and counted with the
+       funnel drops, so a clear never waits for ``fb_ready``.
    * - hash read
      - reads the four 64x28 macros at the set
        ``key[5:0] ^ key[11:6] ^ key[17:12] ^ key[23:18] ^ {3'b0, key[26:24]}``
@@ -463,7 +474,10 @@ unit then works in this order:
    working ones,
    increments the frame number, lowers ``frame_clear_req`` and acknowledges
    the ``CONTROL`` write.
-#. ``accept_enable`` rises once ``frame_clear_req`` is low.
+#. ``accept_enable`` rises in the first cycle after the done pulse in which
+   no ring request waits undecoded in the crossing. A clear that is requested
+   then, which can happen only after a ring reset, starts the next clear with
+   acceptance still off.
 
 The ring node holds the ``CONTROL`` access until the acknowledgement, so every
 other ring access meanwhile is answered with retry, and a base written in two
@@ -507,9 +521,11 @@ A core reset proceeds as follows:
    itself. The fill unit runs a 512-cycle response drain from the release, in
    which ``l2_rsp_ready`` is high, every response is dropped and no read is
    issued (R5).
-#. ``accept_enable`` rises when both walks and the drain are done, 512 cycles
-   after the release, since the drain is the longest. A frame clear requested
-   in the meantime starts only then.
+#. When both walks and the drain are done, 512 cycles after the release,
+   since the drain is the longest, a frame clear requested in the meantime
+   starts with acceptance still off. Otherwise ``accept_enable`` rises in
+   the first cycle in which no ring request waits undecoded in the crossing,
+   since that request may be a clear.
 
 The node ends an access one ``ring_clk`` cycle after it sees the
 acknowledgement, so a core reset that arrives with the acknowledgement is
@@ -818,9 +834,17 @@ Sizing and MQ_ENTRIES
 
 ``MQ_ENTRIES`` is 16. It is read in ``CONFIG``, sets the completion queue
 depth to ``MQ_ENTRIES`` + 8 (24 quads) and sets the sustained miss rate to
-``MQ_ENTRIES`` over the turnaround of an entry, which is the L2 round trip
-and about 20 cycles of read pick, fill grant, open window and release. The requirements allow 16 to 28 and
-plan the block at about 50,000 cells.
+``MQ_ENTRIES`` over the turnaround of an entry. The turnaround is the L2
+round trip *L* and 18 to 28 cycles of read pick, fill booking and grant,
+open window, head read and release, so the rate is ``MQ_ENTRIES`` / (*L* +
+28) or more. Three limits of the units bound it at short round trips. Fills
+are granted at most every two cycles, or three with a quad accepted between
+them, and the walker serves a slot every three cycles, so quads whose
+misses share one line are served at one line in three cycles. The
+completion queue head reads one line buffer a cycle. With 16 entries the
+rate therefore reaches the figure for round trips from about 20 cycles up,
+and below that it is one line in two or three cycles. The requirements allow
+16 to 28 and plan the block at about 50,000 cells.
 
 The design is about twice the planned 50,000 cells at every ``MQ_ENTRIES`` in
 that range. The two synthesis runs differ by 27,963 cells over eight entries,

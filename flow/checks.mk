@@ -6,7 +6,8 @@ CHECK_ODB ?= $(BUILD)/final.odb
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: own-checks check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails
+.PHONY: own-checks check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
+	check-pin-metal check-pin-metal-fails
 
 own-checks: check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails
 
@@ -47,3 +48,31 @@ check-slvt-fails:
 		status=$$?; grep "^FAIL" $(CHECKS)/check_slvt_fails.log; \
 		if [ $$status -ne 0 ] && grep -q "^FAIL slvt: 4 of 10 cells" $(CHECKS)/check_slvt_fails.log; then \
 		echo "check_slvt refused the case over the limit"; else echo "check_slvt did not refuse the case over the limit"; exit 1; fi
+
+# every signal port's rectangle drawn in full as pin and metal in the GDS, but
+# for the unread inputs that the pin metal stage names
+# pin_drawn PORTS GDS OUT
+define pin_drawn
+	python3 $(VTI_ROOT)/scripts/check_pin_metal.py --ports $(1) --gds $(2) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allow $(PIN_METAL_ALLOW) > $(3) 2>&1; status=$$?; \
+		cat $(3); [ $$status -eq 0 ] && grep -q "^check pin metal: passed" $(3)
+endef
+
+$(CHECKS)/ports.txt: $(CHECK_ODB)
+	@mkdir -p $(CHECKS)
+	DB=$< OUT=$@.part $(OPENROAD) $(VTI_ROOT)/scripts/port_boxes.tcl > $(CHECKS)/ports.log 2>&1 \
+		|| (tail -20 $(CHECKS)/ports.log; exit 1)
+	mv $@.part $@
+
+check-pin-metal: $(CHECKS)/ports.txt $(BUILD)/final.gds
+	$(call pin_drawn,$<,$(BUILD)/final.gds,$(CHECKS)/pin_metal.log)
+
+# The same must refuse the port list with qi_u[0]'s rectangle moved 0.1 um
+# into the die, where neither its pin nor a patch is drawn.
+check-pin-metal-fails: $(CHECKS)/ports.txt $(BUILD)/final.gds
+	awk '$$1 == "port" && $$2 == "qi_u[0]" { $$4 += 100; $$6 += 100 } { print }' $< > $(CHECKS)/ports_moved.txt
+	@if $(call pin_drawn,$(CHECKS)/ports_moved.txt,$(BUILD)/final.gds,$(CHECKS)/pin_metal_fails.log) > /dev/null; then \
+		echo "check_pin_metal passed the moved port"; exit 1; fi; \
+	grep "^FAIL\|qi_u\[0\]" $(CHECKS)/pin_metal_fails.log; \
+	if grep -q "^FAIL check pin metal: 1 port rectangles not drawn in full$$" $(CHECKS)/pin_metal_fails.log; then \
+		echo "check_pin_metal refused the moved port"; else echo "check_pin_metal did not refuse the moved port alone"; exit 1; fi

@@ -8,6 +8,7 @@ module fdd_walk_check (
   input logic walk_busy,
   input logic cam_match,
   input logic cam_insert,
+  input logic head_drop,
   input logic head_pop
 );
 
@@ -24,7 +25,7 @@ module fdd_walk_check (
     end
     else begin
       assert (!(head_valid && walk_busy && cam_match));
-      assert (head_pop == ((head_valid && cam_match) || cam_insert));
+      assert (head_pop == ((head_valid && cam_match) || cam_insert || head_drop));
     end
   end
 
@@ -37,5 +38,6 @@ bind fdd fdd_walk_check u_walk_check (
   .walk_busy(walk_busy),
   .cam_match(cam_match),
   .cam_insert(cam_insert),
+  .head_drop(head_drop),
   .head_pop(head_pop)
 );

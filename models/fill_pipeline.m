@@ -17,8 +17,6 @@ const
   CLEAR_WAITS_PIPE: 1;
   RESET_DRAIN: 1;
   SLOT_RETRY: 1;
-  FILL_OVERLAP: 1;
-  HEAD_LINE_READ: 1;
 
 type
   line_t: scalarset(LINES);
@@ -170,7 +168,7 @@ function booking_now(): boolean;
 begin
   return !draining &
          (exists s: fill_slot_t do fill_wait[s] = 0 end) &
-         (forall s: fill_slot_t do fill_wait[s] = 0 | (FILL_OVERLAP = 1 & fill_wait[s] <= BOOK_AHEAD) end) &
+         (forall s: fill_slot_t do fill_wait[s] <= BOOK_AHEAD end) &
          exists e: entry_t do entry[e].state = returned & !entry[e].filled & !fill_booked(e) end;
 end;
 
@@ -499,7 +497,7 @@ begin
         head_entry := cq[0].lookup[j].entry;
         if old_entry[head_entry].state = returned then
           for k: lane_t do
-            if cq[0].lookup[k].state = waiting & (k = j | HEAD_LINE_READ = 1) then
+            if cq[0].lookup[k].state = waiting then
               if cq[0].lookup[k].entry = head_entry then
                 assert old_entry[head_entry].line = cq[0].lookup[k].line
                   "lookup reads the line buffer of another line";

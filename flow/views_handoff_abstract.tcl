@@ -27,7 +27,7 @@ close $file
 set start [string first "\n  OBS\n" $text]
 set stop [string first "\n  END\nEND vti\n" $text]
 if { $start < 0 || $stop < $start || [string first "\n  OBS\n" $text [expr {$start + 1}]] >= 0 } {
-  error "hidden_cut_abstract: the flow's abstract has no single OBS section"
+  error "abstract: the flow's abstract has no single OBS section"
 }
 set sections {}
 set name ""
@@ -40,13 +40,13 @@ foreach line [split [string range $text [expr {$start + 7}] $stop] "\n"] {
   }
 }
 if { [dict keys $sections] != {M1 M2 M3 M4 M5 M6 M7} } {
-  error "hidden_cut_abstract: the flow's obstruction names layers [dict keys $sections]"
+  error "abstract: the flow's obstruction names layers [dict keys $sections]"
 }
 
 read_lef -library $flow_lef
 set master [[ord::get_db] findMaster vti]
 if { $master == "NULL" } {
-  error "hidden_cut_abstract: the flow's abstract has no macro vti"
+  error "abstract: the flow's abstract has no macro vti"
 }
 set obstruction {}
 foreach box [$master getObstructions] {

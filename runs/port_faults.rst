@@ -1,0 +1,141 @@
+Faults at the ports (release 2.0)
+=================================
+
+Three faults were found at the ports in the RTL that releases 1.0 to 1.3
+carry (commit aa7934c, and the same RTL with the per-select feedback enable).
+Each input below is legal by the interface specification and the plan. The
+three mends are in the RTL of commit 0cfbf7b, which also holds the feedback
+enable, so release 2.0 is a new run of the flow on that RTL rather than an
+ECO. Each fault got a test in the project's testbench. The tests were run on
+the RTL before the mends in both of its configurations: release 1.0's RTL
+(commit 49b8f49, in a scratch copy with the three new tests as their own
+runs, since that RTL has no feedback enable) and the RTL of releases 1.1 to
+1.3 (commit 5858364). Each test failed in both with the same lines, and
+passes after the mends.
+
+Frame clear with ``fb_ready`` low
+---------------------------------
+
+With ``fb_ready`` held low after a core reset, 259 new-key candidates fill
+the request FIFO (256), its output stage (2) and the funnel head (1). A write
+of 1 to ``CONTROL`` then never completed: ``qi_ready`` stayed low and every
+other ring access was answered with retry for as long as ``fb_ready`` was
+low. The sequencer's quiet state waits for ``fdd_idle``, which is low while
+the funnel holds a key, and a new key at the head needs FIFO room.
+
+::
+
+   ERROR fb_full_clear_done ...: CONTROL write not acknowledged 3003 cycles after it was sent, 113 probes retried, fb_ready low and fb_valid 1
+
+While a clear waits, ``fdd`` now drops a new key at the funnel head that has
+no FIFO room (``clear_waiting`` from the sequencer). The key is recorded
+nowhere, as any candidate that cannot be sent, and is counted with the funnel
+drops in 0x086. The other conditions that the clear waits on (pipeline,
+completion queue, miss queue, the hash stages, the walks) were read for the
+same dependence on ``fb_ready`` and have none. The test in the ``feedback``
+run (``clear_with_fifo_full``) checks the acknowledge, ``qi_ready`` and
+ring accesses after it while ``fb_ready`` stays low, the 258 requests kept
+in order with the old frame number, and each page requested once per frame.
+
+Frame clear during the walks after a core reset
+------------------------------------------------
+
+A ``CONTROL`` write that reached the core during the tag and hash walks and
+the 512-cycle response drain after a core reset let one quad in with the
+reset descriptors: ``BOOT_WALK`` raised ``accept_enable`` without looking at
+``frame_clear_req``, and ``RUN`` lowered it a cycle later. In all ten rounds
+of the test, the first read used base 0.
+
+::
+
+   ERROR drain_clear_ready_low ...: round 0: qi_ready high at R+516, 305 cycles before the acknowledge of a clear taken at R+183 reached the master
+   ERROR drain_clear_first_read ...: round 0: first read after the reset at 0000078000, expected 0030078000 from base 0030000000
+
+``BOOT_WALK`` now goes to the clear's quiet state when a clear is requested.
+``CLEAR_RELEASE`` had the same omission for a clear that waits in the
+crossing at the release (possible only after a ring reset) and now does the
+same. Both raise ``accept_enable`` only when no ring request waits undecoded
+in the crossing, since ``frame_clear_req`` rises two cycles after a request is
+captured. The test in the ``core_reset`` run (``clear_in_drain``) writes the
+clear at ten points from R + 183 to R + 461 with quads of the changed select
+waiting, and checks ``qi_ready`` against the acknowledge and the first read's
+address.
+
+Sustained miss rate at short round trips
+----------------------------------------
+
+With one select, quads offered in every cycle on lines never read before and
+every read answered exactly *L* cycles after it is taken, the reads per
+cycle fell short of ``MQ_ENTRIES`` over the round trip and 30 cycles at short
+round trips. Three limits were found. The fill unit granted a fill only every
+four cycles (request, booking, grant, then ``fill_req`` low for a cycle), and
+an entry is released only after its fill's open window. The completion queue
+head read one 32-bit word a cycle and took two more cycles a quad, so a quad
+with four waiting lookups held the head for six cycles. Once those were
+mended, the deferral walker's scan cycle between slots held case B at one
+slot in four cycles.
+
+The next returned line is now loaded at the grant and booked in the grant
+cycle, so fills are two cycles apart with no quad accepted between them. The
+head reads a whole line buffer a cycle, and every waiting lookup on that
+entry takes its word from it. The walker moves its view to the next slot
+while an issue resolves. The plan's sections Fill booking, Deferral, Miss
+queue entry states and Sizing and MQ_ENTRIES give the new rules and the
+bounds of the rate. The test in the ``misses`` run (``miss_rate``) prints a
+figure for each case and checks it.
+
+Reads per 1,000 cycles, ``MQ_ENTRIES`` = 16, from ``signoff run
+signoff/vti.toml --only design,bench``; case A has each pixel on its own new
+line, case B the four pixels on four pages of one new line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trip
+     - Case A before
+     - Case A after
+     - Case B before
+     - Case B after
+     - Limit, 16000 / (*L* + 30)
+   * - 20
+     - 250
+     - 390
+     - 166
+     - 333
+     - 320
+   * - 40
+     - 250
+     - 265
+     - 166
+     - 266
+     - 228
+   * - 400
+     - 38
+     - 38
+     - 38
+     - 38
+     - 37
+
+Case B at a round trip of 20 cycles passes by 4%: it meets three limits of
+one line in three cycles at once (walker, fill with a quad between fills, and
+the entry turnaround). A scratch bench outside the repository also ran round
+trips of 100 and 200 cycles (0.133 and 0.072 reads a cycle in both cases,
+against 0.123 and 0.070), which the project's testbench does not run.
+
+Checks after the mends
+----------------------
+
+* Bench and coverage: ``signoff run signoff/vti.toml --only
+  lock,design,bench,coverage`` passed, 16 of 16 bench items, with
+  ``lookups_per_kcycle`` 4000 and ``hit_latency_cycles`` 11.
+* The Murphi models follow the overlapping fills and the whole-line read
+  (``make model``).
+* A scratch copy of the flow through placement, on 6 threads, gave +3.88 ps
+  of setup slack at SS against +1.53 ps for the RTL before the mends, with
+  95,035 placed cells against 93,342 (+1.8%). The worst path is still the
+  quad input to ``qi_ready``.
+
+Not covered: the drop at the funnel head is tested with one key waiting at
+the head, not with keys in the hash stages. The drain test hits ten points of
+the window, not every cycle. The miss-rate test uses one select, mip 0 and an
+L2 fabric that is always ready.
