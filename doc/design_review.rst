@@ -235,3 +235,83 @@ minor ones that were fixed with it.
        ``sets_untouched``, ``reenable``, ``clear_retry``, ``clear_drain``,
        ``write_before_clear``, ``selects``, ``resets``), test=random with an
        enable staged in mid-traffic, the model's tests (``make eco-test``)
+
+Release 2.0 changes the fill booking, the completion queue head's read and
+the walker's cadence to hold the sustained miss rate at short round trips,
+and mends two frame clear faults. The changed sections of the plan were
+reviewed against the requirements, the plan and the interface specification
+alone, by cases worked cycle by cycle (back-to-back fills around quads with
+collisions of every count, R8 and R9 with a multi-lookup decrement, the
+walker's retry, a clear with the request FIFO full, a ring reset during a
+clear, and the rate at round trips of 1, 20, 40 and 400 cycles). No case
+showed a macro conflict, a lost merge, an early release or a deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - minor
+     - A quad with collision count *k* accepted at a fill's grant edge
+       samples the macros at *g* + 4 to *g* + 4 + *k*, so the next fill is
+       granted at *g* + 3 + *k*, not every three cycles as the plan said; the
+       rate's limit for colliding quads was overstated.
+     - Fill booking gives 3 + *k* cycles, and Sizing and MQ_ENTRIES limits
+       the figure from about 20 cycles to quads without collisions and gives
+       the round trips of 36 to 68 cycles at which colliding quads reach it.
+     - test=latency (``hits_around_fill``), test=misses (``miss_rate``,
+       quads without collisions)
+   * - F2
+     - minor
+     - A quad with *n* line-buffer reads holds the head for *n* + 1 cycles,
+       so quads that each wait on one line leave at most one every two
+       cycles, which the plan did not say.
+     - Miss queue entry states and Sizing and MQ_ENTRIES state it.
+     - test=misses (``miss_rate``, case B)
+   * - F3
+     - minor
+     - Once a lookup is deferred, the walker uses the compare every three
+       cycles and a quad reaching E6 then is deferred, so arriving misses
+       are served at one quad in three cycles even with free entries.
+     - Deferral and Sizing and MQ_ENTRIES state the limit. Comparing the
+       arriving quad's misses in the walker's cycle was not taken up, since
+       the measured rate meets the figure from 20 cycles up.
+     - test=misses (``miss_rate``, case B at 20 cycles, 333 against 320)
+   * - F4
+     - minor
+     - A ``CONTROL`` write taken by the ring node shortly before the end of
+       the post-reset drain has not reached the core, so ``qi_ready`` can
+       rise and a quad be taken before the clear; the specification's
+       "written meanwhile" promised otherwise. A ring read in the crossing
+       at that point delays ``qi_ready`` by its decode, which it did not
+       mention.
+     - The specification counts a clear from the cycle it reaches the core,
+       as its rule for a clear in normal operation does, and gives the delay
+       of at most two cycles for a request that waits undecoded.
+     - test=core_reset (``clear_in_drain``)
+   * - F5
+     - minor
+     - The specification gives no time from an L2 response to its fill's
+       booking, and fills are now booked back to back, so a testbench
+       cannot tell which cycles of ``qi_ready`` low are allowed.
+     - Not fixed in this change. The bench checks the slots that a fill
+       costs around each quad, not the time from the response.
+     - test=latency (``hits_around_fill``); open in the interface
+       specification
+   * - F6
+     - serious
+     - The pipeline model no longer matched the plan: one fill at a time,
+       one line-buffer word per read and a count that falls by one, so the
+       overlapping fills and the multi-lookup decrement, which read and
+       write the entry counts and windows, were not model-checked.
+     - The pipeline model holds two fills in flight, the second booked in
+       the first's grant cycle at the earliest, and the whole-line head read
+       with the count falling by the lookups served; the message model
+       books up to two fills. Both found no error, and each rule switched
+       off still gives its counterexample.
+     - ``make model``

@@ -221,7 +221,7 @@ Both clocks must run while either reset is asserted.
 
 After ``core_rst_n`` is released, ``qi_ready`` stays low until the tag and
 hash walks and the 512-cycle response drain are done, and until a frame
-clear written meanwhile is acknowledged. The interface
+clear that reaches the core meanwhile is acknowledged. The interface
 specification gives what each reset does alone and what the outputs show
 meanwhile.
 

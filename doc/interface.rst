@@ -191,7 +191,7 @@ otherwise high. ``qi_ready`` never depends on the inputs of the same cycle.
 
    * - Condition
      - Effect on ``qi_ready``
-   * - ``core_rst_n`` low, and after its release until the tag walk, the hash walk and the 512-cycle response drain are done, and any frame clear written meanwhile is acknowledged
+   * - ``core_rst_n`` low, and after its release until the tag walk, the hash walk and the 512-cycle response drain are done, any frame clear that reaches the core meanwhile is acknowledged, and no ring request waits undecoded in the core, which adds at most two cycles
      - low
    * - a frame clear is in progress
      - low from at most three cycles after the write reaches the core until one cycle after the core acknowledges it; quads accepted before it goes low use the old descriptors and feedback enable
@@ -563,7 +563,7 @@ are low from then on. Both clocks must run while either reset is asserted.
      - What it does alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles
-     - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors, and sets both copies of ``FEEDBACK_ENABLE`` to 0xFF. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain, or after a frame clear written meanwhile.
+     - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors, and sets both copies of ``FEEDBACK_ENABLE`` to 0xFF. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain, or after a frame clear that reaches the core meanwhile.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Clears the ring node and both halves of the request and acknowledge pair. Packets that arrive meanwhile, and in the two ``ring_clk`` cycles after ``ring_rst_n`` is released, are lost, and ``ring_out_valid`` is low. The core keeps its registers, and an access in progress completes in the core without a response.

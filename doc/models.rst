@@ -153,8 +153,8 @@ deferred without a compare. While any lookup is deferred, every miss at edge
 miss queue and not with the tags. If its line was filled and its entry closed
 while it waited, it allocates a new entry and reads the line again, so the
 one-read-per-line check is made only at edge 6. The completion queue head
-reads its lanes in lane order, each once its line has returned, and starts
-only when none of its lookups is deferred.
+reads one line buffer a cycle for every waiting lane on that line, once the
+line has returned, and starts only when none of its lookups is deferred.
 
 Both the design and the model issue in the cycle after the walker reaches a
 slot. The design has the result two cycles later, so it retries every three
@@ -223,7 +223,7 @@ Results
 -------
 
 The figures are from one ``make model`` run with three threads, which took
-4 min 36 s with the compiles and passed. Rumur's state counts for the failing
+5 min 31 s with the compiles and passed. Rumur's state counts for the failing
 runs, and the traces below, vary a little between runs, because the threads
 share the search.
 
@@ -238,53 +238,53 @@ share the search.
    * - ``messages``
      - every rule, one core reset
      - no error, liveness holds
-     - 323,956
-     - 6
+     - 346,720
+     - 8
    * - ``messages_no_defer``
      - ``DEFER_YOUNGER`` = 0
      - deadlock
-     - 33,342
+     - 43,462
      - 0
    * - ``messages_no_window``
      - ``OPEN_WINDOW`` = 0
      - second L2 read of a line that the cache holds
-     - 487
+     - 1,052
      - 0
    * - ``messages_no_drain``
      - ``RESET_DRAIN`` = 0
      - response for an entry that is not reading
-     - 110
+     - 116
      - 0
    * - ``messages_clear_early``
      - ``CLEAR_WAITS_PIPE`` = 0
      - lookup completes with another frame's data
-     - 143
+     - 287
      - 0
    * - ``pipeline``
      - every rule, one core reset
      - no error
-     - 3,160,894
-     - 91
+     - 3,476,258
+     - 113
    * - ``pipeline_stalls``
      - every rule, ``l2_req_ready`` stalls, no reset
      - no error
-     - 2,062,746
-     - 93
+     - 2,267,754
+     - 114
    * - ``pipeline_no_defer``
      - ``DEFER_YOUNGER`` = 0
      - deadlock
-     - 590,256
-     - 13
+     - 519,342
+     - 12
    * - ``pipeline_release_early``
      - ``RELEASE_COUNTS_MERGES`` = 0
      - lookup reads the line buffer of another line
-     - 286,678
-     - 5
+     - 591,846
+     - 13
    * - ``pipeline_no_window``
      - ``OPEN_WINDOW`` = 0
      - second L2 read of a line that the cache holds
-     - 145,534
-     - 3
+     - 103,008
+     - 2
    * - ``pipeline_clear_early``
      - ``CLEAR_WAITS_PIPE`` = 0
      - lookup samples the macros during the tag walk
@@ -293,25 +293,26 @@ share the search.
    * - ``pipeline_no_drain``
      - ``RESET_DRAIN`` = 0
      - response for an entry that is not reading
-     - 31,559
+     - 17,509
      - 0
    * - ``pipeline_short_booking``
      - ``BOOK_AHEAD`` = 3
      - lookup samples the macros in a booked fill cycle
-     - 95,964
+     - 13,376
      - 1
    * - ``pipeline_no_retry``
      - ``SLOT_RETRY`` = 0
      - walker serves the oldest deferred lookups first (invariant fails)
-     - 5,398
+     - 38,686
      - 0
 
-The core reset of ``pipeline`` can fire in any state, once per run. With the
-reset, the state count is twice that of the same model without it (1,580,444
-states, 45 s, run by hand). Stalls and reset together gave 4,125,498 states
-and no error in 204 s in a run made once by hand with the same options. That
-run is not part of ``make model``, so that every run stays well inside five
-minutes. On one thread ``pipeline`` took 275 s in a run by hand.
+The core reset of ``pipeline`` can fire in any state, once per run. Runs by
+hand of the model before it held two fills gave these figures, which were
+not taken again: with the reset, the state count was twice that of the same
+model without it (1,580,444 states, 45 s), stalls and reset together gave
+4,125,498 states and no error in 204 s, and on one thread ``pipeline`` took
+275 s. The run of stalls and reset together is not part of ``make model``,
+so that every run stays well inside five minutes.
 ``pipeline_release_early`` is run without deadlock detection, because with it
 the shortest failure is the merged lookup waiting for ever on an entry that
 has been freed. The lookup reading the next line's data is the longer trace.

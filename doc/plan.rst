@@ -196,9 +196,9 @@ the entry's line buffer. The front end books the request at the next edge, so
 grant cycle the fill unit loads the next returned entry and keeps
 ``fill_req`` high, and ``fill_next`` tells the front end that the request is
 a new one, which it books in that grant cycle. Fills are therefore granted
-every two cycles while no quad is accepted, and every three cycles while a
-quad is accepted between them, which is the rate of the macros' read and
-write cycles.
+every two cycles while no quad is accepted, which is the rate of the macros'
+read and write cycles, and every 3 + *k* cycles while a quad with collision
+count *k* is accepted between them.
 
 The front end counts the macro edges still to be used by accepted quads. A
 quad accepted at edge *a* samples the macros at edges *a* + 3 to *a* + 3 +
@@ -268,7 +268,8 @@ next slot while an issue resolves, so a slot takes three cycles, and three
 more for each retry, which takes the slot back from the resolve stage. The walker tries the slot again while any of its lookups
 is still deferred, and then moves to the next. In a cycle in which the walker
 uses the compare, the misses of a quad arriving at E6 are marked deferred at
-once.
+once. While misses keep arriving, the walker therefore serves them at one
+quad in three cycles, even with free entries.
 
 A deferred lookup is compared with the miss queue but not with the tags. If
 its line was filled and its entry closed while it waited, it allocates a new
@@ -314,7 +315,9 @@ oldest slot once none of its lookups is pending or deferred, which frees the
 slot. It then reads one whole line buffer per cycle, that of its first
 waiting lookup once the line has returned, and every waiting lookup on that
 entry takes its word by bank from it. The read lowers that entry's count by
-the number of lookups served, one cycle later. The entry of each read is
+the number of lookups served, one cycle later. A quad with *n* reads holds
+the head for *n* + 1 cycles, so quads that each wait on one line leave at
+most one every two cycles. The entry of each read is
 registered one cycle ahead from a copy of the head slot's waiting lanes, so
 the first read comes in the first cycle after the head takes the slot, or the
 second when the slot became ready only in that cycle. The fill unit
@@ -395,7 +398,12 @@ their sizes, what they leave out, their results and counterexamples, and the
 decisions they fixed for this plan. Its pipeline model books a fill a fixed
 four cycles ahead, which it shows to be enough only for *k* up to 1. The
 design books behind every accepted quad's lookups instead, which holds for any
-*k*.
+*k*. The model holds two fills in flight, the second booked no earlier than
+the grant cycle of the first, and reads a whole line buffer at the head for
+every waiting lookup on it, with the count falling by that number, as the
+design does. Its walker has each result at once and retries every cycle,
+where the design retries every three cycles, for the reason that the models
+document gives.
 
 Feedback deduplicator
 ---------------------
@@ -838,12 +846,15 @@ depth to ``MQ_ENTRIES`` + 8 (24 quads) and sets the sustained miss rate to
 round trip *L* and 18 to 28 cycles of read pick, fill booking and grant,
 open window, head read and release, so the rate is ``MQ_ENTRIES`` / (*L* +
 28) or more. Three limits of the units bound it at short round trips. Fills
-are granted at most every two cycles, or three with a quad accepted between
-them, and the walker serves a slot every three cycles, so quads whose
-misses share one line are served at one line in three cycles. The
-completion queue head reads one line buffer a cycle. With 16 entries the
-rate therefore reaches the figure for round trips from about 20 cycles up,
-and below that it is one line in two or three cycles. The requirements allow
+are granted at most every two cycles, or 3 + *k* with a quad of collision
+count *k* accepted between them. Once a lookup is deferred, the walker
+serves arriving misses at one quad in three cycles. The completion queue
+head holds a quad for one cycle more than its line-buffer reads. With 16
+entries and quads without collisions the rate therefore reaches the figure
+for round trips from about 20 cycles up, and below that it is one line in
+two or three cycles. Colliding quads lower the fill limit to one line in
+four to six cycles, which moves that point to round trips of about 36 to 68
+cycles. The requirements allow
 16 to 28 and plan the block at about 50,000 cells.
 
 The design is about twice the planned 50,000 cells at every ``MQ_ENTRIES`` in
