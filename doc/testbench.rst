@@ -70,6 +70,13 @@ and ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops a run that hangs.
    * - ``both_resets``
      - both resets together in mid-traffic and in each core cycle of a
        register write, with an access in the first cycle after each
+   * - ``feedback_enable``
+     - the per-select feedback enable: reset values and ``ID``, the staged
+       and working copies, disabled against enabled selects on one miss
+       pattern with counters 0x085 and 0x086, disabled keys kept out of the
+       recent-miss and hash sets, a select enabled again at the next clear,
+       writes during a clear, quads accepted before a clear keeping the old
+       enable, every select one-hot and walking zero, and both resets
    * - ``random``, seeds 1 and 2
      - random quads, L2 latencies, ``fb_ready`` and ring traffic, with frame
        clears
@@ -185,13 +192,10 @@ on a copy of the RTL with the fault that it guards against, which must fail.
 Results
 -------
 
-All runs pass on the frozen RTL. The figures below are from
-``signoff run signoff/vti.toml -j 3`` with ``--only lock,design,bench``,
-``--only mutants`` (seed 1) and ``--only coverage`` on the bench of commit
-f87923f, and from ``make formal`` on the proofs of commit acd4df4. In the
-first of these runs design and bench pass and lock fails, because the
-repository's ``signoff/vti.limits.toml`` lacks the outline goal of the locked
-copy.
+All runs pass on the RTL of commit 0cfbf7b. The figures below are from
+``signoff run signoff/vti.toml`` with ``--only lock,design,bench,coverage``
+(6 threads) and ``--only mutants`` (seed 1, 6 threads) on that commit, beside
+other runs, and from ``make formal`` on commit 30e3ff7.
 
 .. list-table::
    :header-rows: 1
@@ -199,21 +203,27 @@ copy.
    * - Item
      - Figure
    * - Bench runs
-     - 11 of 11 pass, 44 s for the bench check, against 36 s for the bench of
-       commit 8c9ee10
+     - 12 of 12 pass, 62 s for the bench check with the build
    * - Mutants caught
      - 29 of 30, and 20 of 20 in control logic
    * - Line and branch coverage
-     - 99.7% (1,198 of 1,202) and 99.5% (403 of 405)
+     - 99.4% (1,250 of 1,257) and 98.8% (414 of 419)
+   * - Sustained miss rate, reads per 1,000 cycles at round trips of 20, 40
+       and 400 cycles
+     - 390, 265 and 38 with four reads a quad, 333, 266 and 38 with one
+       (``miss_rate``)
    * - Proofs
-     - ``fdd_walk`` PASS in 2 s, ``counters`` PASS in 110 s, and
-       both copies with faults FAIL
+     - ``fdd_walk`` and ``counters`` PASS, and both copies with faults FAIL
 
-The surviving mutant is ``rtl/fdd.sv:61``, ``!walk_busy`` stuck at 1 in
+The surviving mutant is ``rtl/fdd.sv:70``, ``!walk_busy`` stuck at 1 in
 ``head_pop``. Proof ``fdd_walk`` shows that ``head_pop``, and so every
-output, is the same with it. The mutant
-at ``rtl/cq_server.sv:61`` survived before the directed cases and is now
-caught by ``waiting_lookup_takes_entry``.
+output, is the same with it.
+
+The uncovered lines and branches are the walker's return to idle from a
+slot that is no longer occupied, two ``default`` arms, and two arms of the
+frame clear sequencer: a second clear started from the release of the
+first, and acceptance held at the end of the walks after a core reset while
+a ring request waits undecoded.
 
 Weaknesses
 ----------
@@ -227,8 +237,17 @@ Weaknesses
 * The deferred-lookup walker's wait at a slot whose lookups are still
   resolving changes only when a waiting lookup is served. One step of the
   ``waiting_lookup_service`` sweep reaches that state. The random runs reach
-  it by chance but check no timing of waiting lookups, and the throughput of
-  sustained misses is printed but not checked against a figure.
+  it by chance but check no timing of waiting lookups.
+* The sustained miss rate is checked with one select, mip 0, quads without
+  collisions and an L2 fabric that is always ready, at round trips of 20, 40
+  and 400 cycles. Its bound uses the bench's own ``MQ_ENTRIES``, so an RTL
+  with another value is measured against the wrong figure unless the bench's
+  constant changes with it. With both at 28, the ``misses`` run hangs at its
+  step with the miss queue full, before the rate is measured (not looked
+  into).
+* The frame clear with the request FIFO full has one key waiting at the
+  funnel head, not keys in the hash stages, and the clear written after a
+  core reset reaches ten points of the walks and the drain, not every cycle.
 * The R8 and waiting-lookup sweeps hit their cycle through the RTL's present
   timing. The bench cannot see from the ports whether a step hit it, so a
   change of pipeline timing can move the cycle out of the swept range without
@@ -249,47 +268,3 @@ Weaknesses
   empty slot when a core reset comes is not tested. The reset terms of the
   handshake that matter only while the core holds an access open are reached
   only by the frame clear case.
-
-Release 1.1
------------
-
-The ECO of release 1.1 changes the bench and the reference model in the same
-patch as the RTL (``eco/feedback_enable.patch``), so the bench of release 1.0
-stays as described above. In the patched bench the register model holds both
-copies of ``FEEDBACK_ENABLE``, a core reset sets them to 0xFF, a frame clear
-copies the staged one, and the scoreboard expects a feedback candidate only
-where bit *s* of the working copy is set. ``ID`` is 0x56544902, and the ring
-run's unlisted register is 0x006. The random runs stage a random enable in
-mid-traffic, with the bits of the selects that they use during the clear
-held at 1. The reference model's tests of the change are in the patched copy
-(``tests/test_feedback_enable.py``), and ``make eco-test`` runs them with
-``tests/test_model.py`` on the patched model.
-
-The new run ``test=feedback_enable`` has ten steps: reset values and ``ID``;
-the staged against the working copy and read-back with bits ``[31:8]`` at 0;
-disabled against enabled selects on the same miss pattern, with counters
-0x085 and 0x086; disabled keys never entering the recent-miss or hash set;
-a select switched on again at the next frame clear; writes to 0x004 during a
-frame clear answered with retry; quads accepted before a clear keeping the
-old enable; a write just before the ``CONTROL`` write; every select one-hot
-and walking zero; and a ring reset and a core reset. Each of 19 faults
-planted in a copy of the patched RTL (among them the enable ignored, the
-working copy following every write, reset values of 0, the wrong key bits,
-the copy made before the drain, and suppression only at the FIFO push) made
-the run fail, and every step failed under at least one of them.
-
-In the sign-off run of ``signoff/vti_feedback_enable.toml`` in the clean
-``make signoff`` of release 1.1, the 12 runs pass, also on the final
-netlist, 29 of 30 mutants and 20 of 20 in control logic are caught, and line
-and branch coverage are 99.7% (1,213 of 1,217) and 99.5% (410 of 412). The
-survivor is the ``fdd.sv:61`` mutant above. Two further mutant draws (seeds
-2 and 3) caught every mutant in the new logic and left survivors in release
-1.0 logic only, among them ``fdd_hash.sv:114`` (the hash set's replacement
-pointer not cleared at a frame clear), which shows that no run checks that
-pointer after a clear.
-
-The working copy's reset value is checked only by reads of 0x005, since
-after a core reset every descriptor is 0 and no page table can make a
-candidate before a frame clear, which copies the staged 0xFF anyway. The
-case of a ring reset during a frame clear followed by a write to 0x004 is a
-directed case of the ring_reset run.
