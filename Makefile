@@ -39,7 +39,7 @@ ci: test bench mutants check-xprop check-xprop-fails flow-ci early check-floorpl
 # them did.
 OWN_SIGNOFF_CHECKS := check-layers check-layers-fails check-straps check-straps-fails \
 	check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
-	check-floorplan check-floorplan-fails check-pin-metal check-pin-metal-fails formal views check-views-fails \
+	check-floorplan check-floorplan-fails check-pin-metal check-pin-metal-fails check-cuts check-cuts-fails formal views check-views-fails \
 	handoff abstract-read abstract-read-fails
 
 signoff: $(BUILD)/final.gds layout-final

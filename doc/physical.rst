@@ -768,7 +768,9 @@ layout and stay empty cells.
 Functional ECO of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is made from release 1.0's final database by the scripts in
+The stages of releases 1.1 to 1.3 run at commit 49b8f49. The RTL now holds
+the feedback enable and the flow draws the pins as metal, so make no longer
+runs them. Release 1.1 was made from release 1.0's final database by the scripts in
 ``eco/``, in ``build/eco/``. ``eco/cones.py`` reads release 1.0's and the
 patched netlist and lists the cells, nets and pins of the changed registers'
 cones. ``eco/feedback_enable.tcl`` brings them in with every release 1.0 cell
@@ -836,7 +838,7 @@ so that the ECO does not raise release 1.0's worst clock pin slew.
 Metal-only ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is made from release 1.1's final database in
+Release 1.2 was made from release 1.1's final database in
 ``build/hidden_cut/`` and changes wiring only. The technology LEF gives V1 a
 cut spacing of 18 nm, while the deck asks for 23 nm corner to corner
 between cuts with M2 end caps (V1.S.2), so the router can land a via too
@@ -891,93 +893,81 @@ tried. An obstruction over a pin's own cut also takes away the access points
 beside it, so the pin access of the clock gates and flip-flops would have to
 be checked first.
 
-Hand-off abstract of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off abstract
+~~~~~~~~~~~~~~~~~
 
 The flow's abstract (``flow/views_abstract.tcl``) opens the obstruction by
 the layer's minimum spacing round each pin, 24 nm on M4 and M5. A router
 keeps a wire at the spacing that the technology LEF's spacing table asks
 next to a wide shape, 72 nm on M4 to M7, and every obstruction counts as
 wide, so a chip-level detailed route finds no access point on the block's
-pins. ``eco/hidden_cut_abstract.tcl`` therefore rewrites the obstruction of
-release 1.2's abstract on the pin layers (M4, M5 and M7). It opens each pin by
-the spacing that its layer gives a wide shape, as read from the technology,
-and puts back into the obstruction the block's metal of any other net that
-lies in an opening, so that a chip wire keeps its spacing from it. A net's
-own metal inside its own pin's opening is left open, since it continues the
-pin. Pins, size and the other layers are copied from the flow's abstract
-unchanged. On release 1.2's database the openings hold metal of 16 other
-nets on M4, of 6 on M5 and of none on M7.
+pins. ``flow/views_handoff_abstract.tcl`` therefore rewrites the obstruction
+on the pin layers (M4, M5 and M7). It opens each pin by the spacing that its
+layer gives a wide shape, as read from the technology, and puts back into
+the obstruction the block's metal of any other net that lies in an opening,
+so that a chip wire keeps its spacing from it. A net's own metal inside its
+own pin's opening is left open, since it continues the pin. Pins, size and
+the other layers are copied from the flow's abstract unchanged.
 
-``make hidden-cut-handoff`` writes the hand-off set to
-``build/hidden_cut/handoff/``: the views of release 1.0's rules, linked,
-and this abstract, and runs ``check-views`` on it. Release 1.0's view
-rules and scripts are not changed, so releases 1.0 and 1.1 keep the flow's
-abstract.
-
-``make hidden-cut-abstract-read`` reads the abstract as a chip-level session
-would (``scripts/abstract_chip_read.tcl``, on the reduced-stack platform).
-It places the block and a stand-in of the texture filter in the notch in a
-die of 285.12 x 267.84 um, ties each of the 943 signal pins to a die pin on
-its edge or to a filter pin, lays the chip's M7 straps on the 23 VDD and 23
-VSS stripes, and routes with OpenROAD's global and detailed routers. It
-fails when the abstract names a layer above M7, a pin is covered by the
+``make handoff`` writes the hand-off set to ``build/vti/handoff/``: the
+views, linked, and this abstract, and runs the views check on it.
+``make abstract-read`` reads the abstract as a chip-level session would
+(``scripts/abstract_chip_read.tcl``, on the reduced-stack platform). It
+places the block and a stand-in of the texture filter in the notch in a die
+of 285.12 x 267.84 um, ties each of the 943 signal pins to a die pin on its
+edge or to a filter pin, lays the chip's M7 straps on the 23 VDD and 23 VSS
+stripes, and routes with OpenROAD's global and detailed routers. It fails
+when the abstract names a layer above M7, a pin is covered by the
 obstruction, the filter's shapes collide with the block's, a strap is wider
 than its stripe or crosses the obstruction, a stripe has no strap along its
 length, the detailed router stops or leaves a marker, or a net is not one
 piece reaching every terminal. Its bad case covers the pin ``qi_u[0]`` with
-an M4 obstruction (``hidden-cut-abstract-read-fails``).
+an M4 obstruction (``make abstract-read-fails``). The run record Chip-level
+read of the abstract gives the results on release 1.2, and the merged
+chip-level check of that record ran on releases 1.2 and 1.3 at commit
+49b8f49; it is not part of the flow.
 
-``make hidden-cut-abstract-drc`` streams that routed trial chip with the
-block's GDS and runs the flow's deck on 57 windows across the block's
-boundary, each with and without the chip's shapes, and checks that the
-chip's metal of every signal pin and supply stripe touches the block's
-drawn metal. It fails on release 1.2: the GDS draws the ports' rectangles
-on the pin purpose only, and the block's wire covers only 18 to 68 nm of
-each 84 nm rectangle, so 542 pins are open. Release 1.3 draws the
-rectangles (below). The run record Chip-level read of the abstract gives the
-results.
+Pin metal
+~~~~~~~~~
 
-Pin metal of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is a metal-only stage on release 1.2's final database
-(``eco/pin_metal.tcl``, ``make pin-metal``). For each signal port whose net
-has wire in the block it adds the port's rectangle, on the port's layer, to
-the net's routed wire as a patch, which the DEF writes as a ``RECT`` and the
-GDS streams as drawn metal: 939 patches, 618 on M5 along the south, north
-and notch-south edges and 321 on M4 along the west and notch-west edges.
-The unread inputs ``qi_lod[0..3]`` have no wire and get none. The nets stay
+The router's wire covers only the inner 18 to 68 nm of each signal port's
+84 nm rectangle, and the GDS step draws the rectangle on the pin purpose
+only, so a chip wire that ends on the rest of the pin would meet no metal
+(run record Chip-level read of the abstract). The stage ``pin_metal``
+(``flow/pin_metal.tcl``), after the second ECO round, adds each signal
+port's rectangle, on the port's layer, to its net's routed wire as a patch,
+which the DEF writes as a ``RECT`` and the GDS streams as drawn metal. The
+unread inputs ``qi_lod[0..3]`` have no wire and get none. The nets stay
 regular, so sign-off's routing, DRC and LVS checks judge the patches with
-the rest of each net. No cell, port, pin or other wire changes, and
-``signoff/vti_pin_metal.toml`` holds this in its ``[frozen]`` table against
-release 1.2's database. Its goals allow 939 nets rerouted, one for each
-patch.
+the rest of each net. The patch adds metal only where the port's own shape
+already is, so it widens nothing and comes no nearer to another net than
+the pin shape did. OpenROAD's ``check_drc`` does not see metal that
+coincides with a fixed port shape, so it cannot judge the patches; the
+flow's KLayout deck and sign-off do.
 
-The patch adds metal only where the port's own shape already is. The pin is
-84 nm deep and on the port's track, and the block's wire runs along that
-track into the pin, so the patch widens nothing and comes no nearer to
-another net than the pin shape did. The flow's deck, run by the merged
-chip-level check on its 57 windows without the chip's shapes, gave the same
-markers, rule by rule and place by place, on the development build's
-release 1.3 as on the recorded build's release 1.2 (a scratch comparison of
-the two runs' marker files, not part of the project). OpenROAD's ``check_drc`` does not
-see metal that coincides with a fixed port shape, so it cannot judge the
-patches; the flow's KLayout deck and sign-off do.
-
-``make pin-metal-drawn`` checks the result in the GDS: every signal port's
+``make check-pin-metal`` checks the result in the GDS: every signal port's
 rectangle, read from the final database by ``scripts/port_boxes.tcl``, must
 be covered in full by the pin shape and by drawn metal of its layer
 (``scripts/check_pin_metal.py``, layer numbers from the technology's layer
-map). It refuses release 1.2's GDS. The hand-off set of release 1.3 is
-``build/pin_metal/handoff/`` (``make pin-metal-handoff``), written by
-release 1.2's rules with the abstract opened to the wide-metal spacing as
-above.
+map). Its bad case moves the rectangle of ``qi_u[0]`` 0.1 um into the die
+(``make check-pin-metal-fails``).
 
-A new full build keeps clear of the gap at its source when its GDS step
-draws each port's rectangle as metal of its net, as this stage does after
-the fact, or when the detailed router's wire to each port runs to the die's
-edge. Neither is in release 1.0's scripts, which stay as they are.
+Cuts that the router cannot judge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The technology LEF gives V1 a cut spacing of 18 nm, while the deck asks for
+23 nm corner to corner between cuts with M2 end caps (V1.S.2), and the
+cells' abstracts leave out part of their layout, so the router can land a
+via too close to a cell's cut. ``make check-cuts`` runs
+``scripts/hidden_shapes.py``, which compares every used master's GDS with
+its abstract on M1 and up, and ``scripts/hidden_cut_query.tcl``, which fails
+when a routed net has a shape closer to such a hidden shape than the
+layer's largest spacing in the kit's design rule manual, or a V1 cut
+closer than 23 nm corner to corner (or 18 nm anywhere) to a V1 cut that a
+cell's abstract shows. Its bad case adds a hidden M1 shape along the first
+listed master's row (``make check-cuts-fails``). Release 1.1's layout had
+one such via, found by a DRC draw (run record Hidden cut ECO (release
+1.2)).
 
 Stack checks
 ------------

@@ -7,7 +7,7 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: own-checks check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails \
-	check-pin-metal check-pin-metal-fails
+	check-pin-metal check-pin-metal-fails check-cuts check-cuts-fails
 
 own-checks: check-xprop check-xprop-fails scan-shift scan-shift-fails check-slvt check-slvt-fails
 
@@ -76,3 +76,31 @@ check-pin-metal-fails: $(CHECKS)/ports.txt $(BUILD)/final.gds
 	grep "^FAIL\|qi_u\[0\]" $(CHECKS)/pin_metal_fails.log; \
 	if grep -q "^FAIL check pin metal: 1 port rectangles not drawn in full$$" $(CHECKS)/pin_metal_fails.log; then \
 		echo "check_pin_metal refused the moved port"; else echo "check_pin_metal did not refuse the moved port alone"; exit 1; fi
+
+# router shapes too close to cell layout that the abstracts leave out, and
+# router V1 cuts too close to the cells' own (V1.S.1 and V1.S.2), which the
+# router judges by the technology LEF's smaller cut spacing
+$(CHECKS)/hidden_shapes.tsv: $(CHECK_ODB)
+	@mkdir -p $(CHECKS)
+	python3 $(VTI_ROOT)/scripts/hidden_shapes.py --def $(BUILD)/final.def --lef $(KLAYOUT_LEFS) --gds $(KLAYOUT_GDS) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		--out $@.part > $(CHECKS)/hidden_shapes.log 2>&1 || (tail -20 $(CHECKS)/hidden_shapes.log; exit 1)
+	grep -A3 "^masters with hidden" $(CHECKS)/hidden_shapes.log
+	mv $@.part $@
+
+check-cuts: $(CHECKS)/hidden_shapes.tsv
+	QUERY_CLEAR=1 QUERY_DB=$(CHECK_ODB) QUERY_SHAPES=$< QUERY_OUT=$(CHECKS)/cuts.txt \
+		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(CHECKS)/cuts.log 2>&1; status=$$?; \
+		grep "^query:\|ERROR\|Error" $(CHECKS)/cuts.log; exit $$status
+
+# The same must refuse the survey with a hidden M1 shape added along the
+# first listed master's row, which the router's wires to its pins then meet.
+check-cuts-fails: $(CHECKS)/hidden_shapes.tsv
+	awk -F '\t' -v OFS='\t' '{ print } $$1 !~ /^#/ && $$1 != "master" && !done { print $$1, "M1", "-2", "0.1", "3", "0.17"; done = 1 }' \
+		$< > $(CHECKS)/hidden_shapes_added.tsv
+	@if QUERY_CLEAR=1 QUERY_DB=$(CHECK_ODB) QUERY_SHAPES=$(CHECKS)/hidden_shapes_added.tsv QUERY_OUT=$(CHECKS)/cuts_fails.txt \
+		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(CHECKS)/cuts_fails.log 2>&1; then \
+		echo "check-cuts-fails: the added shape passed"; exit 1; fi; \
+	grep "^query:\|ERROR" $(CHECKS)/cuts_fails.log; \
+	if grep -q "routed nets still too close to a cell shape" $(CHECKS)/cuts_fails.log; then \
+		echo "the cut query refused the added shape"; else echo "the cut query failed, but not on the added shape"; exit 1; fi
