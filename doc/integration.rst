@@ -337,10 +337,10 @@ The openings of this abstract are too narrow for a router. The technology
 LEF asks 72 nm between a wide shape and any other on M4 to M7, a router
 takes an obstruction as wide, and the openings are 24 nm on M4 and M5 and
 32 nm on M7, so OpenROAD's detailed router finds no access point on the
-pins (``DRT-0073``) and routes nothing. This holds for the abstracts of
-releases 1.0 and 1.1. Release 1.2's hand-off set carries an abstract opened
-to the wide-metal spacing (section Release 1.2), and the chip should be
-built with that one.
+pins (``DRT-0073``) and routes nothing. The hand-off set that ``make
+handoff`` writes to ``build/vti/handoff/`` links the views but for the
+abstract, which is opened to the wide-metal spacing (physical design notes,
+section Hand-off abstract), and the chip should be built with that set.
 
 Netlist
 ~~~~~~~
@@ -458,6 +458,29 @@ derived technology LEF, because the rules' tables are indexed by the layer
 count. The physical design notes give the comparison on a test design that
 shows the error of mixing them.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new run of the flow on the RTL with the per-select
+feedback enable of release 1.1 and the mends of three faults that releases
+1.0 to 1.3 carry (run record Faults at the ports (release 2.0)):
+
+* A frame clear never completes while ``fb_ready`` is low and the feedback
+  request FIFO is full. A page streaming engine that takes requests only at
+  a frame boundary deadlocks the texture pipe with those releases.
+* A frame clear written during the walks and the response drain after a
+  core reset lets one quad in with the descriptors from before the clear.
+* The sustained miss rate falls short of ``MQ_ENTRIES`` over the round trip
+  and about 20 cycles at L2 round trips under about 70 cycles.
+
+For integration it changes no port, pin place, clock, mode, budget or
+register address. The interface specification gives what a clear does with
+a key that waits at the funnel head (dropped and counted in 0x086 while the
+clear waits), the rule for ``qi_ready`` during a clear written after a core
+reset, and the fill booking, whose cost in acceptance slots is unchanged.
+``ID`` stays 0x56544902. The views and the hand-off set are built from
+``build/vti/final.odb`` as described above.
+
 Release 1.1
 -----------
 
@@ -554,8 +577,8 @@ must run into the block's outline as far as the drawn metal:
 The pins of ``qi_lod[0..3]`` have no metal in the block, since the block
 never reads those inputs. The chip-level trial of ``make
 hidden-cut-abstract-drc`` found 542 of the 943 pins open this way; the
-item stands in ``signoff/pending`` as ``abstract_pin_metal_release_1.2`` and
-holds for releases 1.0 and 1.1 too. Release 1.3 removes it.
+holds for releases 1.0 and 1.1 too. Release 1.3 removes it, and the flow
+of release 2.0 draws the rectangles as metal in its pin metal stage.
 
 Release 1.3
 -----------

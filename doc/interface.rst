@@ -578,8 +578,11 @@ is low during the core reset.
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit aa7934c. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit aa7934c. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. Since then the RTL has
+taken the per-select feedback enable and the mends of three faults at the
+ports, each with a test that failed before it (run record Faults at the
+ports (release 2.0)).
 
 The block is an L, the bounding box W x H less its north-east quarter, which
 the texture filter fills. At the freeze the outline is fixed at 244.188 x

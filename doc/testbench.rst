@@ -58,15 +58,17 @@ and ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops a run that hangs.
        core cycle of a register write and of a register read, from the ring
        edge that takes the request until the answer leaves, each after random
        traffic, with reads in the first six ring slots after the release and
-       a quad waiting from it, and a frame clear written at ten points of the
-       walks and the response drain after a core reset
+       a quad waiting from it, a frame clear written at ten points of the
+       walks and the response drain after a core reset, and a register read
+       and a descriptor write that reach the block in each core cycle of about
+       four ring cycles around the end of the drain
    * - ``ring_reset``
      - the ring reset in mid-access and around its release, and alone in
        each ring cycle of the same write and read, from three cycles before
        the take until the answer has left, with requests in the two slots lost
-       after the release and in the first slot taken, then two frame clears
+       after the release and in the first slot taken, then three frame clears
        that meet a ring reset, each followed by a write that waits for the
-       clear
+       clear, the last of them a second clear
    * - ``both_resets``
      - both resets together in mid-traffic and in each core cycle of a
        register write, with an access in the first cycle after each
@@ -140,6 +142,24 @@ only by chance. The check names are those printed in the run's table.
      - ``clear_ring_reset_waits``, ``clear_ring_reset_taken``,
        ``clear_ring_reset_answer``, ``clear_ring_reset_next_clear``
        (test=ring_reset)
+   * - A second clear that waits in the crossing runs once the first is done,
+       and no quad is taken between the two.
+     - As above, with a ``CONTROL`` write of 1 in the first slot taken.
+       Table 6 and ``FEEDBACK_ENABLE`` are staged before the first clear, and
+       quads on table 6, which make feedback requests, wait at the port from
+       the ring reset.
+     - ``second_clear_answer``, ``second_clear_ready_low``,
+       ``second_clear_frame``, ``second_clear_descriptor`` (test=ring_reset)
+   * - A ring access still in the crossing when the walks and the response
+       drain after a core reset end is answered, and ``qi_ready`` rises 512
+       to 520 cycles after the release.
+     - A read of ``ID``, and in a second pass a write of ``PT_BASE_LO[1]``, is
+       queued at a fixed ring edge, and the core reset is released one core
+       cycle later in each of 20 steps. The take moves from 4 cycles after
+       the rise of ``qi_ready`` to 15 cycles before it. Quads on table 1 wait
+       at the port from 100 cycles after the release.
+     - ``drain_access_answer``, ``drain_access_ready``,
+       ``drain_access_quads``, ``drain_access_span`` (test=core_reset)
 
 The R8 sweep reaches the release cycle with the merge still resolving in 4 of
 its 12 steps, and with the count update pending in 4 more. In the
@@ -194,8 +214,10 @@ Results
 
 All runs pass on the RTL of commit 0cfbf7b. The figures below are from
 ``signoff run signoff/vti.toml`` with ``--only lock,design,bench,coverage``
-(6 threads) and ``--only mutants`` (seed 1, 6 threads) on that commit, beside
-other runs, and from ``make formal`` on commit 30e3ff7.
+and ``--only mutants`` (seed 1), 4 threads each, on the bench of the commit
+that adds the tests of the second clear and of an access at the end of the
+drain, beside the flow and other runs, and from ``make formal`` on commit
+30e3ff7.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +225,12 @@ other runs, and from ``make formal`` on commit 30e3ff7.
    * - Item
      - Figure
    * - Bench runs
-     - 12 of 12 pass, 62 s for the bench check with the build
+     - 12 of 12 pass, 104 s for the bench check with the build, beside an
+       8-thread flow run
    * - Mutants caught
      - 29 of 30, and 20 of 20 in control logic
    * - Line and branch coverage
-     - 99.4% (1,250 of 1,257) and 98.8% (414 of 419)
+     - 99.7% (1,253 of 1,257) and 99.3% (416 of 419)
    * - Sustained miss rate, reads per 1,000 cycles at round trips of 20, 40
        and 400 cycles
      - 390, 265 and 38 with four reads a quad, 333, 266 and 38 with one
@@ -220,10 +243,7 @@ The surviving mutant is ``rtl/fdd.sv:70``, ``!walk_busy`` stuck at 1 in
 output, is the same with it.
 
 The uncovered lines and branches are the walker's return to idle from a
-slot that is no longer occupied, two ``default`` arms, and two arms of the
-frame clear sequencer: a second clear started from the release of the
-first, and acceptance held at the end of the walks after a core reset while
-a ring request waits undecoded.
+slot that is no longer occupied and two ``default`` arms.
 
 Weaknesses
 ----------

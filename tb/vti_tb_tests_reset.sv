@@ -37,14 +37,20 @@ module vti_tb_tests_reset;
     end
   end
 
-  // first quad accepted after a marker
+  // first quad accepted, and first cycle with qi_ready high, after a marker
   bit accept_watch_on = 1'b0;
   longint accept_watch_cycle;
+  bit ready_watch_on = 1'b0;
+  longint ready_watch_cycle;
 
   always @(posedge vti_tb.core_clk) begin
     if (accept_watch_on && vti_tb.qi_valid && vti_tb.qi_ready) begin
       accept_watch_cycle = vti_tb.cycle;
       accept_watch_on = 1'b0;
+    end
+    if (ready_watch_on && vti_tb.qi_ready === 1'b1) begin
+      ready_watch_cycle = vti_tb.cycle;
+      ready_watch_on = 1'b0;
     end
   end
 
@@ -167,6 +173,8 @@ module vti_tb_tests_reset;
     vti_tb.u_common.wait_idle();
     vti_tb.u_common.check_counters(1'b0);
     clear_in_drain();
+    vti_tb.u_common.check_counters(1'b0);
+    access_at_drain_end();
     vti_tb.u_common.check_counters(1'b0);
     core_reset_sweep();
   endtask
@@ -514,6 +522,140 @@ module vti_tb_tests_reset;
     end
   endtask
 
+  // ring access at the end of the drain
+  localparam int DRAIN_ACCESS_STEPS = 20;
+  localparam logic [9:0] DRAIN_ACCESS_REGISTER = 10'h014;
+
+  int drain_access_slot;
+  longint drain_release_cycle;
+  longint drain_take_cycle;
+  int drain_reads_start;
+  int drain_pushed;
+  expect_t drain_first;
+  int drain_early = 0;
+  int drain_late = 0;
+  string drain_ready_offsets;
+
+  // A ring access reaches the block as the walks and the response drain after a core reset
+  // end. The request is queued at a fixed ring edge and the reset released one core cycle
+  // later in each step, so that the request meets the end of the drain at every core cycle
+  // over about four ring cycles. The access must be answered, quads waiting at the port must
+  // all be taken with the descriptors of the reset, and qi_ready must rise within the bound
+  // that the core sweep uses.
+  task automatic drain_access_point(bit write, int step);
+    logic [9:0] register;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [47:0] response;
+    logic [47:0] answers [$];
+    longint release_cycle;
+    int taken;
+    bit got;
+    register = write ? DRAIN_ACCESS_REGISTER : REG_ID;
+    data = write ? {8'(step + 1), 24'h40_0000} : 32'h0;
+    expected = write ? data : ID_EXPECTED;
+    vti_tb.u_ring.flush();
+    watch(register);
+    @(posedge vti_tb.ring_clk);
+    fork
+      begin
+        vti_tb.u_common.core_cycles(step);
+        vti_tb.u_common.core_reset();
+        drain_release_cycle = vti_tb.core_release_cycle;
+        drain_reads_start = vti_tb.u_l2.read_addresses.size();
+        ready_watch_on = 1'b1;
+
+        // quads on table 1, whose descriptor the write stages but does not make working
+        while (vti_tb.cycle < drain_release_cycle + 100) begin
+          @(negedge vti_tb.core_clk);
+        end
+        drain_pushed = $urandom_range(2, 6);
+        for (int index = 0; index < drain_pushed; index++) begin
+          quad_t quad;
+          quad = vti_tb.u_tests_path.page_quad(4 * step + index, 20 + int'(write), index);
+          if (index == 0) begin
+            drain_first = translate(quad, 40'h0, 4'd0);
+          end
+          vti_tb.u_quad.push(quad);
+        end
+      end
+      begin
+        vti_tb.u_common.ring_cycles(drain_access_slot - 3);
+        taken = vti_tb.u_ring.taken_total;
+        vti_tb.u_ring.send(packet(write ? KIND_WRITE : KIND_READ, 4'd2, register, data));
+        wait_taken(taken);
+        drain_take_cycle = vti_tb.cycle;
+      end
+    join
+    release_cycle = drain_release_cycle;
+    vti_tb.u_ring.receive(NODE_DUT, 100, got, response);
+    check(got && response == packet(KIND_RESPONSE, DUT_RESPONSE_HOP, register, expected), "drain_access_answer",
+          $sformatf("%s of %03h taken at R+%0d answered %0b %s", write ? "write" : "read", register,
+                    drain_take_cycle - release_cycle, got, packet_text(response)));
+    while (ready_watch_on && vti_tb.cycle < release_cycle + 3000) begin
+      @(negedge vti_tb.core_clk);
+    end
+    check(!ready_watch_on && ready_watch_cycle >= release_cycle + 512 && ready_watch_cycle <= release_cycle + 520,
+          "drain_access_ready", $sformatf("%s taken at R+%0d: qi_ready first high at R+%0d (%0b)", write ? "write" : "read",
+                                          drain_take_cycle - release_cycle, ready_watch_cycle - release_cycle, ready_watch_on));
+    ready_watch_on = 1'b0;
+    drain_ready_offsets = $sformatf("%s %0d/%0d", drain_ready_offsets, drain_take_cycle - release_cycle,
+                                    ready_watch_cycle - release_cycle);
+    if (drain_take_cycle + 10 < ready_watch_cycle) begin
+      drain_early++;
+    end
+    if (drain_take_cycle > ready_watch_cycle) begin
+      drain_late++;
+    end
+
+    // every quad taken, on the working descriptor that the reset left
+    vti_tb.u_common.wait_idle();
+    check(vti_tb.u_quad.accepted == drain_pushed, "drain_access_quads",
+          $sformatf("%0d of %0d quads taken after an access at R+%0d", vti_tb.u_quad.accepted, drain_pushed,
+                    drain_take_cycle - release_cycle));
+    check(vti_tb.u_l2.read_addresses.size() > drain_reads_start
+          && vti_tb.u_l2.read_addresses[drain_reads_start] == drain_first.address[0], "drain_access_quads",
+          $sformatf("first read after the reset at %010h, expected %010h from base 0",
+                    (vti_tb.u_l2.read_addresses.size() > drain_reads_start)
+                    ? vti_tb.u_l2.read_addresses[drain_reads_start] : 40'h0, drain_first.address[0]));
+    watch_on = 1'b0;
+    collect(answers);
+    check(watch_count == 1 && answers.size() == 0, "drain_access_answer",
+          $sformatf("%0d answers for %03h, %0d other answers", watch_count, register, answers.size()));
+
+    // a write is staged only
+    if (write) begin
+      vti_tb.u_common.apply_write(register, data);
+      vti_tb.u_common.read(register, value);
+      vti_tb.u_common.read(register + 10'h020, value);
+      vti_tb.u_common.read(REG_STATUS, value);
+    end
+  endtask
+
+  task automatic access_at_drain_end();
+    vti_tb.watchdog_cycles = vti_tb.cycle + 2 * DRAIN_ACCESS_STEPS * 1500;
+    vti_tb.u_feedback.ready_percent = 100;
+    vti_tb.u_l2.latency_min = 30;
+    vti_tb.u_l2.latency_max = 60;
+
+    // at mid-sweep the take comes about a ring cycle before the end of the drain
+    drain_access_slot = int'($ceil(((DRAIN_ACCESS_STEPS / 2 + CORE_RESET_CYCLES + L2_MAX_RESPONSE) * vti_tb.period_ns
+                                    - vti_tb.ring_period_ns) / vti_tb.ring_period_ns));
+    foreach (sweep_writes[pass]) begin
+      drain_early = 0;
+      drain_late = 0;
+      drain_ready_offsets = "";
+      for (int step = 0; step < DRAIN_ACCESS_STEPS; step++) begin
+        drain_access_point(sweep_writes[pass], step);
+      end
+      $display("access at the end of the drain, %s: take/qi_ready after the release:%s", sweep_writes[pass] ? "write" : "read",
+               drain_ready_offsets);
+      check(drain_early > 0 && drain_late > 0, "drain_access_span",
+            $sformatf("%0d steps took the request well before qi_ready rose and %0d after it", drain_early, drain_late));
+    end
+  endtask
+
   task automatic ring_reset();
       bit got;
     logic [47:0] response;
@@ -581,6 +723,7 @@ module vti_tb_tests_reset;
       clear_meets_ring_reset(round);
     end
     vti_tb.u_tests_control.traffic_on = 1'b0;
+    second_clear_meets_ring_reset();
     vti_tb.u_common.wait_idle();
     vti_tb.u_tests_control.wait_feedback_drained();
     vti_tb.u_common.check_counters();
@@ -725,34 +868,16 @@ module vti_tb_tests_reset;
           "the sweep did not reach every outcome");
   endtask
 
-  // A frame clear held open by reads that L2 holds back meets a ring reset. A write in the
-  // first slot after the reset waits in the crossing until the clear is done, and the value
-  // that it stages is used from the next clear on.
-  task automatic clear_meets_ring_reset(int round);
-    logic [9:0] register;
-    logic [9:0] working_register;
-    logic [31:0] data;
-    logic [31:0] value;
+  // A frame clear held open by reads that L2 holds back meets a ring reset, and a request for
+  // the block follows in the first slot taken after the reset. The node must hold it, so it
+  // is neither answered nor leaves room for another access while the clear goes on.
+  task automatic clear_then_ring_reset(int round, logic [47:0] request);
     logic [47:0] response;
     logic [47:0] answers [$];
     bit got;
     int taken;
     int misses;
 
-    // a staged descriptor for the clear that the reset meets, and reads held
-    other_node_accesses($urandom_range(0, 2));
-    if (round == 0) begin
-      vti_tb.u_common.program_table(6, 40'h10_0800_0000, 4'd15);
-      register = 10'h029;
-      working_register = 10'h049;
-      data = 32'h0000_0030;
-    end
-    else begin
-      vti_tb.u_common.write(10'h02a, 32'h0000_0007);
-      register = REG_FEEDBACK_ENABLE;
-      working_register = REG_FEEDBACK_WORKING;
-      data = {24'b0, vti_tb.staged_enable ^ 8'h40};
-    end
     vti_tb.u_l2.hold = 1'b1;
     misses = $urandom_range(1, 4);
     for (int index = 0; index < misses; index++) begin
@@ -773,11 +898,12 @@ module vti_tb_tests_reset;
     vti_tb.u_common.ring_cycles(6 + $urandom_range(0, 8));
     check(vti_tb.u_quad.last_accept_cycle + 20 < vti_tb.cycle, "clear_ring_reset_in_progress",
           $sformatf("quad accepted %0d cycles before the ring reset", vti_tb.cycle - vti_tb.u_quad.last_accept_cycle));
+    ready_watch_on = 1'b1;
     vti_tb.u_ring.send(packet(KIND_READ, 4'd2, REG_STATUS, 32'h0));
     vti_tb.u_ring.receive(NODE_DUT, 40, got, response);
     check(got && response == packet(KIND_ERROR, DUT_RESPONSE_HOP, REG_STATUS, 32'd1), "clear_ring_reset_retry",
           $sformatf("read during the frame clear answered %0b %s", got, packet_text(response)));
-    watch(register);
+    watch(request[41:32]);
     accept_watch_on = 1'b1;
     vti_tb.u_common.ring_reset_assert();
     fork
@@ -787,7 +913,7 @@ module vti_tb_tests_reset;
       end
       begin
         vti_tb.u_common.ring_cycles(RING_RESET_CYCLES);
-        vti_tb.u_ring.send(packet(KIND_WRITE, 4'd2, register, data));
+        vti_tb.u_ring.send(request);
       end
     join
     vti_tb.u_common.ring_cycles(20);
@@ -802,6 +928,34 @@ module vti_tb_tests_reset;
     vti_tb.u_ring.receive(NODE_DUT, 40, got, response);
     check(got && response == packet(KIND_ERROR, DUT_RESPONSE_HOP, REG_STATUS, 32'd1), "clear_ring_reset_taken",
           $sformatf("read while the write waits answered %0b %s", got, packet_text(response)));
+  endtask
+
+  // A write in the first slot after the ring reset waits in the crossing until the clear is
+  // done, and the value that it stages is used from the next clear on.
+  task automatic clear_meets_ring_reset(int round);
+    logic [9:0] register;
+    logic [9:0] working_register;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [47:0] response;
+    logic [47:0] answers [$];
+    bit got;
+
+    // a staged descriptor for the clear that the reset meets
+    other_node_accesses($urandom_range(0, 2));
+    if (round == 0) begin
+      vti_tb.u_common.program_table(6, 40'h10_0800_0000, 4'd15);
+      register = 10'h029;
+      working_register = 10'h049;
+      data = 32'h0000_0030;
+    end
+    else begin
+      vti_tb.u_common.write(10'h02a, 32'h0000_0007);
+      register = REG_FEEDBACK_ENABLE;
+      working_register = REG_FEEDBACK_WORKING;
+      data = {24'b0, vti_tb.staged_enable ^ 8'h40};
+    end
+    clear_then_ring_reset(round, packet(KIND_WRITE, 4'd2, register, data));
 
     // the clear ends once L2 answers, and the write is made after it
     vti_tb.u_l2.hold = 1'b0;
@@ -843,6 +997,124 @@ module vti_tb_tests_reset;
     while (vti_tb.u_tests_control.pending_has_table(6)) begin
       @(negedge vti_tb.core_clk);
     end
+    collect(answers);
+    check(answers.size() == 0, "clear_ring_reset_no_answer",
+          $sformatf("%0d stray answers, first %s", answers.size(), (answers.size() > 0) ? packet_text(answers[0]) : ""));
+  endtask
+
+  // second clear in the crossing
+  localparam logic [39:0] SECOND_CLEAR_BASE = 40'h14_0400_0000;
+
+  function automatic bit table_in_flight(int pt_sel);
+    foreach (vti_tb.u_quad.expected[index]) begin
+      if (int'(vti_tb.u_quad.expected[index].quad.pt_sel) == pt_sel) begin
+        return 1'b1;
+      end
+    end
+    return vti_tb.u_tests_control.pending_has_table(pt_sel);
+  endfunction
+
+  // The request that waits in the crossing is itself a second clear. The ring reset loses the
+  // first clear's acknowledge, and the second clear runs as soon as the first is done. The
+  // node holds the second write throughout, so nothing can be staged between the two clears,
+  // and what was staged before the first is in use after the second. No quad may be taken
+  // between the two, so the quads on table 6, the only ones waiting at the port, carry the
+  // frame number of the second clear.
+  task automatic second_clear_meets_ring_reset();
+    logic [31:0] value;
+    logic [47:0] response;
+    logic [47:0] answers [$];
+    logic [33:0] page;
+    bit got;
+    bit read_seen;
+    int ack_path;
+    int frame_start;
+    int reads_start;
+    int taken_start;
+    int requests;
+    int wrong_frame;
+    longint ack_cycle;
+    expect_t first;
+    ack_path = int'(ACK_PATH_RING_CYCLES * vti_tb.ring_period_ns / vti_tb.period_ns);
+
+    // table 6 and every select enabled, staged before the first clear
+    other_node_accesses($urandom_range(0, 2));
+    vti_tb.u_common.program_table(6, SECOND_CLEAR_BASE, 4'd15);
+    vti_tb.u_common.write(REG_FEEDBACK_ENABLE, 32'h0000_00ff);
+    frame_start = vti_tb.frame;
+    clear_then_ring_reset(clear_rounds, packet(KIND_WRITE, 4'd2, REG_CONTROL, 32'h1));
+
+    // quads on table 6 wait at the port and must see both clears
+    for (int index = 0; index < 8; index++) begin
+      vti_tb.working_base[index] = vti_tb.staged_base[index];
+      vti_tb.working_mip[index] = vti_tb.staged_mip[index];
+    end
+    vti_tb.working_enable = vti_tb.staged_enable;
+    vti_tb.frame += 2;
+    vti_tb.u_quad.forget_resident();
+    vti_tb.clear_pending = 1'b0;
+    reads_start = vti_tb.u_l2.read_addresses.size();
+    taken_start = vti_tb.u_feedback.taken_pages.size();
+    for (int index = 0; index < 4; index++) begin
+      quad_t quad;
+      quad = vti_tb.u_tests_control.line_quad(6, 70 + index, 90, index % 2);
+      if (index == 0) begin
+        first = translate(quad, SECOND_CLEAR_BASE, 4'd15);
+      end
+      vti_tb.u_quad.push(quad);
+    end
+
+    // the first clear ends once L2 answers, and only the second is acknowledged
+    vti_tb.u_l2.hold = 1'b0;
+    vti_tb.u_l2.release_held(3);
+    vti_tb.u_ring.receive(NODE_DUT, 400, got, response);
+    ack_cycle = vti_tb.cycle;
+    check(got && response == packet(KIND_RESPONSE, DUT_RESPONSE_HOP, REG_CONTROL, 32'h1), "second_clear_answer",
+          $sformatf("second CONTROL write answered %0b %s", got, packet_text(response)));
+    check(watch_count == 1 && !accept_watch_on && accept_watch_cycle >= watch_cycle - ack_path, "second_clear_answer",
+          $sformatf("%0d CONTROL answers, first quad after the ring reset accepted %0d cycles before the answer left the block (%0b)",
+                    watch_count, watch_cycle - accept_watch_cycle, accept_watch_on));
+    watch_on = 1'b0;
+    accept_watch_on = 1'b0;
+    while (ready_watch_on && vti_tb.cycle < ack_cycle + 200) begin
+      @(negedge vti_tb.core_clk);
+    end
+    $display("second clear in the crossing: qi_ready first high %0d cycles before the acknowledge reached the master",
+             ack_cycle - ready_watch_cycle);
+    check(!ready_watch_on && ready_watch_cycle >= ack_cycle - ack_path && ready_watch_cycle <= ack_cycle,
+          "second_clear_ready_low", $sformatf("qi_ready high %0d cycles before the acknowledge of the second clear reached the master (%0b)",
+                                              ack_cycle - ready_watch_cycle, ready_watch_on));
+    ready_watch_on = 1'b0;
+
+    // two frames on, with the descriptors staged before the first clear
+    vti_tb.u_common.read(REG_STATUS, value);
+    check(value[2:0] == 3'(frame_start + 2), "second_clear_frame",
+          $sformatf("STATUS reads frame %0d after two clears from frame %0d", value[2:0], frame_start % 8));
+    for (int field = 0; field < 3; field++) begin
+      vti_tb.u_common.read(10'h048 + 10'(field), value);
+    end
+    vti_tb.u_common.read(REG_FEEDBACK_WORKING, value);
+    while (table_in_flight(6)) begin
+      @(negedge vti_tb.core_clk);
+    end
+    vti_tb.u_tests_control.wait_feedback_drained();
+    read_seen = 1'b0;
+    for (int index = reads_start; index < vti_tb.u_l2.read_addresses.size(); index++) begin
+      read_seen = read_seen || vti_tb.u_l2.read_addresses[index] == first.address[0];
+    end
+    check(read_seen, "second_clear_descriptor", $sformatf("no read of line %010h from base %010h", first.address[0],
+                                                          SECOND_CLEAR_BASE));
+    requests = 0;
+    wrong_frame = 0;
+    for (int index = taken_start; index < vti_tb.u_feedback.taken_pages.size(); index++) begin
+      page = vti_tb.u_feedback.taken_pages[index];
+      if (page[26:24] == 3'd6) begin
+        requests++;
+        wrong_frame += (page[33:31] != 3'(frame_start + 2)) ? 1 : 0;
+      end
+    end
+    check(requests > 0 && wrong_frame == 0, "second_clear_frame",
+          $sformatf("%0d requests for table 6, %0d not in frame %0d", requests, wrong_frame, (frame_start + 2) % 8));
     collect(answers);
     check(answers.size() == 0, "clear_ring_reset_no_answer",
           $sformatf("%0d stray answers, first %s", answers.size(), (answers.size() > 0) ? packet_text(answers[0]) : ""));
