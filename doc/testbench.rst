@@ -265,6 +265,15 @@ Weaknesses
   constant changes with it. With both at 28, the ``misses`` run hangs at its
   step with the miss queue full, before the rate is measured (not looked
   into).
+* The access at the end of the post-reset drain passes also on a copy of
+  the RTL that does not wait for an undecoded request, because a read or a
+  descriptor write taken early does no harm. The case that needs the wait,
+  a ``CONTROL`` write that reaches the core at the end of the drain, is not
+  tested, and the sweep reaches the crossing through the present
+  synchronizer timing, which coverage shows and no check does.
+* Between two clears that meet a ring reset nothing can be staged, since the
+  node holds the second write, so only the frame number shows a quad taken
+  between them.
 * The frame clear with the request FIFO full has one key waiting at the
   funnel head, not keys in the hash stages, and the clear written after a
   core reset reaches ten points of the walks and the drain, not every cycle.
