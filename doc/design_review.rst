@@ -299,10 +299,13 @@ showed a macro conflict, a lost merge, an early release or a deadlock.
      - The specification gives no time from an L2 response to its fill's
        booking, and fills are now booked back to back, so a testbench
        cannot tell which cycles of ``qi_ready`` low are allowed.
-     - Not fixed in this change. The bench checks the slots that a fill
-       costs around each quad, not the time from the response.
-     - test=latency (``hits_around_fill``); open in the interface
-       specification
+     - The specification bounds each grant by eight cycles after the edge
+       that takes its line or six cycles after the grant before it,
+       whichever is later (section Requests that meet).
+     - test=latency (``hits_around_fill``) checks the slots that a fill
+       costs around each quad; no run of the project's bench checks the
+       bound itself, which rests on the RTL and on scratch simulations
+       outside the project
    * - F6
      - serious
      - The pipeline model no longer matched the plan: one fill at a time,

@@ -199,31 +199,11 @@ models, and the chip's tree must be balanced to them.
 Resets
 ------
 
-Both reset pins are active low and asynchronous. Each passes a two-flop
-synchronizer in its own domain, in assertion and in release, and then acts
-synchronously, so a reset takes effect at the third edge of its clock after
-the pin changes, or at the fourth when the pin changes just before an edge.
-Both clocks must run while either reset is asserted.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Reset
-     - Minimum length
-     - Covers
-   * - ``core_rst_n``
-     - 32 ``core_clk`` cycles
-     - two ring periods and the synchronizer, so that the ring node sees the core reset
-   * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
-     - the synchronizer of the ring reset into the core domain
-
-After ``core_rst_n`` is released, ``qi_ready`` stays low until the tag and
-hash walks and the 512-cycle response drain are done, and until a frame
-clear that reaches the core meanwhile is acknowledged. The interface
-specification gives what each reset does alone and what the outputs show
-meanwhile.
+Both reset pins are active low and asynchronous, and each is synchronized in
+its own clock domain. Their minimum lengths, the time for which both clocks
+must run around a reset, the clock ratios that the lengths cover, and what
+each reset does alone are given in the interface specification, section
+Resets.
 
 Power
 -----

@@ -288,7 +288,10 @@ when that lookup needs a read, no other read is waiting to be sent and
 ``l2_req_ready`` is high.
 Responses may come in any order. ``l2_rsp_ready`` is high whenever the block
 is out of reset, so a line is taken in the cycle that it is presented. A
-response whose ID has no outstanding read is taken and dropped.
+response whose ID has no outstanding read is taken and dropped. A read is
+outstanding from the edge after its transfer until its response, so a
+response at the edge that transfers its read is dropped and the read stays
+outstanding.
 
 The fabric's maximum response time is 512 cycles from the transfer of a read
 to the transfer of its response. This is a requirement on the integration.
@@ -379,6 +382,13 @@ The node holds one access at a time. A request for the node that arrives while
 it is busy leaves in the same slot as an error response with data 1 (retry),
 during a core reset too. Every response, error responses included, carries its
 request's register number.
+Unless a reset or a frame clear in progress holds it, an access reaches the
+core at the third ``core_clk`` edge after the ``ring_clk`` edge at which the
+node takes it, or the fourth when that edge falls just before a ``core_clk``
+edge. The core answers two ``core_clk`` edges later, or, for a write that
+starts a frame clear, one edge after the clear increments the frame number.
+The access is finished at the fourth ``ring_clk`` edge after the answer, or
+the fifth when the answer falls just before a ``ring_clk`` edge.
 A finished access leaves as a response in the first empty slot. A read
 response carries the register value in its data and a write response the data
 written. Each output slot is registered, one ``ring_clk`` cycle after the slot
@@ -481,7 +491,7 @@ meets the mip condition is a candidate, and ``ID`` reads 0x56544901.
    * - 0x083
      - L2 reads issued
    * - 0x084
-     - lookups merged into an open miss queue entry
+     - lookups merged into an open miss queue entry, including the later lookups of a quad on a line whose entry an earlier lookup of the same quad allocates
    * - 0x085
      - feedback requests pushed into the request FIFO
    * - 0x086
@@ -530,7 +540,7 @@ Requests that meet
    * - a miss with no free miss queue entry
      - the lookup waits, and later misses wait behind it even if they match an entry; waiting lookups are served oldest first as entries free, the waiting lookups of one quad together in lane order; a lookup can also wait while an entry is free, because at most one entry is taken from each group of ``MQ_ENTRIES``/4 entries in a cycle
    * - a lookup and a fill on one set
-     - the fill's two macro cycles follow every lookup of the quads already accepted and no lookup uses them; a lookup that read the set before the fill merges into the entry, which stays open to merges for eight cycles after the fill is granted
+     - the fill's two macro cycles follow every lookup of the quads already accepted, and no lookup uses them. A lookup that read the set before the fill merges into the entry, which stays open to merges for eight cycles after the fill is granted. Returned lines are filled one at a time. Each fill is granted no later than eight cycles after the edge that takes its line or six cycles after the grant of the fill before it, whichever is later, and a quad accepted after the grant reads the filled set.
    * - an L2 response and its ID
      - the line goes to that entry; an ID with no outstanding read is dropped
    * - a feedback candidate already in the recent-miss set or the hash set
@@ -553,7 +563,10 @@ Both reset pins are asynchronous. Each passes a two-flop synchronizer in its
 own domain, in assertion and in release, and then acts synchronously. A reset
 therefore takes effect at the third edge of its clock after the pin changes,
 or the fourth when the pin changes just before an edge, and the outputs below
-are low from then on. Both clocks must run while either reset is asserted.
+are low from then on. Both clocks must run while either reset pin is
+asserted and until the fourth edge of each clock after the pin is released.
+At other times either clock may stop, and a ring access then completes once
+both run.
 
 .. list-table::
    :header-rows: 1
@@ -562,18 +575,21 @@ are low from then on. Both clocks must run while either reset is asserted.
      - Minimum length
      - What it does alone
    * - ``core_rst_n``
-     - 32 ``core_clk`` cycles
+     - 32 ``core_clk`` cycles and 4 ``ring_clk`` cycles
      - Clears the quad pipeline, completion queue, miss queue, feedback deduplicator, counters, frame number and descriptors, and sets both copies of ``FEEDBACK_ENABLE`` to 0xFF. Quads in flight are lost. The ring node answers requests with error 2 meanwhile, or with retry while it is busy, and an access in progress ends with error 2 in the first empty slot. After release, ``qi_ready`` rises after the tag and hash walks and the 512-cycle response drain, or after a frame clear that reaches the core meanwhile.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles and 4 ``core_clk`` cycles
      - Clears the ring node and both halves of the request and acknowledge pair. Packets that arrive meanwhile, and in the two ``ring_clk`` cycles after ``ring_rst_n`` is released, are lost, and ``ring_out_valid`` is low. The core keeps its registers, and an access in progress completes in the core without a response.
 
-The core reset's minimum length covers the two ring periods and the
-synchronizer that the ring node needs to see it. The ring reset's covers the
-synchronizer in the core domain. From the fourth edge after the pin falls
-until the reset is released, ``qi_ready``, ``l2_req_valid``, ``fb_valid`` and
-``fo_valid`` (core) or ``ring_out_valid`` (ring) are low, and ``l2_rsp_ready``
-is low during the core reset.
+A reset must last both lengths. The second lets the other domain see the
+reset and clear its half of the register crossing before this domain leaves
+the reset, and at the rated periods the first covers it. Either clock may
+therefore run slower than its rated period, in any ratio to the other.
+
+From the fourth edge after the pin falls until the reset is released,
+``qi_ready``, ``l2_req_valid``, ``fb_valid`` and ``fo_valid`` (core) or
+``ring_out_valid`` (ring) are low, and ``l2_rsp_ready`` is low during the core
+reset.
 
 Outline and RTL freeze
 ----------------------
