@@ -477,6 +477,38 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - none, DRC (default draw) and LVS clean
      - 23,658
+   * - Release 2.0, fresh clone at 0cfbf7b (RTL with the feedback enable and the three mends), placement and chain stitching
+     - scan stitch
+     - +4.3
+     - 0
+     - +22.1
+     - not estimated
+     - not run
+     - 21,773
+   * - Same run, clock tree and its repair
+     - clock tree repair
+     - -3.6 (SS)
+     - -10.6
+     - -26.8 (SS), -22.1 (FF), one endpoint each
+     -
+     - not run
+     - 24,010 with macros
+   * - Same run, global route and its repair
+     - global route
+     - -35.8 (SS)
+     - -818.4
+     - -19.8 (SS), -40.7 (FF)
+     - 0
+     - not run
+     - 24,253 with macros
+   * - Same run, detailed route to the router's end (4 iterations, 46 min), own extraction
+     - detailed route
+     - -29.4 (SS)
+     - -158.2
+     - -15.7 (SS), -32.2 (FF)
+     - 0
+     - 0 router markers
+     - 24,253 with macros
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -495,9 +527,9 @@ deduplicator's macros describe the rows from the passages on. For the third
 full pass, Clock balance, port registers and gate-copy nets describes the
 rows from the tree stage on, and ECO stage on the routed database the ECO
 stage's attempts and its second round. Feedback enable ECO (release 1.1)
-describes the seventeen rows before the last four, Hidden cut ECO
-(release 1.2) the four after them, and Pin metal (release 1.3) the rows
-from there on.
+describes the seventeen rows from release 1.1's first ECO round on, Hidden
+cut ECO (release 1.2) the four after them, Pin metal (release 1.3) the three
+after those, and Faults at the ports (release 2.0) the rows from there on.
 The worst placed paths are in ``placed_timing.txt`` and the placed layout in
 ``layout_placed.png``. The sign-off runs' summaries are in
 ``signoff_first_pass.txt``, ``signoff_second_pass.txt`` and
