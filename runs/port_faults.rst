@@ -135,6 +135,31 @@ Checks after the mends
   95,035 placed cells against 93,342 (+1.8%). The worst path is still the
   quad input to ``qi_ready``.
 
+Layout run
+----------
+
+The flow ran from a fresh clone at commit 0cfbf7b, 8 threads. Its
+floorplan puts every pin and macro where release 1.0's does: the port
+rectangles and macro places of its floorplan database equal those of a
+floorplan stage run at commit 49b8f49 (a scratch comparison, not a project
+check). Synthesis gave 90,571 cells, and placement 52.8% of the L.
+
+::
+
+   global_route:  slow corner: setup -35.8 ps (tns -818.4 ps), hold -19.8 ps (tns -19.8 ps)
+                  fast corner: setup 195.3 ps (tns 0.0 ps), hold -40.7 ps (tns -2552.0 ps)
+   detail_route:  4 iterations, 0 violations
+   eco (routed):  slow corner: setup -41.4 ps (tns -1992.4 ps), hold 1.3 ps (tns 0.0 ps)
+                  fast corner: setup 190.7 ps (tns 0.0 ps), hold -4.9 ps (tns -11.9 ps)
+   eco_fix:       [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The first ECO round's router stopped twice at pins without access point
+(``DRT-1231``, one new scan-enable pin each time) and routed at its third
+attempt. The second round stopped in its repair step with ``GRT-0703``,
+whose cause has not been looked into, so release 2.0 has no final database
+and no sign-off run yet. The global route's hold repair took 52 minutes and
+left the input register ``u_qfe.e0_v_q[89]`` at -19.8 ps.
+
 Not covered: the drop at the funnel head is tested with one key waiting at
 the head, not with keys in the hash stages. The drain test hits ten points of
 the window, not every cycle. The miss-rate test uses one select, mip 0 and an

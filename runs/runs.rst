@@ -509,6 +509,22 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers
      - 24,253 with macros
+   * - Same run, first ECO round (clock drivers, port leaves, repair; router attempt 3 routed), own extraction
+     - first ECO round, routed
+     - -41.4 (SS)
+     - -1,992.4
+     - +1.3 (SS), -4.9 (FF)
+     - 0
+     - 0 router markers
+     - not read
+   * - Same run, second ECO round
+     - stopped in repair with GRT-0703
+     - not reached
+     - not reached
+     - not reached
+     -
+     - not run
+     - not read
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
