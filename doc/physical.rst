@@ -697,7 +697,17 @@ estimates under its extraction, so that every net keeps its extracted
 parasitics until the repair changes it, and repairs slew, capacitance, setup
 and hold on the data paths only, with wider margins, then legalizes and
 takes off the changed nets' wires in the same way (``flow/eco_procs.tcl``
-holds the steps that both rounds share).
+holds the steps that both rounds share). Before its repairs it swaps each
+hold cell on a failing setup path for a plain buffer of the same threshold
+flavour, and puts it back where the hold slack through it would fall below
+10 ps at either corner; then it estimates and reads the extraction again,
+since the swaps leave parasitics marked stale. Global route's hold repair
+works on placement estimates: on release 2.0's first-round extraction every
+hold cell on a failing setup path had 70 to 150 ps of hold slack through
+it, and one of them drove 13 tag write data loads of a cache bank at
+239 ps. Its setup repair removes no buffers, since a removal merges two
+nets' global routes, which stopped the round on the routed block
+(GRT-0703).
 
 ``flow/eco_route.tcl`` runs the router of either round (``ECO_STAGE``) in a
 session of its own. On this block the router stops on a few pins of
