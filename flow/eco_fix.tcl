@@ -35,6 +35,159 @@ global_route -start_incremental
 source $flow/eco_procs.tcl
 eco_snapshot
 
+# Slew on routed wires
+# repair_design judges a net by its placement estimate, so a routed net whose
+# far loads see more than the limit through a resistive route can pass it:
+# on release 2.0's first-round extraction a wire buffer's net of 35 fF read
+# 328 ps at loads 85 um away, and a scan flop's output 337 ps at a scan input
+# 27 um away, both left as they were by the repair. Each net with a load over
+# the slew limit at either corner gets a buffer halfway between its driver and
+# the middle of its far loads (those more than half the farthest load's
+# distance away), which then drives them. This comes before the other edits,
+# since insert_buffer refuses parasitics that they leave marked stale.
+proc eco_slew_buffers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if { [lindex $line end] != "(VIOLATED)" } {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { $pin == "" || [get_property $pin direction] != "input" } {
+      continue
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set added 0
+  foreach name [dict keys $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if { $driver == "NULL" || [llength $loads] == 0 } {
+      error "eco_fix: slew net $name has no driver or no load"
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set far 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    }
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $x0) + abs($y - $y0) > $far / 2.0 } {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set x [expr {($x0 + $sx / [llength $pins]) / 2000.0}]
+    set y [expr {($y0 + $sy / [llength $pins]) / 2000.0}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name eco_fix_slew_$added \
+      -net_name eco_fix_slew_net_$added -location [list $x $y]
+    puts [format "eco_fix: net %s, %d of %d loads behind a buffer at (%.1f, %.1f) um" $name [llength $pins] \
+      [llength $loads] $x $y]
+    incr added
+  }
+  return $added
+}
+puts "eco_fix: [eco_slew_buffers] buffers for slew on routed wires"
+
+# Chain ends
+# The tree stage orders each chain by clock leaf and then trades the last
+# flop with the one before it where the last is a synchronizer's first stage.
+# Where the last two are both first stages, a first stage still ends the
+# chain and drives its scan_out port besides its second stage: chain 13 of
+# release 2.0 ended on the ring reset synchronizer's first stage after the
+# request synchronizer's, which sign-off's crossings check refused. Here the
+# last flop of such a chain that is not a first stage moves to its end: the
+# first stage after it takes its scan input, it takes the last first stage's
+# output as its own scan input, and the load on the last first stage's output
+# that leads to the port (the port's buffer or the first of the buffers in
+# front of it) moves to its output. No cell is added or removed, and the
+# nets that change all lie among the chain's last flops. The tree stage's
+# order file stays as written; the chain's members and length are unchanged.
+proc eco_chain_ends {chain_file} {
+  set block [ord::get_db_block]
+  set chains {}
+  set stream [open $chain_file]
+  while { [gets $stream line] >= 0 } {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] == 3 && [string is integer -strict [lindex $fields 0]] } {
+      dict lappend chains [lindex $fields 0] [lindex $fields 2]
+    }
+  }
+  close $stream
+  if { [dict size $chains] != 24 } {
+    error "eco_fix: [dict size $chains] chains in $chain_file, not 24"
+  }
+  set moved 0
+  dict for {chain names} $chains {
+    set last [expr {[llength $names] - 1}]
+    set index $last
+    while { $index >= 0 && [string match *sync.stage1* [lindex $names $index]] } {
+      incr index -1
+    }
+    if { $index == $last } {
+      continue
+    }
+    if { $index < 0 } {
+      error "eco_fix: chain $chain holds only synchronizer first stages"
+    }
+    set insts {}
+    foreach name [list [lindex $names $index] [lindex $names [expr {$index + 1}]] [lindex $names $last] \
+                    "scan_out_${chain}_buffer"] {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        error "eco_fix: no instance $name in chain $chain"
+      }
+      lappend insts $inst
+    }
+    lassign $insts flop next end port_buffer
+    # the load on the last first stage's output that leads to the port
+    set load [$port_buffer findITerm A]
+    while { 1 } {
+      set driver NULL
+      foreach iterm [[$load getNet] getITerms] {
+        if { [$iterm getIoType] == "OUTPUT" } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == $end } {
+        break
+      }
+      if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+        error "eco_fix: chain $chain reaches its port through something other than buffers"
+      }
+      set load [$driver findITerm A]
+    }
+    set flop_in [$flop findITerm SI]
+    set next_in [$next findITerm SI]
+    set before [$flop_in getNet]
+    $next_in disconnect
+    $next_in connect $before
+    $flop_in disconnect
+    $flop_in connect [[$end findITerm QN] getNet]
+    $load disconnect
+    $load connect [[$flop findITerm QN] getNet]
+    puts "eco_fix: chain $chain now ends on [$flop getName] after [$end getName]"
+    incr moved
+  }
+  return $moved
+}
+puts "eco_fix: [eco_chain_ends $build/scan_chains.txt] chains no longer end on a synchronizer's first stage"
+
 # Hold cells on failing setup paths
 # The hold repair at global route works on placement estimates. On the first
 # round's extraction every hold cell on a failing setup path had 70 to 150 ps
@@ -81,10 +234,12 @@ proc eco_swap_hold_cells {margin} {
   return $swapped
 }
 puts "eco_fix: [eco_swap_hold_cells 10] hold cells on failing setup paths swapped for plain buffers"
-# The swaps leave parasitics marked stale, which the repairs refuse (EST-0104),
+# The edits leave parasitics marked stale, which the repairs refuse (EST-0104),
 # and the worst slack that the timer keeps read -412.8 ps after them where no
 # path was below -34.3 ps. Estimating and reading the extraction again gives
-# every net, the swapped cells' too, its extracted parasitics.
+# every net in it its extracted parasitics, the swapped cells' too; the new
+# nets keep their placement estimates, and a net that lost or gained a load
+# keeps the extraction of its old wire until it is routed again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco.spef
