@@ -593,7 +593,13 @@ SDFH has only QN, so each flop's SI takes the QN of the flop before it and a
 chain inverts once per flop. The scan enable reaches every SE pin through the
 swap. A chain never ends on the first stage of a synchronizer, whose output
 would then reach a port besides its second stage. Such a flop trades places
-with the one before it. Each ``scan_in`` and ``scan_out`` port gets a buffer
+with the one before it. Where the last two flops after the tree stage's
+ordering are both first stages, that trade leaves one at the end (chain 13
+of release 2.0: the request and ring reset synchronizers of the register
+crossing); the second ECO round then moves the chain's last flop that is
+not a first stage to its end, with no cell added (``flow/eco_fix.tcl``,
+section Chain ends). ``scan_chains.txt`` keeps the tree stage's order; the
+chain's members and length, which the shift check reads, do not change. Each ``scan_in`` and ``scan_out`` port gets a buffer
 of its own beside its pin, and the tie cell that held the outputs low is
 removed once it drives nothing. The order is written to
 ``build/vti/scan_chains.txt``: one header line a chain (number, clock,
@@ -758,7 +764,13 @@ layout and stay empty cells.
      - first ECO round: parasitics of the routed block, clock buffers, repair, legalization, routing in up to five sessions
    * - ``eco_fix``
      - ``eco_fix.odb``
-     - second ECO round: parasitics of ``eco.odb``, data-path repair, legalization, routing in up to five sessions
+     - second ECO round: parasitics of ``eco.odb``, buffers for slew on routed wires, chain ends, hold cells on failing setup paths, data-path repair, legalization, routing in up to five sessions
+   * - ``cut_clear``
+     - ``cut_clear.odb``
+     - router cuts too close to the cells' own: query, obstructions, nets routed again, obstructions off, query again
+   * - ``pin_metal``
+     - ``pin_metal.odb``
+     - each signal port's rectangle drawn as a patch of its net's wire
    * - ``final``
      - ``final.odb``
      - filler, views, extraction, final timing
@@ -977,7 +989,20 @@ closer than 23 nm corner to corner (or 18 nm anywhere) to a V1 cut that a
 cell's abstract shows. Its bad case adds a hidden M1 shape along the first
 listed master's row (``make check-cuts-fails``). Release 1.1's layout had
 one such via, found by a DRC draw (run record Hidden cut ECO (release
-1.2)).
+1.2)), and release 2.0's first final database one more, a via of
+``clknet_leaf_71_core_clk`` 18.4 nm from a V1 cut of an
+``ICGx8DC_ASAP7_75t_L``, found by ``make check-cuts`` while sign-off's DRC
+draw passed.
+
+The flow's ``cut_clear`` stage (``flow/cut_clear.tcl``), between the second
+ECO round and the pin metal, clears such vias by the method of release 1.2:
+it writes the second round's DEF for the survey of used masters, runs the
+query, gives each listed cell shape a routing obstruction on its layer grown
+so that a new shape stands the rule's full range away, takes off the listed
+nets' wires, routes them with ``flow/eco_route.tcl`` in up to five attempts,
+takes its own obstructions off and runs the query again, which must list no
+routed net. Where the first query lists none, the stage passes the second
+round's database on unchanged.
 
 Stack checks
 ------------

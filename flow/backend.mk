@@ -7,7 +7,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach ram,fakeram7_128x64 fakeram7_64x28 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(ram).lef)
 
-.PHONY: scan_stitch cts cts_repair global_route detail_route eco eco_fix pin_metal final gds check-layers check-straps \
+.PHONY: scan_stitch cts cts_repair global_route detail_route eco eco_fix cut_clear pin_metal final gds check-layers check-straps \
 	check-layers-fails check-straps-fails flow-route layout-final
 
 $(STAMPS)/scan_stitch: $(BUILD)/detail_place.odb stamp-always
@@ -68,14 +68,63 @@ $(STAMPS)/extract_eco: $(BUILD)/eco.odb stamp-always
 $(BUILD)/eco.spef: $(STAMPS)/extract_eco
 	$(FLOW_ENV) EXTRACT_STAGE=eco $(OPENROAD) $(VTI_ROOT)/flow/extract.tcl > $(BUILD)/extract_eco.log 2>&1 || (tail -40 $(BUILD)/extract_eco.log; exit 1)
 
+# router cuts too close to the cells' own, cleared after the second round
+# (flow/cut_clear.tcl): the survey of the used masters, the query on the
+# second round's database, and where it lists a routed net, the obstructions
+# and wires off, the router in attempts as in the ECO rounds, the
+# obstructions off again and the query once more, which must then list no
+# routed net. Where the first query lists none, the stage passes the second
+# round's database on as it is.
+CUT_CLEAR_SURVEY = python3 $(VTI_ROOT)/scripts/hidden_shapes.py --def $(BUILD)/eco_fix.def --lef $(KLAYOUT_LEFS) \
+	--gds $(KLAYOUT_GDS) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+$(STAMPS)/cut_clear: $(BUILD)/eco_fix.odb stamp-always
+	$(call content_stamp,$< $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/cut_clear.tcl $(VTI_ROOT)/flow/eco_route.tcl \
+		$(VTI_ROOT)/scripts/hidden_shapes.py $(VTI_ROOT)/scripts/hidden_cut_query.tcl)
+
+$(BUILD)/cut_clear.odb: $(STAMPS)/cut_clear
+	$(FLOW_ENV) CUT_STEP=def $(OPENROAD) $(VTI_ROOT)/flow/cut_clear.tcl > $(BUILD)/cut_clear_def.log 2>&1 \
+		|| (tail -20 $(BUILD)/cut_clear_def.log; exit 1)
+	$(CUT_CLEAR_SURVEY) --out $(BUILD)/cut_clear_shapes.tsv > $(BUILD)/cut_clear_shapes.log 2>&1 \
+		|| (tail -20 $(BUILD)/cut_clear_shapes.log; exit 1)
+	QUERY_DB=$(BUILD)/eco_fix.odb QUERY_SHAPES=$(BUILD)/cut_clear_shapes.tsv QUERY_OUT=$(BUILD)/cut_clear_query.txt \
+		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(BUILD)/cut_clear_query.log 2>&1 \
+		|| (tail -20 $(BUILD)/cut_clear_query.log; exit 1)
+	grep "^query:" $(BUILD)/cut_clear_query.log
+	@rm -f $(BUILD)/cut_clear_taken_off.txt $@.part
+	@if ! awk -F '\t' '$$1 !~ /^#/ && $$2 == "wire" { found = 1 } END { exit !found }' $(BUILD)/cut_clear_query.txt; then \
+		echo "cut_clear: no routed net too close to a cell shape"; cp $(BUILD)/eco_fix.odb $@.part; \
+	else \
+		$(FLOW_ENV) CUT_STEP=edit $(OPENROAD) $(VTI_ROOT)/flow/cut_clear.tcl > $(BUILD)/cut_clear.log 2>&1 \
+			|| { tail -40 $(BUILD)/cut_clear.log; exit 1; }; \
+		grep "^cut_clear:" $(BUILD)/cut_clear.log; \
+		routed=0; for attempt in 1 2 3 4 5; do \
+			echo "cut_clear: router attempt $$attempt"; \
+			if $(FLOW_ENV) ECO_STAGE=cut_clear ECO_ATTEMPT=$$attempt $(OPENROAD) $(VTI_ROOT)/flow/eco_route.tcl \
+				> $(BUILD)/cut_clear_route_$$attempt.log 2>&1; then routed=1; break; fi; \
+			grep -q "stopped at pins without access point" $(BUILD)/cut_clear_route_$$attempt.log \
+				|| { tail -40 $(BUILD)/cut_clear_route_$$attempt.log; exit 1; }; \
+		done; \
+		[ $$routed -eq 1 ] || { echo "cut_clear: the router stopped at pins without access point five times"; exit 1; }; \
+		$(FLOW_ENV) CUT_STEP=open $(OPENROAD) $(VTI_ROOT)/flow/cut_clear.tcl > $(BUILD)/cut_clear_open.log 2>&1 \
+			|| { tail -20 $(BUILD)/cut_clear_open.log; exit 1; }; \
+		grep "^cut_clear:" $(BUILD)/cut_clear_open.log; \
+		QUERY_CLEAR=1 QUERY_DB=$(BUILD)/cut_clear_open.odb QUERY_SHAPES=$(BUILD)/cut_clear_shapes.tsv \
+			QUERY_OUT=$(BUILD)/cut_clear_query_after.txt $(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl \
+			> $(BUILD)/cut_clear_query_after.log 2>&1; status=$$?; grep "^query:\|Error" $(BUILD)/cut_clear_query_after.log; \
+		[ $$status -eq 0 ] || exit 1; \
+		mv $(BUILD)/cut_clear_open.odb $@.part; \
+	fi
+	mv $@.part $@
+
 # each signal port's rectangle as a patch of its net's wire
 PIN_METAL_ALLOW := $(VTI_ROOT)/tests/cases/abstract_unconnected_pins.txt
 
-$(STAMPS)/pin_metal: $(BUILD)/eco_fix.odb stamp-always
+$(STAMPS)/pin_metal: $(BUILD)/cut_clear.odb stamp-always
 	$(call content_stamp,$< $(VTI_ROOT)/flow/pin_metal.tcl $(PIN_METAL_ALLOW))
 
 $(BUILD)/pin_metal.odb: $(STAMPS)/pin_metal
-	PIN_METAL_IN=$(BUILD)/eco_fix.odb PIN_METAL_OUT=$@.part.odb PIN_METAL_ALLOW=$(PIN_METAL_ALLOW) \
+	PIN_METAL_IN=$(BUILD)/cut_clear.odb PIN_METAL_OUT=$@.part.odb PIN_METAL_ALLOW=$(PIN_METAL_ALLOW) \
 		$(OPENROAD) $(VTI_ROOT)/flow/pin_metal.tcl > $(BUILD)/pin_metal.log 2>&1 || (tail -20 $(BUILD)/pin_metal.log; exit 1)
 	grep "^pin_metal:" $(BUILD)/pin_metal.log
 	mv $@.part.odb $@
@@ -94,6 +143,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_fix: $(BUILD)/eco_fix.odb
+cut_clear: $(BUILD)/cut_clear.odb
 pin_metal: $(BUILD)/pin_metal.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
