@@ -151,14 +151,58 @@ check). Synthesis gave 90,571 cells, and placement 52.8% of the L.
    detail_route:  4 iterations, 0 violations
    eco (routed):  slow corner: setup -41.4 ps (tns -1992.4 ps), hold 1.3 ps (tns 0.0 ps)
                   fast corner: setup 190.7 ps (tns 0.0 ps), hold -4.9 ps (tns -11.9 ps)
-   eco_fix:       [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   eco_fix at 0cfbf7b: [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
 The first ECO round's router stopped twice at pins without access point
 (``DRT-1231``, one new scan-enable pin each time) and routed at its third
-attempt. The second round stopped in its repair step with ``GRT-0703``,
-whose cause has not been looked into, so release 2.0 has no final database
-and no sign-off run yet. The global route's hold repair took 52 minutes and
-left the input register ``u_qfe.e0_v_q[89]`` at -19.8 ps.
+attempt. The global route's hold repair took 52 minutes and left the input
+register ``u_qfe.e0_v_q[89]`` at -19.8 ps.
+
+The second round's failure and the paths behind it were read on the first
+round's routed database with its extraction (scratch STA sessions). The
+round stopped when ``repair_timing`` removed a buffer: the removal merges
+two nets' global routes, and on a routed database the merge found no
+segment at a pin. The worst setup paths were the cache banks' tag and entry
+write data (48 of 99 failing endpoints): every hold cell on a failing setup
+path (35 cells of the hold repair, 33 of them ``HB4xp67``) had 70 to 150 ps of hold slack at FF
+through it, and one drove 13 loads of bank 4's tag write data at 239 ps.
+The others were clock gate enables of the feedback CAM, launched from
+``u_fdd.u_funnel.read_pointer`` on a leaf that a 104 ps tree wire delays
+(``clknet_4_13_0_core_clk_regs``, as long on the detailed route's
+extraction), and fill line gates from ``u_qfe.fill_grant``, a port register
+whose clock the first round delays. The second round now swaps hold cells on
+failing setup paths for plain buffers where 10 ps of hold slack stays, reads
+the extraction again and removes no buffers in its setup repair (414b5af):
+
+::
+
+   eco_fix, after the swaps:   slow corner: setup -34.3 ps (tns -472.4 ps)
+   eco_fix, after the repairs: slow corner: setup 15.2 ps, hold 20.7 ps; fast corner: hold 6.2 ps (estimates on changed nets)
+   final (own extraction):     slow corner: setup 5.3 ps, hold 20.6 ps; fast corner: setup 190.8 ps, hold 6.0 ps
+
+A sign-off run on that final database (stopped once its verdict was clear)
+failed two checks: ``crossings``, since scan chain 13 ended on the ring
+reset synchronizer's first stage behind the request synchronizer's (the
+tree stage's trade of the last two flops left one first stage at the end),
+and ``electrical``, on six pins of two routed nets at 321 to 337 ps that
+``repair_design`` had judged by placement estimates. ``make check-floorplan``
+refused the same chain end, and ``make check-cuts`` found a via of
+``clknet_leaf_71_core_clk`` 18.4 nm from an ``ICGx8DC`` V1 cut, which
+sign-off's DRC draw passed. ``check-layers``, ``check-straps``, the xprop,
+scan shift and SLVT checks and ``check-pin-metal`` passed with their bad
+cases refused. The second round now also moves each chain's last flop that
+is not a first stage to its end and buffers nets whose routed loads are over
+the slew limit (ee74096), and the new ``cut_clear`` stage routes the listed
+via's net again around an obstruction (d34ae46):
+
+::
+
+   eco_fix:   2 slew buffers, chain 13 ends on u_regs.u_crossing.ack_send, 34 hold cells swapped
+              after the repairs: slow corner setup 15.2 ps, hold 20.7 ps; fast corner hold 6.2 ps (estimates)
+              router: attempt 1 stopped at DRT-1231 (u_cq.g_slot[6].entry_high[77] SE), attempt 2 routed, 0 violations
+   cut_clear: query 1 routed net; 1 obstruction; router attempt 1 routed; query after: 0
+   final:     slow corner: setup 5.7 ps, hold 20.6 ps; fast corner: setup 190.8 ps, hold 5.5 ps
+              clock slew: worst 320.0 ps at clkbuf_leaf_85_core_clk_regs/A (the 104 ps tree wire)
 
 Not covered: the drop at the funnel head is tested with one key waiting at
 the head, not with keys in the hash stages. The drain test hits ten points of

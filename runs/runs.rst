@@ -517,14 +517,30 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers
      - not read
-   * - Same run, second ECO round
-     - stopped in repair with GRT-0703
+   * - Same run, second ECO round at 0cfbf7b
+     - stopped in repair with GRT-0703 (a buffer removal)
      - not reached
      - not reached
      - not reached
      -
      - not run
      - not read
+   * - Same run, second ECO round at 414b5af (hold cells swapped, no buffer removal; router attempt 2 routed), pin metal, final stage, own extraction
+     - final database; sign-off run stopped once crossings and electrical had failed
+     - +5.3 (SS)
+     - 0
+     - +20.6 (SS), +6.0 (FF)
+     - 0
+     - 0 router markers; one via 18.4 nm from a cell's V1 cut (``make check-cuts``)
+     - 24,304 with macros
+   * - Same run, second ECO round at ee74096 (slew buffers, chain ends; router attempt 2 routed), ``cut_clear`` at d34ae46 (1 net routed again), pin metal, final stage, own extraction
+     - final database
+     - +5.7 (SS)
+     - 0
+     - +20.6 (SS), +5.5 (FF)
+     - 0
+     - 0 router markers; ``cut_clear``'s query after its route: no net within range
+     - 24,304 with macros
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
