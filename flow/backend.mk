@@ -29,7 +29,7 @@ $(STAMPS)/eco: $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef stamp-always
 	$(call content_stamp,$< $(BUILD)/detail_route.spef $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(VTI_ROOT)/flow/eco_route.tcl $(VTI_ROOT)/flow/port_clocks.tcl)
 
 $(STAMPS)/eco_fix: $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/scan_chains.txt stamp-always
-	$(call content_stamp,$< $(BUILD)/eco.spef $(BUILD)/scan_chains.txt $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco_fix.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(VTI_ROOT)/flow/eco_route.tcl)
+	$(call content_stamp,$< $(BUILD)/eco.spef $(BUILD)/scan_chains.txt $(BACKEND_SCRIPTS) $(VTI_ROOT)/flow/eco_fix.tcl $(VTI_ROOT)/flow/port_clocks.tcl $(VTI_ROOT)/flow/eco_procs.tcl $(VTI_ROOT)/flow/eco_route.tcl)
 
 # The ECO's edits and its router run in separate sessions. A router attempt
 # that stops at pins without access point lists their nets, and the next

@@ -93,11 +93,13 @@ check-cuts: $(CHECKS)/hidden_shapes.tsv
 		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(CHECKS)/cuts.log 2>&1; status=$$?; \
 		grep "^query:\|ERROR\|Error" $(CHECKS)/cuts.log; exit $$status
 
-# The same must refuse the survey with a hidden M1 shape added along the
-# first listed master's row, which the router's wires to its pins then meet.
+# The same must refuse the survey with hidden V1 and M2 shapes added over
+# the scan flop's whole row, which the router's vias and wires to its pins
+# then meet. The survey of release 2.0 lists no hidden shape at all, so the
+# shapes are added to a master that every chain uses.
 check-cuts-fails: $(CHECKS)/hidden_shapes.tsv
-	awk -F '\t' -v OFS='\t' '{ print } $$1 !~ /^#/ && $$1 != "master" && !done { print $$1, "M1", "-2", "0.1", "3", "0.17"; done = 1 }' \
-		$< > $(CHECKS)/hidden_shapes_added.tsv
+	{ cat $<; printf 'SDFHx1_ASAP7_75t_L\tV1\t-1\t0\t10\t0.27\nSDFHx1_ASAP7_75t_L\tM2\t-1\t0\t10\t0.27\n'; } \
+		> $(CHECKS)/hidden_shapes_added.tsv
 	@if QUERY_CLEAR=1 QUERY_DB=$(CHECK_ODB) QUERY_SHAPES=$(CHECKS)/hidden_shapes_added.tsv QUERY_OUT=$(CHECKS)/cuts_fails.txt \
 		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(CHECKS)/cuts_fails.log 2>&1; then \
 		echo "check-cuts-fails: the added shape passed"; exit 1; fi; \

@@ -104,6 +104,102 @@ proc eco_slew_buffers {} {
 }
 puts "eco_fix: [eco_slew_buffers] buffers for slew on routed wires"
 
+# Late port registers
+# Sign-off bounds each port register's clock arrival to 47.2 ps from the mean
+# of every core_clk register. The tree stage gave early port leaves buffers
+# of their own, and the first ECO round moves early port registers toward the
+# mean, but nothing moved late ones: on release 2.0's first signed-off final
+# database 62 port registers stood over the bound at SS, up to 83.6 ps late,
+# in three groups behind the quad front end's stage-8 clock gates (two of
+# them behind the tree stage's port buffers clkbuf_port_15 and 16). Each group
+# of port registers more than MARGIN ps after the mean moves up the tree one
+# step a round, at most two rounds: a group behind a port buffer of the tree
+# stage or the first round takes the buffer's input net, and the buffer, then
+# driving nothing, is removed (other buffers stay); a
+# group behind a clock gate keeps its gate, whose clock pin moves to the net
+# in front of its leaf buffer. The hold repair below then covers the paths
+# that the earlier clocks shorten.
+source $flow/port_clocks.tcl
+proc eco_late_port_groups {margin} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach cell [all_registers -clock core_clk -edge_triggered] {
+    if { [string match SDFH* [get_property $cell ref_name]] } {
+      set total [expr {$total + [get_property [get_pins -of_objects $cell -filter "name==CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set groups {}
+  foreach name $::eco_port_registers {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if { $arrival > $mean + $margin } {
+      dict set groups [[[$block findInst $name] findITerm CLK] getNet] 1
+    }
+  }
+  puts [format "eco_fix: port registers: mean %.1f ps, %d clock nets with registers over %.0f ps late" \
+    $mean [dict size $groups] $margin]
+  return [dict keys $groups]
+}
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return $iterm
+    }
+  }
+  error "eco_fix: clock net [$net getName] has no driver"
+}
+proc eco_port_skew {margin} {
+  set block [ord::get_db_block]
+  set ::eco_port_registers [core_port_registers]
+  set moves 0
+  for { set round 0 } { $round < 2 } { incr round } {
+    set nets [eco_late_port_groups $margin]
+    if { [llength $nets] == 0 } {
+      break
+    }
+    foreach net $nets {
+      set driver [[eco_net_driver $net] getInst]
+      set master [[$driver getMaster] getName]
+      if { [string match BUF* $master] && ![string match *clkbuf_port_* [$driver getName]] } {
+        # a slew buffer of the first round stays, or the clock pins' slew
+        # that it mended would come back
+        puts "eco_fix: [$net getName] stays behind [$driver getName], which is no port buffer"
+        continue
+      } elseif { [string match BUF* $master] } {
+        set upper [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+          if { [$iterm getIoType] == "INPUT" } {
+            $iterm disconnect
+            $iterm connect $upper
+          }
+        }
+        puts "eco_fix: [$net getName]'s loads move to [$upper getName], in front of [$driver getName]"
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      } elseif { [string match ICG* $master] } {
+        set clock_pin [$driver findITerm CLK]
+        set leaf [[eco_net_driver [$clock_pin getNet]] getInst]
+        if { ![string match BUF* [[$leaf getMaster] getName]] } {
+          error "eco_fix: [$driver getName]'s clock comes from [$leaf getName], not a buffer"
+        }
+        set upper [[$leaf findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        puts "eco_fix: [$driver getName]'s clock pin moves to [$upper getName], in front of [$leaf getName]"
+      } else {
+        error "eco_fix: late port registers on [$net getName] behind $master"
+      }
+      incr moves
+    }
+  }
+  eco_late_port_groups $margin
+  return $moves
+}
+puts "eco_fix: [eco_port_skew 30] clock moves for late port registers"
+
 # Chain ends
 # The tree stage orders each chain by clock leaf and then trades the last
 # flop with the one before it where the last is a synchronizer's first stage.
