@@ -93,12 +93,13 @@ check-cuts: $(CHECKS)/hidden_shapes.tsv
 		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(CHECKS)/cuts.log 2>&1; status=$$?; \
 		grep "^query:\|ERROR\|Error" $(CHECKS)/cuts.log; exit $$status
 
-# The same must refuse the survey with hidden V1 and M2 shapes added over
-# the scan flop's whole row, which the router's vias and wires to its pins
-# then meet. The survey of release 2.0 lists no hidden shape at all, so the
-# shapes are added to a master that every chain uses.
+# The same must refuse the survey with a hidden M2 shape added over the scan
+# flop's SI pin (its abstract's M2 rectangle, 0.467 to 0.59 by 0.108 to
+# 0.126 um, grown a little), which the router's wire to every SI pin meets.
+# The survey of release 2.0 lists no hidden shape at all, so the shape goes
+# to a master that every chain uses.
 check-cuts-fails: $(CHECKS)/hidden_shapes.tsv
-	{ cat $<; printf 'SDFHx1_ASAP7_75t_L\tV1\t-1\t0\t10\t0.27\nSDFHx1_ASAP7_75t_L\tM2\t-1\t0\t10\t0.27\n'; } \
+	{ cat $<; printf 'SDFHx1_ASAP7_75t_L\tM2\t0.45\t0.1\t0.61\t0.135\n'; } \
 		> $(CHECKS)/hidden_shapes_added.tsv
 	@if QUERY_CLEAR=1 QUERY_DB=$(CHECK_ODB) QUERY_SHAPES=$(CHECKS)/hidden_shapes_added.tsv QUERY_OUT=$(CHECKS)/cuts_fails.txt \
 		$(OPENROAD) $(VTI_ROOT)/scripts/hidden_cut_query.tcl > $(CHECKS)/cuts_fails.log 2>&1; then \
