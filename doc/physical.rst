@@ -703,7 +703,17 @@ estimates under its extraction, so that every net keeps its extracted
 parasitics until the repair changes it, and repairs slew, capacitance, setup
 and hold on the data paths only, with wider margins, then legalizes and
 takes off the changed nets' wires in the same way (``flow/eco_procs.tcl``
-holds the steps that both rounds share). Before its repairs it swaps each
+holds the steps that both rounds share). Before its repairs it buffers each
+net whose routed loads read over the slew limit, halfway between its driver
+and its far loads (``repair_design`` judges nets by placement estimates and
+left two such nets at 321 to 337 ps on release 2.0's first-round
+extraction), moves port register groups more than 30 ps after the mean
+clock arrival up the tree (a group behind a port buffer of the tree stage or
+the first round takes the buffer's input net and the buffer is removed; a
+group behind a clock gate keeps its gate, whose clock pin moves in front of
+its leaf buffer; the first round's slew buffers stay), since release 2.0's
+first complete sign-off run found 62 port registers up to 83.6 ps late,
+mends chain ends (section Scan chains), and swaps each
 hold cell on a failing setup path for a plain buffer of the same threshold
 flavour, and puts it back where the hold slack through it would fall below
 10 ps at either corner; then it estimates and reads the extraction again,

@@ -204,6 +204,32 @@ via's net again around an obstruction (d34ae46):
    final:     slow corner: setup 5.7 ps, hold 20.6 ps; fast corner: setup 190.8 ps, hold 5.5 ps
               clock slew: worst 320.0 ps at clkbuf_leaf_85_core_clk_regs/A (the 104 ps tree wire)
 
+``make signoff SIGNOFF_ARGS=--record`` on that database (fresh clone at
+d34ae46, 03:17 to 04:46 UTC) gave SIGNOFF FAIL with 27 checks passed
+(``runs/signoff_record_2.0_first.txt``): setup +5.65 ps at SS, hold
++5.50 ps at FF, DRC and LVS clean, the six miss-rate goals met, and one
+failed check, ``clocks``:
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.08357 ns (at most 0.04715), u_agu.cand_valid[3]$_SDFF_PP0_/CLK at 0.4113, mean 0.3277; 62 of 965 port registers over
+
+A scratch STA read of that final database found three groups of 24 port
+registers 50 to 84 ps after the mean at SS, behind the quad front end's
+stage-8 clock gates ``u_agu.u_e8_gate.u_icg_2`` to ``_4``, on a leaf at
+376 ps; two of the groups hang behind the tree stage's port buffers
+``clkbuf_port_15`` and ``_16``, given when they were early. Every own check
+passed, and every bad case was refused but that of ``check-cuts-fails``:
+the survey lists no hidden shape, so its bad case, which added a shape
+after the first listed master, added none and the query passed. The bad
+case now adds a small M2 box over the scan flop's SI pin; a scratch run of
+the query with it on this final database listed 23,777 routed nets and
+failed with the expected message. The second round now moves late port
+register groups up the tree (5e9683c): on the first round's database it
+bypassed the two port buffers and moved the three clock gates' clock pins
+in front of their leaf buffers, which left one group, behind a first-round
+slew buffer, over 30 ps late, and none behind the gates.
+
 Not covered: the drop at the funnel head is tested with one key waiting at
 the head, not with keys in the hash stages. The drain test hits ten points of
 the window, not every cycle. The miss-rate test uses one select, mip 0 and an

@@ -22,25 +22,28 @@ hand off. All four carry three faults at the ports, found after release 1.3:
 
 The RTL of this tree mends all three, each with a testbench test that fails
 on the RTL of releases 1.0 to 1.3 and passes now (run record Faults at the
-ports (release 2.0)). Release 2.0 is a new run of the flow on that RTL.
-Its first run, from a fresh clone at commit 0cfbf7b, routed the block with
-no router marker, and its first ECO round's routed database reads -41.4 ps
-of setup at SS and -4.9 ps of hold at FF on extracted parasitics. The
-second ECO round stopped with `GRT-0703` in its repair step, so release 2.0
-has no final database, GDS or sign-off run yet, and it is not signed off
-(open items).
+ports (release 2.0)). Release 2.0 is a new run of the flow on that RTL, and
+it is not signed off yet (open items). Its first complete sign-off run,
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone at d34ae46, gave
+SIGNOFF FAIL with 27 checks passed and one failed, `clocks`: 62 port
+registers stood more than 47.2 ps from the mean clock arrival at SS, up to
+83.6 ps late (`runs/signoff_record_2.0_first.txt`). Setup (+5.65 ps at SS),
+hold (+5.50 ps at FF), the bench figures with the six miss-rate goals, DRC,
+LVS, IR drop and every other check passed in that run, and every own check
+passed but one bad case that added no shape. The second ECO round now moves
+late port register groups up the tree, and that check's bad case adds its
+shapes; the flow has been run again from the second ECO round.
 
-
-![routed layout of release 1.1; releases 1.2 and 1.3 give the same picture](runs/layout_final_1.1.png)
+![placed layout of release 2.0 (d34ae46), each unit in its colour](runs/layout_final_2.0.png)
 
 ## Targets and results
 
 Release 1.3's figures come from its recorded run, `make pin-metal-signoff`
 in a fresh clone at 459b122 (`runs/signoff_record_1.3.txt`, figures in
-`runs/signoff.csv` of commit 5d29a5b). Release 2.0's RTL figures come from
-`signoff run signoff/vti.toml --only lock,design,bench,coverage` and
-`--only mutants` on this tree's testbench (testbench notes, section
-Results). Paths and supplies that touch the macros rest on their
+`runs/signoff.csv` of commit 5d29a5b). Release 2.0's figures come from its
+first complete sign-off run on the layout of d34ae46
+(`runs/signoff_record_2.0_first.txt`, SIGNOFF FAIL on port register skew;
+its figures are not in `runs/signoff.csv`). Paths and supplies that touch the macros rest on their
 typical-only views, so those figures are estimates.
 
 | Target | Limit | Release 1.3 (signed off, carries the faults) | Release 2.0 |
@@ -48,24 +51,24 @@ typical-only views, so those figures are estimates.
 | Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s), test=workload | 4000, test=workload |
 | Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision), test=latency | 11 |
 | Sustained miss rate, reads per 1,000 cycles at round trips of 20, 40 and 400 cycles (four reads a quad / one) | at least 16000 / (round trip + 30): 320, 228, 37 (the plan's figure, with "about 20" read as 30) | 250 / 166, 250 / 166, 38 / 38 (short at 20 and 40) | 390 / 333, 265 / 266, 38 / 38, test=misses |
-| Setup slack, every mode and corner | at least 0 | +11.6 ps (func, SS, `u_core_reset_sync.rst` to a payload gate's enable) | -41.4 ps at SS after the first ECO round (development run, not signed off) |
-| Hold slack, every mode and corner | at least 0 | +5.32 ps (FF), +13.2 ps at TT, +20.8 ps at SS | +1.3 ps at SS, -4.9 ps at FF after the first ECO round (development run) |
-| Clock pin slew at TT | at most 60 ps | 54.583 ps (`u_cq.g_slot[6].entry_high[55]`), none of 23,234 register clock pins over | not measured yet |
-| Port register skew | 47.2 ps from the mean | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | not measured yet |
-| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 302.1 ps at SS, 14.3 fF | not measured yet |
-| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | not measured yet |
-| Router markers, DRC, LVS | none beyond a stock block's | none, clean in the run and in 174 further draws on release 1.2, every one of the L's 443 windows drawn, clean | 0 router markers after the detailed route and the first ECO round; DRC and LVS not run |
+| Setup slack, every mode and corner | at least 0 | +11.6 ps (func, SS, `u_core_reset_sync.rst` to a payload gate's enable) | +5.65 ps (SS) |
+| Hold slack, every mode and corner | at least 0 | +5.32 ps (FF), +13.2 ps at TT, +20.8 ps at SS | +5.50 ps (FF) |
+| Clock pin slew at TT | at most 60 ps | 54.583 ps (`u_cq.g_slot[6].entry_high[55]`), none of 23,234 register clock pins over | 57.692 ps (`u_fill.g_entry[8].u_entry.key[7]`), none of 23,485 over |
+| Port register skew | 47.2 ps from the mean | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | failed: 83.6 ps at SS, 86.3 ps at TT, 88.9 ps at FF (`u_agu.cand_valid[3]`); 62, 49 and 25 of 965 port registers over |
+| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 302.1 ps at SS, 14.3 fF | 320 ps at FF at a tree buffer's input (`clkbuf_leaf_85_core_clk_regs`, at the limit), 313.9 ps at SS on data; 13.3 fF |
+| Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.18% VSS |
+| Router markers, DRC, LVS | none beyond a stock block's | none, clean in the run and in 174 further draws on release 1.2, every one of the L's 443 windows drawn, clean | 0 router markers; DRC (default draw) and LVS clean; no via too close to a cell's cut after the `cut_clear` stage (`check-cuts`) |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2; pins and macros placed as in release 1.0 (scratch comparison of the floorplan databases) |
-| Shapes on M8, M9 and their vias | none | none (`check-layers`) | not measured yet |
-| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | the same grid script |
-| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,234 flops | 23 and 1, 23,485 flops (chain stitching of the run) |
-| SLVT share of cells | at most 32% | 5.35% (`check-slvt`) | 4.7% placed (scratch placement) |
-| Utilization over the L | 52% at the start | 52.0% placed, 57.4% final | 52.8% placed (`check-floorplan` in a CI run of be363a2) |
-| Cells | about 50,000 (estimate) | 88,284 at synthesis (80,937 without buffers and ties) | 90,571 at synthesis (82,934 without buffers and ties) |
+| Shapes on M8, M9 and their vias | none | none (`check-layers`) | none (`check-layers`) |
+| Strap share of M6 and M7 tracks | at most 25% | 14.3% and 12.1% (`check-straps`) | 14.3% and 12.1% (`check-straps`) |
+| Scan chains | 24, each on one clock, every scan flop in one | 23 on core_clk and 1 on ring_clk, 23,234 flops | 23 and 1, 23,485 flops (`check-floorplan`, `scan-shift`) |
+| SLVT share of cells | at most 32% | 5.35% (`check-slvt`) | 5.89% (`check-slvt`) |
+| Utilization over the L | 52% at the start | 52.0% placed, 57.4% final | 52.8% placed, 58.9% final (`check-floorplan`) |
+| Cells | about 50,000 (estimate) | 88,284 at synthesis (80,937 without buffers and ties) | 90,550 at synthesis (82,913 without buffers and ties) |
 | `MQ_ENTRIES` | 16 to 28, nearest the cell estimate | 16 | 16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage of RTL lines and branches | 90% each | 99.7% and 99.5% | 99.7% and 99.3% |
-| Power on the workload | none set | 147.3 mW (TT) | not measured yet |
+| Power on the workload | none set | 147.3 mW (TT) | 149.6 mW (TT) |
 
 ## Releases
 
@@ -75,7 +78,7 @@ typical-only views, so those figures are estimates.
 | 1.1 | 46044e0 (layout of 4646a03) | release 1.0's database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS, `--record` and `--release`, 30 checks (`runs/signoff_release_1.1.txt`) |
 | 1.2 | 40c3de9 (layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS, `--record` from a fresh clone and `--release` (`runs/signoff_release_1.2.txt`, commit e2aa6de); its GDS draws the signal pins partly |
 | 1.3 | 5d29a5b (stage of 459b122) | release 1.2's database with each signal port's rectangle drawn as metal of its net | SIGNOFF PASS, `--record` and `--release`, 30 checks (`runs/signoff_release_1.3.txt`, commit b52cdf7) |
-| 2.0 | this tree | the RTL with the feedback enable and the three mends, through a new run of the flow with the pin metal stage | not signed off: its flow stopped in the second ECO round (open items) |
+| 2.0 | this tree | the RTL with the feedback enable and the three mends, through a new run of the flow with the cut clearing and pin metal stages | not signed off: its first complete sign-off run (layout of d34ae46) failed port register skew (open items) |
 
 Releases 1.0 to 1.3 carry the three faults above. Release 2.0's sign-off
 configuration is `signoff/vti.toml`, with the locked limits and its own goals
@@ -89,17 +92,20 @@ Runs.
 
 ## Open items
 
-Release 2.0 is not signed off. Its flow's second ECO round
-(`flow/eco_fix.tcl`) stopped with `GRT-0703` ("No segment was found in the
-routing that connects to the pin position") during repair on the first
-round's routed database, whose setup slack is -41.4 ps at SS
-(`u_icache.g_bank[5]` entry macro inputs among the worst endpoints) and
-hold -4.9 ps at FF. The cause has not been looked into. The next work is
-that stage, then the final stage, `make signoff SIGNOFF_ARGS=--record` and
-`--release`; the goals in `signoff/vti.toml` were committed before any
-sign-off run of release 2.0. `signoff/pending` is empty, since no sign-off
-run of release 2.0 has been made. Until then release 1.3 is the latest
-signed-off layout, and it carries the three faults.
+Release 2.0 is not signed off. Its first complete sign-off run, from a
+fresh clone at d34ae46 with `SIGNOFF_ARGS=--record`, failed one check,
+`clocks`: three groups of 24 port registers behind the quad front end's
+stage-8 clock gates stood 50 to 84 ps after the mean clock arrival at SS
+in a scratch STA read of that database (sign-off counted 62 registers over
+its limit of 47.2 ps, the worst 83.6 ps late), two of the groups behind port buffers that the tree stage had
+given them when they were early. The second ECO round now moves such
+groups up the tree (`flow/eco_fix.tcl`, section Late port registers), and
+the flow runs again from that round with `make signoff
+SIGNOFF_ARGS=--record`; its result is not in this tree yet. Then
+`--release` follows. The goals in `signoff/vti.toml` were committed before
+any sign-off run of release 2.0. `signoff/pending` is empty. Until then
+release 1.3 is the latest signed-off layout, and it carries the three
+faults.
 
 Weaknesses that remain:
 
@@ -113,6 +119,18 @@ Weaknesses that remain:
   collisions reach the figure only from round trips of about 36 to 68 cycles.
 * The router loses the access point of one untouched pin per attempt in each
   ECO round (cause not found); it costs attempts, not the result.
+* A level-4 tree net of the register tree, `clknet_4_13_0_core_clk_regs`,
+  reaches leaves 80 to 100 um from its buffer through a resistive route:
+  104 ps of wire delay and 320 ps of slew at `clkbuf_leaf_85_core_clk_regs`'s
+  input at FF, exactly at the limit, in the first complete sign-off run.
+  It was left as the tree and detailed route made it.
+* Global route's hold repair works on placement estimates and puts hold
+  cells on paths that the extraction later shows need none; the second ECO
+  round swaps those on failing setup paths for plain buffers, but such cells
+  elsewhere stay, and the repair takes 52 minutes.
+* The tree stage's chain order can end a chain on two synchronizer first
+  stages; the second ECO round mends the end, and `scan_chains.txt` keeps the
+  tree stage's order for that chain.
 * The hand-off abstract opens each pin to the 72 nm wide-metal spacing, and
   a chip-level trial routed all 943 signal pins of release 1.2's with no
   router marker (run record Chip-level read of the abstract). Chip-level
