@@ -230,6 +230,15 @@ bypassed the two port buffers and moved the three clock gates' clock pins
 in front of their leaf buffers, which left one group, behind a first-round
 slew buffer, over 30 ps late, and none behind the gates.
 
+The flow then ran again from the second round (fresh clone at cab1b98):
+the round made five clock moves and left one group, behind a first-round
+slew buffer, over 30 ps; its router routed at the second attempt; the
+``cut_clear`` query listed no net; the final stage read setup +6.0 ps at SS
+and hold +4.8 ps at FF on its own extraction, with the tree buffer
+``clkbuf_leaf_85_core_clk_regs``'s input still at 320 ps. Its recorded
+sign-off run was stopped unfinished when the work session ended (lock to
+lvs passed; clocks not reached).
+
 Not covered: the drop at the funnel head is tested with one key waiting at
 the head, not with keys in the hash stages. The drain test hits ten points of
 the window, not every cycle. The miss-rate test uses one select, mip 0 and an

@@ -533,6 +533,14 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers; one via 18.4 nm from a cell's V1 cut (``make check-cuts``)
      - 24,304 with macros
+   * - Same run, second ECO round at 5e9683c (late port register groups moved up the tree: two port buffers bypassed, three clock gates' clock pins moved; router attempt 2 routed), ``cut_clear`` (query: no net), pin metal, final stage, own extraction; recorded sign-off run stopped unfinished
+     - final database
+     - +6.0 (SS)
+     - 0
+     - +20.6 (SS), +4.8 (FF)
+     - 0
+     - 0 router markers; sign-off's lvs passed before the run was stopped
+     - not read
    * - Same run, second ECO round at ee74096 (slew buffers, chain ends; router attempt 2 routed), ``cut_clear`` at d34ae46 (1 net routed again), pin metal, final stage, own extraction
      - final database
      - +5.7 (SS)

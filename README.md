@@ -99,10 +99,16 @@ stage-8 clock gates stood 50 to 84 ps after the mean clock arrival at SS
 in a scratch STA read of that database (sign-off counted 62 registers over
 its limit of 47.2 ps, the worst 83.6 ps late), two of the groups behind port buffers that the tree stage had
 given them when they were early. The second ECO round now moves such
-groups up the tree (`flow/eco_fix.tcl`, section Late port registers), and
-the flow runs again from that round with `make signoff
-SIGNOFF_ARGS=--record`; its result is not in this tree yet. Then
-`--release` follows. The goals in `signoff/vti.toml` were committed before
+groups up the tree (`flow/eco_fix.tcl`, section Late port registers). The
+flow ran again from that round in the fresh clone at cab1b98: the
+`cut_clear` query found no via to clear, and the final stage's own
+extraction read +6.0 ps of setup at SS and +4.8 ps of hold at FF. Its
+`make signoff SIGNOFF_ARGS=--record` was stopped unfinished when the work
+session ended, after lock, size, structure, placement, design, grid, equiv,
+bench, crossings, coverage and lvs had passed and before `clocks` had run;
+the own checks that had run by then (layers, straps, xprop, scan shift,
+SLVT, with their bad cases) passed. The next work is that run again, then
+`--release`. The goals in `signoff/vti.toml` were committed before
 any sign-off run of release 2.0. `signoff/pending` is empty. Until then
 release 1.3 is the latest signed-off layout, and it carries the three
 faults.
