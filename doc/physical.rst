@@ -711,8 +711,14 @@ extraction), moves port register groups more than 30 ps after the mean
 clock arrival up the tree (a group behind a port buffer of the tree stage or
 the first round takes the buffer's input net and the buffer is removed; a
 group behind a clock gate keeps its gate, whose clock pin moves in front of
-its leaf buffer; the first round's slew buffers stay), since release 2.0's
-first complete sign-off run found 62 port registers up to 83.6 ps late,
+its leaf buffer; the first round's slew buffers stay; a late register on
+an ungated leaf buffer of the tree moves alone to the nearest ungated leaf
+net whose driver is within 30 ps of the mean), since release 2.0's first
+complete sign-off run found 62 port registers up to 83.6 ps late; its list
+of port registers adds the scan chains' first and last flops to the tree
+stage's list, since the functional SDC times the scan ports against
+``core_clk`` and sign-off counts them (scan chain 18's first flop stood
+83.7 ps late in release 2.0's second complete sign-off run),
 mends chain ends (section Scan chains), and swaps each
 hold cell on a failing setup path for a plain buffer of the same threshold
 flavour, and puts it back where the hold slack through it would fall below

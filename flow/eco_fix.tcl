@@ -119,7 +119,120 @@ puts "eco_fix: [eco_slew_buffers] buffers for slew on routed wires"
 # group behind a clock gate keeps its gate, whose clock pin moves to the net
 # in front of its leaf buffer. The hold repair below then covers the paths
 # that the earlier clocks shorten.
+# The functional SDC times scan_in and scan_out against core_clk too, so the
+# chains' first and last flops are port registers for sign-off (965 of them
+# on release 2.0's final database, where the tree stage's list holds 920):
+# sign-off's only register over the bound there, u_agu.cand_valid[3], 83.7 ps
+# late at SS, is chain 18's first flop, on a leaf whose buffer is fed by the
+# resistive level-4 net clknet_4_13_0_core_clk_regs. This round adds them.
+# A late register on an ungated leaf of the tree, which keeps other loads,
+# moves alone to the nearest ungated leaf net whose driver's output arrives
+# within MARGIN of the mean.
 source $flow/port_clocks.tcl
+# flops reached from scan_in or reaching scan_out through buffers and hold cells
+proc eco_scan_port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [string match scan_in* $name] } {
+      set queue [list [$bterm getNet]]
+      set seen {}
+      while { [llength $queue] } {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if { [dict exists $seen [$net getId]] } { continue }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+          if { [$iterm getIoType] != "INPUT" } { continue }
+          set inst [$iterm getInst]
+          if { [string match SDFH* [[$inst getMaster] getName]] } {
+            dict set registers [$inst getName] 1
+          } else {
+            foreach output [$inst getITerms] {
+              if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
+                lappend queue [$output getNet]
+              }
+            }
+          }
+        }
+      }
+    } elseif { [string match scan_out* $name] } {
+      set net [$bterm getNet]
+      for { set depth 0 } { $depth < 20 } { incr depth } {
+        set driver [eco_net_driver $net]
+        set inst [$driver getInst]
+        if { [string match SDFH* [[$inst getMaster] getName]] } {
+          dict set registers [$inst getName] 1
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+# 1 where a clock net comes from the core_clk port through buffers only
+proc eco_ungated {net} {
+  for { set depth 0 } { $depth < 30 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "core_clk" } { return 1 }
+    }
+    set inst [[eco_net_driver $net] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+proc eco_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach cell [all_registers -clock core_clk -edge_triggered] {
+    if { [string match SDFH* [get_property $cell ref_name]] } {
+      set total [expr {$total + [get_property [get_pins -of_objects $cell -filter "name==CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+# moves a late register alone to the nearest ungated leaf net near the mean
+proc eco_move_register {name margin} {
+  set block [ord::get_db_block]
+  set mean [eco_register_mean]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set clock_pin [$inst findITerm CLK]
+  set own [$clock_pin getNet]
+  set best ""
+  set best_distance 0
+  foreach leaf [$block getInsts] {
+    if { ![regexp {^clkbuf_leaf_[0-9]+_core_clk(_regs)?$} [$leaf getName]] } { continue }
+    set net [[$leaf findITerm Y] getNet]
+    if { $net == "NULL" || [$net getName] == [$own getName] } { continue }
+    set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+    if { abs($arrival - $mean) > $margin } { continue }
+    set lbox [$leaf getBBox]
+    set distance [expr {abs(([$lbox xMin] + [$lbox xMax]) / 2 - $x) + abs(([$lbox yMin] + [$lbox yMax]) / 2 - $y)}]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    puts "eco_fix: no leaf net within $margin ps of the mean for $name"
+    return 0
+  }
+  if { ![eco_ungated $best] } {
+    error "eco_fix: [$best getName] is not an ungated core_clk net"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "eco_fix: %s moves from %s to %s, %.1f um away" $name [$own getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return 1
+}
 proc eco_late_port_groups {margin} {
   set block [ord::get_db_block]
   set total 0.0
@@ -135,9 +248,10 @@ proc eco_late_port_groups {margin} {
   foreach name $::eco_port_registers {
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
     if { $arrival > $mean + $margin } {
-      dict set groups [[[$block findInst $name] findITerm CLK] getNet] 1
+      dict lappend groups [[[$block findInst $name] findITerm CLK] getNet] $name
     }
   }
+  set ::eco_late_registers $groups
   puts [format "eco_fix: port registers: mean %.1f ps, %d clock nets with registers over %.0f ps late" \
     $mean [dict size $groups] $margin]
   return [dict keys $groups]
@@ -152,7 +266,8 @@ proc eco_net_driver {net} {
 }
 proc eco_port_skew {margin} {
   set block [ord::get_db_block]
-  set ::eco_port_registers [core_port_registers]
+  set ::eco_port_registers [lsort -unique [concat [core_port_registers] [eco_scan_port_registers]]]
+  puts "eco_fix: [llength $::eco_port_registers] port registers with the scan ports' first and last flops"
   set moves 0
   for { set round 0 } { $round < 2 } { incr round } {
     set nets [eco_late_port_groups $margin]
@@ -164,7 +279,14 @@ proc eco_port_skew {margin} {
       set master [[$driver getMaster] getName]
       if { [string match BUF* $master] && ![string match *clkbuf_port_* [$driver getName]] } {
         # a slew buffer of the first round stays, or the clock pins' slew
-        # that it mended would come back
+        # that it mended would come back; on an ungated leaf of the tree the
+        # late registers move alone
+        if { [eco_ungated $net] } {
+          foreach name [dict get $::eco_late_registers $net] {
+            incr moves [eco_move_register $name $margin]
+          }
+          continue
+        }
         puts "eco_fix: [$net getName] stays behind [$driver getName], which is no port buffer"
         continue
       } elseif { [string match BUF* $master] } {

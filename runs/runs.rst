@@ -549,6 +549,14 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers; ``cut_clear``'s query after its route: no net within range
      - 24,304 with macros
+   * - Same flow (fresh clone at 77ae74c, flow files as at cab1b98), run from the RTL on an empty build folder, 15:10 to 19:15 UTC on 29 December: every stage from synthesis to the final stage (``cut_clear``: 1 net routed again, query after it empty), own extraction; then ``make signoff SIGNOFF_ARGS=--record``
+     - final database; sign-off FAIL on ``clocks`` alone (``runs/signoff_record_2.0_second.txt``)
+     - +6.0 (SS); sign-off +5.95 (SS)
+     - 0
+     - +20.6 (SS), +4.8 (FF); sign-off +4.78 (FF)
+     - 0
+     - 0 router markers; sign-off's drc and lvs passed; one port register, scan chain 18's first flop, 83.7 ps after the mean at SS
+     - not read
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair

@@ -32,7 +32,16 @@ hold (+5.50 ps at FF), the bench figures with the six miss-rate goals, DRC,
 LVS, IR drop and every other check passed in that run, and every own check
 passed but one bad case that added no shape. The second ECO round now moves
 late port register groups up the tree, and that check's bad case adds its
-shapes; the flow has been run again from the second ECO round.
+shapes. The whole flow was then run again from the RTL on an empty build
+folder (fresh clone at 77ae74c), and its `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF FAIL again on `clocks` alone, now with
+one port register over the bound: `u_agu.cand_valid[3]`, the first flop of
+scan chain 18, 83.7 ps after the mean at SS (setup +5.95 ps at SS, hold
++4.78 ps at FF, every other check and every own check passed;
+`runs/signoff_record_2.0_second.txt`). The flow's own list of port
+registers left out the scan ports, which the functional SDC times against
+`core_clk`; the second ECO round now adds the chains' first and last flops
+and moves a late one on an ungated leaf alone to a nearby leaf (open items).
 
 ![placed layout of release 2.0 (d34ae46), each unit in its colour](runs/layout_final_2.0.png)
 
@@ -78,7 +87,7 @@ typical-only views, so those figures are estimates.
 | 1.1 | 46044e0 (layout of 4646a03) | release 1.0's database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS, `--record` and `--release`, 30 checks (`runs/signoff_release_1.1.txt`) |
 | 1.2 | 40c3de9 (layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS, `--record` from a fresh clone and `--release` (`runs/signoff_release_1.2.txt`, commit e2aa6de); its GDS draws the signal pins partly |
 | 1.3 | 5d29a5b (stage of 459b122) | release 1.2's database with each signal port's rectangle drawn as metal of its net | SIGNOFF PASS, `--record` and `--release`, 30 checks (`runs/signoff_release_1.3.txt`, commit b52cdf7) |
-| 2.0 | this tree | the RTL with the feedback enable and the three mends, through a new run of the flow with the cut clearing and pin metal stages | not signed off: its first complete sign-off run (layout of d34ae46) failed port register skew (open items) |
+| 2.0 | this tree | the RTL with the feedback enable and the three mends, through a new run of the flow with the cut clearing and pin metal stages | not signed off: both its complete sign-off runs (layouts of d34ae46 and cab1b98) failed port register skew (open items) |
 
 Releases 1.0 to 1.3 carry the three faults above. Release 2.0's sign-off
 configuration is `signoff/vti.toml`, with the locked limits and its own goals
@@ -94,24 +103,34 @@ Runs.
 
 Release 2.0 is not signed off. Its first complete sign-off run, from a
 fresh clone at d34ae46 with `SIGNOFF_ARGS=--record`, failed one check,
-`clocks`: three groups of 24 port registers behind the quad front end's
+`clocks`: three groups of port registers behind the quad front end's
 stage-8 clock gates stood 50 to 84 ps after the mean clock arrival at SS
-in a scratch STA read of that database (sign-off counted 62 registers over
-its limit of 47.2 ps, the worst 83.6 ps late), two of the groups behind port buffers that the tree stage had
-given them when they were early. The second ECO round now moves such
-groups up the tree (`flow/eco_fix.tcl`, section Late port registers). The
-flow ran again from that round in the fresh clone at cab1b98: the
-`cut_clear` query found no via to clear, and the final stage's own
-extraction read +6.0 ps of setup at SS and +4.8 ps of hold at FF. Its
-`make signoff SIGNOFF_ARGS=--record` was stopped unfinished when the work
-session ended, after lock, size, structure, placement, design, grid, equiv,
-bench, crossings, coverage and lvs had passed and before `clocks` had run;
-the own checks that had run by then (layers, straps, xprop, scan shift,
-SLVT, with their bad cases) passed. The next work is that run again, then
-`--release`. The goals in `signoff/vti.toml` were committed before
-any sign-off run of release 2.0. `signoff/pending` is empty. Until then
-release 1.3 is the latest signed-off layout, and it carries the three
-faults.
+(sign-off counted 62 registers over its limit of 47.2 ps), and the second
+ECO round was given moves for late port register groups
+(`flow/eco_fix.tcl`, section Late port registers). The whole flow then ran
+again from the RTL in a fresh clone at 77ae74c (15:10 to 19:15 UTC on 29
+December), and its recorded sign-off run failed `clocks` again, on one
+register: `u_agu.cand_valid[3]`, 83.7 ps late at SS, 86.5 ps at TT and
+89.0 ps at FF. It is the first flop of scan chain 18. Its leaf buffer,
+`clkbuf_leaf_82_core_clk_regs`, hangs on the resistive level-4 net below
+and takes 126 ps at SS. The second ECO round had never judged it, because
+the flow's list of port registers (920) leaves out the scan ports, while
+the functional SDC times `scan_in` and `scan_out` against `core_clk`
+(sign-off counts 965). The round now adds the chains' first and last flops
+(968 registers) and moves a late register on an ungated leaf alone to the
+nearest ungated leaf net whose driver is within 30 ps of the mean. A
+scratch run of the changed round on that run's first-round database moved
+`u_agu.cand_valid[3]` to `clknet_leaf_83_core_clk_regs`, 20.3 um away, and
+made the five earlier moves; its repair then read +15.2 ps of setup at SS
+and +6.2 ps of hold at FF on placement estimates, with 372 nets to route
+again (the first run's round: +15.2 ps, +6.2 ps, 368 nets). Its route and
+the later stages were not run, so the new layout has no routed timing or
+sign-off result yet. The next
+work is the flow from the second ECO round on, `make signoff
+SIGNOFF_ARGS=--record`, then `--release`. The goals in `signoff/vti.toml`
+were committed before any sign-off run of release 2.0. `signoff/pending`
+is empty. Until then release 1.3 is the latest signed-off layout, and it
+carries the three faults.
 
 Weaknesses that remain:
 
