@@ -1,22 +1,28 @@
 name,figure,value
 vti,bench_hit_latency_cycles,11
 vti,bench_lookups_per_kcycle,4000
-vti,bench_workload_end_ns,2960
-vti,bench_workload_start_ns,1058
-vti,cell_area_um2,16937
+vti,bench_miss_reads_per_kcycle_a_20,390
+vti,bench_miss_reads_per_kcycle_a_40,265
+vti,bench_miss_reads_per_kcycle_a_400,38
+vti,bench_miss_reads_per_kcycle_b_20,333
+vti,bench_miss_reads_per_kcycle_b_40,266
+vti,bench_miss_reads_per_kcycle_b_400,38
+vti,bench_workload_end_ns,2895
+vti,bench_workload_start_ns,997
+vti,cell_area_um2,17617.7
 vti,core_area_um2,54480.5
 vti,die_area_um2,54986.3
-vti,excepted_endpoints,52882
+vti,excepted_endpoints,54042
 vti,exceptions,9
-vti,hold_slack_ns,0.00441
+vti,hold_slack_ns,0.004783
 vti,lookups_g_per_s,4.24178
 vti,max_delays_ns,4.243
 vti,period_ns,0.943
-vti,power_mw,147.312
-vti,setup_slack_ns,0.012781
-vti,synth_cells,87914
-vti,timed_endpoints,128625
-vti,wire_length_um,933769
+vti,power_mw,149.647
+vti,setup_slack_ns,0.005942
+vti,synth_cells,90550
+vti,timed_endpoints,130899
+vti,wire_length_um,975672
 vti_feedback_enable,bench_hit_latency_cycles,11
 vti_feedback_enable,bench_lookups_per_kcycle,4000
 vti_feedback_enable,bench_workload_end_ns,2960
