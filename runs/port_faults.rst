@@ -236,8 +236,49 @@ slew buffer, over 30 ps; its router routed at the second attempt; the
 ``cut_clear`` query listed no net; the final stage read setup +6.0 ps at SS
 and hold +4.8 ps at FF on its own extraction, with the tree buffer
 ``clkbuf_leaf_85_core_clk_regs``'s input still at 320 ps. Its recorded
-sign-off run was stopped unfinished when the work session ended (lock to
-lvs passed; clocks not reached).
+sign-off run was stopped unfinished (lock to lvs passed; clocks not
+reached).
+
+The whole flow then ran from the RTL on an empty build folder (fresh clone
+at 77ae74c, 15:10 to 19:15 UTC on 29 December), with every stage as in the
+runs before, and ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF FAIL
+with 27 checks passed and ``clocks`` failed on one register
+(``runs/signoff_record_2.0_second.txt``):
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.083742 ns (at most 0.04715), u_agu.cand_valid[3]$_SDFF_PP0_/CLK at 0.4115, mean 0.3277; 1 of 965 port registers over
+
+A scratch STA read of that final database: ``u_agu.cand_valid[3]`` is the
+first flop of scan chain 18, on ``clkbuf_leaf_82_core_clk_regs``, which
+hangs on the resistive level-4 net ``clknet_4_13_0_core_clk_regs`` and
+takes 126 ps at SS. The second round's list of port registers held 920
+registers and left out the scan ports, which the functional SDC times
+against ``core_clk`` (sign-off counts 965). The round now adds the chains'
+first and last flops (968) and moves a late register on an ungated leaf
+alone to the nearest ungated leaf net whose driver is within 30 ps of the
+mean (67728b0). From the second round on, in the same build:
+
+::
+
+   eco_fix:   968 port registers with the scan ports' first and last flops
+              u_agu.cand_valid[3] moves from clknet_leaf_82_core_clk_regs to clknet_leaf_83_core_clk_regs, 20.3 um away
+              6 clock moves for late port registers; 34 hold cells swapped; 372 nets routed again (attempt 2 routed)
+   cut_clear: 1 net routed again
+   final:     slow corner: setup 5.9 ps, hold 20.6 ps; fast corner: setup 190.8 ps, hold 4.8 ps
+              clock slew: worst 319.7 ps at clkbuf_leaf_85_core_clk_regs/A
+
+``make signoff SIGNOFF_ARGS=--record`` in that clone, 21:32 UTC on 29
+December to 00:02 UTC on 30 December, gave SIGNOFF PASS with 28 checks
+passed, every own check passed and every bad case refused
+(``runs/signoff_record_2.0.txt``): setup +5.94 ps at SS, hold +4.78 ps at
+FF, port register skew 36.7 ps at SS, 40.5 ps at TT and 42.2 ps at FF
+(``u_agu.fo_data[51]``, none of 965 over), DRC and LVS clean, static drop
+1.39% on VDD and 1.18% on VSS, 149.6 mW on the workload. Its release run,
+``signoff run signoff/vti.toml -j 14 --release`` at 89afb42 (00:35 to
+01:25 UTC on 30 December), gave SIGNOFF PASS with 29 checks passed, the
+record check among them, with the same figures
+(``runs/signoff_release_2.0.txt``).
 
 Not covered: the drop at the funnel head is tested with one key waiting at
 the head, not with keys in the hash stages. The drain test hits ten points of

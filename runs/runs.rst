@@ -557,6 +557,22 @@ extracted, and give OpenROAD's design area with the macros.
      - 0
      - 0 router markers; sign-off's drc and lvs passed; one port register, scan chain 18's first flop, 83.7 ps after the mean at SS
      - not read
+   * - Same build, second ECO round at 67728b0 (scan chains' first and last flops among the port registers; scan chain 18's first flop moved to a leaf 20.3 um away, five group moves; router attempt 2 routed), ``cut_clear`` (1 net routed again), pin metal, final stage, own extraction; then ``make signoff SIGNOFF_ARGS=--record``, 21:32 UTC on 29 December to 00:02 UTC on 30 December
+     - final database; SIGNOFF PASS, 28 checks (``runs/signoff_record_2.0.txt``)
+     - +5.9 (SS); sign-off +5.94 (SS)
+     - 0
+     - +20.6 (SS), +4.8 (FF); sign-off +4.78 (FF)
+     - 0
+     - 0 router markers; sign-off's drc and lvs passed; port register skew 36.7 ps (SS), 42.2 ps (FF)
+     - not read
+   * - Release 2.0, release run ``signoff run signoff/vti.toml -j 14 --release`` on that build (clone at 89afb42)
+     - sign-off with the release bars, 00:35 to 01:25 UTC on 30 December (``runs/signoff_release_2.0.txt``)
+     - +5.94 (SS)
+     - 0
+     - +20.6 (SS), +4.78 (FF)
+     - 0
+     - DRC (default draw) and LVS clean; SIGNOFF PASS, 29 checks, record check passed
+     - not read
 
 The records are Timing-driven placement and setup repair (the first two
 rows), Placement run time, Quad input descriptors and the current RTL, RTL timing fixes and repair
@@ -608,7 +624,13 @@ release 1.3 the development build's run is ``signoff_development_1.3.txt``,
 the recorded run ``signoff_record_1.3.txt``, its release run
 ``signoff_release_1.3.txt``, the DRC draws ``drc_seeds_release_1.3.txt``,
 and close-ups of release 1.2's and 1.3's GDS at south pins
-``layout_pins_1.2.png`` and ``layout_pins_1.3.png``. In the cell pictures registers are coloured by unit: front end blue,
+``layout_pins_1.2.png`` and ``layout_pins_1.3.png``. For release 2.0 the
+two complete sign-off runs that failed are ``signoff_record_2.0_first.txt``
+(layout of d34ae46) and ``signoff_record_2.0_second.txt`` (layout of
+cab1b98's flow), the recorded run ``signoff_record_2.0.txt``, its release
+run ``signoff_release_2.0.txt``, and its final layout
+``layout_final_2.0.png`` (cells) and ``layout_routed_2.0.png`` (wires on
+M3 to M7). In the cell pictures registers are coloured by unit: front end blue,
 cache green, fill red, completion queue orange, address generator purple,
 deduplicator brown, ring node pink, registers cyan, macros dark grey and other
 logic light grey.

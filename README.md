@@ -22,37 +22,23 @@ hand off. All four carry three faults at the ports, found after release 1.3:
 
 The RTL of this tree mends all three, each with a testbench test that fails
 on the RTL of releases 1.0 to 1.3 and passes now (run record Faults at the
-ports (release 2.0)). Release 2.0 is a new run of the flow on that RTL, and
-it is not signed off yet (open items). Its first complete sign-off run,
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone at d34ae46, gave
-SIGNOFF FAIL with 27 checks passed and one failed, `clocks`: 62 port
-registers stood more than 47.2 ps from the mean clock arrival at SS, up to
-83.6 ps late (`runs/signoff_record_2.0_first.txt`). Setup (+5.65 ps at SS),
-hold (+5.50 ps at FF), the bench figures with the six miss-rate goals, DRC,
-LVS, IR drop and every other check passed in that run, and every own check
-passed but one bad case that added no shape. The second ECO round now moves
-late port register groups up the tree, and that check's bad case adds its
-shapes. The whole flow was then run again from the RTL on an empty build
-folder (fresh clone at 77ae74c), and its `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF FAIL again on `clocks` alone, now with
-one port register over the bound: `u_agu.cand_valid[3]`, the first flop of
-scan chain 18, 83.7 ps after the mean at SS (setup +5.95 ps at SS, hold
-+4.78 ps at FF, every other check and every own check passed;
-`runs/signoff_record_2.0_second.txt`). The flow's own list of port
-registers left out the scan ports, which the functional SDC times against
-`core_clk`; the second ECO round now adds the chains' first and last flops
-and moves a late one on an ungated leaf alone to a nearby leaf (open items).
+ports (release 2.0)). Release 2.0 is a new run of the flow on that RTL and
+the release to hand off. Its recorded run, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone at 67728b0, gave SIGNOFF PASS with
+28 checks passed and every own check passed
+(`runs/signoff_record_2.0.txt`), and its release run, `signoff run
+signoff/vti.toml --release` at 89afb42, gave SIGNOFF PASS with 29 checks
+passed, its record check among them (`runs/signoff_release_2.0.txt`).
 
-![placed layout of release 2.0 (d34ae46), each unit in its colour](runs/layout_final_2.0.png)
+![final layout of release 2.0 (67728b0), each unit in its colour](runs/layout_final_2.0.png)
 
 ## Targets and results
 
 Release 1.3's figures come from its recorded run, `make pin-metal-signoff`
 in a fresh clone at 459b122 (`runs/signoff_record_1.3.txt`, figures in
 `runs/signoff.csv` of commit 5d29a5b). Release 2.0's figures come from its
-first complete sign-off run on the layout of d34ae46
-(`runs/signoff_record_2.0_first.txt`, SIGNOFF FAIL on port register skew;
-its figures are not in `runs/signoff.csv`). Paths and supplies that touch the macros rest on their
+recorded run (`runs/signoff_record_2.0.txt`, figures in `runs/signoff.csv`).
+Paths and supplies that touch the macros rest on their
 typical-only views, so those figures are estimates.
 
 | Target | Limit | Release 1.3 (signed off, carries the faults) | Release 2.0 |
@@ -60,11 +46,11 @@ typical-only views, so those figures are estimates.
 | Hit throughput (`lookups_per_kcycle`) | at least 4000 | 4000 (4.24 G lookups/s), test=workload | 4000, test=workload |
 | Hit latency (`hit_latency_cycles`) | at most 11 | 11 (8 + 3 for a four-way collision), test=latency | 11 |
 | Sustained miss rate, reads per 1,000 cycles at round trips of 20, 40 and 400 cycles (four reads a quad / one) | at least 16000 / (round trip + 30): 320, 228, 37 (the plan's figure, with "about 20" read as 30) | 250 / 166, 250 / 166, 38 / 38 (short at 20 and 40) | 390 / 333, 265 / 266, 38 / 38, test=misses |
-| Setup slack, every mode and corner | at least 0 | +11.6 ps (func, SS, `u_core_reset_sync.rst` to a payload gate's enable) | +5.65 ps (SS) |
-| Hold slack, every mode and corner | at least 0 | +5.32 ps (FF), +13.2 ps at TT, +20.8 ps at SS | +5.50 ps (FF) |
+| Setup slack, every mode and corner | at least 0 | +11.6 ps (func, SS, `u_core_reset_sync.rst` to a payload gate's enable) | +5.94 ps (func, SS, `u_icache.g_bank[4].u_bank.fill_key_q[7]` to its bank's entry write data) |
+| Hold slack, every mode and corner | at least 0 | +5.32 ps (FF), +13.2 ps at TT, +20.8 ps at SS | +4.78 ps (FF, to a completion queue flop's scan input), +12.1 ps at TT, +20.6 ps at SS |
 | Clock pin slew at TT | at most 60 ps | 54.583 ps (`u_cq.g_slot[6].entry_high[55]`), none of 23,234 register clock pins over | 57.692 ps (`u_fill.g_entry[8].u_entry.key[7]`), none of 23,485 over |
-| Port register skew | 47.2 ps from the mean | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | failed: 83.6 ps at SS, 86.3 ps at TT, 88.9 ps at FF (`u_agu.cand_valid[3]`); 62, 49 and 25 of 965 port registers over |
-| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 302.1 ps at SS, 14.3 fF | 320 ps at FF at a tree buffer's input (`clkbuf_leaf_85_core_clk_regs`, at the limit), 313.9 ps at SS on data; 13.3 fF |
+| Port register skew | 47.2 ps from the mean | 28.8 ps at SS, 22.5 ps at TT, 21.5 ps at FF | 36.7 ps at SS, 40.5 ps at TT, 42.2 ps at FF (`u_agu.fo_data[51]`), none of 965 over |
+| Signal slew and capacitance | Liberty's 320 ps and 23.04 fF | 302.1 ps at SS, 14.3 fF | 319.7 ps at FF at a tree buffer's input (`clkbuf_leaf_85_core_clk_regs`), 313.9 ps at SS on data; 13.3 fF |
 | Static IR drop | at most 3% per rail | 1.39% VDD, 1.11% VSS | 1.39% VDD, 1.18% VSS |
 | Router markers, DRC, LVS | none beyond a stock block's | none, clean in the run and in 174 further draws on release 1.2, every one of the L's 443 windows drawn, clean | 0 router markers; DRC (default draw) and LVS clean; no via too close to a cell's cut after the `cut_clear` stage (`check-cuts`) |
 | Outline (`die_area_um2`) | 54,980 to 54,990 um2 | 54,986 um2 (244.188 x 225.180 um) | 54,986 um2; pins and macros placed as in release 1.0 (scratch comparison of the floorplan databases) |
@@ -87,7 +73,7 @@ typical-only views, so those figures are estimates.
 | 1.1 | 46044e0 (layout of 4646a03) | release 1.0's database with the per-select feedback enable (registers 0x004 and 0x005) as a functional ECO | SIGNOFF PASS, `--record` and `--release`, 30 checks (`runs/signoff_release_1.1.txt`) |
 | 1.2 | 40c3de9 (layout of 58b76c7) | release 1.1's database with one clock leaf rerouted clear of a clock gate's V1 cut, as a metal-only ECO | SIGNOFF PASS, `--record` from a fresh clone and `--release` (`runs/signoff_release_1.2.txt`, commit e2aa6de); its GDS draws the signal pins partly |
 | 1.3 | 5d29a5b (stage of 459b122) | release 1.2's database with each signal port's rectangle drawn as metal of its net | SIGNOFF PASS, `--record` and `--release`, 30 checks (`runs/signoff_release_1.3.txt`, commit b52cdf7) |
-| 2.0 | this tree | the RTL with the feedback enable and the three mends, through a new run of the flow with the cut clearing and pin metal stages | not signed off: both its complete sign-off runs (layouts of d34ae46 and cab1b98) failed port register skew (open items) |
+| 2.0 | 89afb42 (layout of 67728b0) | the RTL with the feedback enable and the three mends, through a new run of the flow with the cut clearing and pin metal stages | SIGNOFF PASS, `--record` (28 checks, `runs/signoff_record_2.0.txt`) and `--release` (29 checks, `runs/signoff_release_2.0.txt`) |
 
 Releases 1.0 to 1.3 carry the three faults above. Release 2.0's sign-off
 configuration is `signoff/vti.toml`, with the locked limits and its own goals
@@ -101,36 +87,7 @@ Runs.
 
 ## Open items
 
-Release 2.0 is not signed off. Its first complete sign-off run, from a
-fresh clone at d34ae46 with `SIGNOFF_ARGS=--record`, failed one check,
-`clocks`: three groups of port registers behind the quad front end's
-stage-8 clock gates stood 50 to 84 ps after the mean clock arrival at SS
-(sign-off counted 62 registers over its limit of 47.2 ps), and the second
-ECO round was given moves for late port register groups
-(`flow/eco_fix.tcl`, section Late port registers). The whole flow then ran
-again from the RTL in a fresh clone at 77ae74c (15:10 to 19:15 UTC on 29
-December), and its recorded sign-off run failed `clocks` again, on one
-register: `u_agu.cand_valid[3]`, 83.7 ps late at SS, 86.5 ps at TT and
-89.0 ps at FF. It is the first flop of scan chain 18. Its leaf buffer,
-`clkbuf_leaf_82_core_clk_regs`, hangs on the resistive level-4 net below
-and takes 126 ps at SS. The second ECO round had never judged it, because
-the flow's list of port registers (920) leaves out the scan ports, while
-the functional SDC times `scan_in` and `scan_out` against `core_clk`
-(sign-off counts 965). The round now adds the chains' first and last flops
-(968 registers) and moves a late register on an ungated leaf alone to the
-nearest ungated leaf net whose driver is within 30 ps of the mean. A
-scratch run of the changed round on that run's first-round database moved
-`u_agu.cand_valid[3]` to `clknet_leaf_83_core_clk_regs`, 20.3 um away, and
-made the five earlier moves; its repair then read +15.2 ps of setup at SS
-and +6.2 ps of hold at FF on placement estimates, with 372 nets to route
-again (the first run's round: +15.2 ps, +6.2 ps, 368 nets). Its route and
-the later stages were not run, so the new layout has no routed timing or
-sign-off result yet. The next
-work is the flow from the second ECO round on, `make signoff
-SIGNOFF_ARGS=--record`, then `--release`. The goals in `signoff/vti.toml`
-were committed before any sign-off run of release 2.0. `signoff/pending`
-is empty. Until then release 1.3 is the latest signed-off layout, and it
-carries the three faults.
+None: `signoff/pending` is empty.
 
 Weaknesses that remain:
 
@@ -146,9 +103,18 @@ Weaknesses that remain:
   ECO round (cause not found); it costs attempts, not the result.
 * A level-4 tree net of the register tree, `clknet_4_13_0_core_clk_regs`,
   reaches leaves 80 to 100 um from its buffer through a resistive route:
-  104 ps of wire delay and 320 ps of slew at `clkbuf_leaf_85_core_clk_regs`'s
-  input at FF, exactly at the limit, in the first complete sign-off run.
-  It was left as the tree and detailed route made it.
+  104 ps of wire delay and 319.7 ps of slew at
+  `clkbuf_leaf_85_core_clk_regs`'s input at FF in the recorded run, 0.3 ps
+  under the limit. It was left as the tree and detailed route made it; its
+  leaves arrive late, and the second ECO round moves only the port
+  registers on them (scan chain 18's first flop to a leaf 20.3 um away).
+* Port register skew at FF is 42.2 ps against 47.2 ps (recorded run). The
+  second ECO round judges the chains' first and last flops before it mends
+  the chain ends, so a flop that becomes a chain's last flop there is not
+  judged in that round (sign-off's clocks check passed in the recorded run). The
+  four fill response registers behind the first round's slew buffer
+  `eco_clkbuf_slew_1` stand about 30 ps after the mean in the flow's own
+  reading and are not moved, since they hang behind a clock gate.
 * Global route's hold repair works on placement estimates and puts hold
   cells on paths that the extraction later shows need none; the second ECO
   round swaps those on failing setup paths for plain buffers, but such cells
